@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and again after the first pass of the
+specification. Each finding below was worked as a concrete case through the plan. The table gives the failing case,
+its severity, the fix (or the reason for none) and the test or run that covers it. Bench runs are named by their
+plusargs (see the testbench section of the specification). A run named here that has not passed is listed as open in
+the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A compare-swap at core cycle t and a read of the same QP at t+1: the read's descriptor was written in its
+       cycle 4, before the atomic's in its cycle 6, so the read response left first, and two descriptors could be
+       written in one cycle.
+     - critical
+     - Every descriptor is written in cycle 6, one a cycle, in pipeline order. Latency is 6 of the 8 cycles allowed.
+     - ``+test=atomics`` (atomic then read and send on one QP, PSN order checked); latency assertion in
+       ``rsp_ctx_pipe``
+   * - R2
+     - Nothing could enable one OCC without the other, so both pulsed in every capture and the reason for exempting
+       cross-domain paths in capture was false.
+     - critical
+     - Static enables ``test_capture_core`` and ``test_capture_pkt``. An OCC pulses only with its own enable set,
+       and neither pulses with both set.
+     - OCC pulse simulation with each enable and with both (open until the OCC simulation is written)
+   * - R3
+     - A packet reset alone cleared the request FIFO's write pointer while the core kept its read pointer, so the
+       core saw stale entries; a core reset alone let the packet side overwrite unread entries.
+     - critical
+     - Each reset is synchronized into the other domain, and both sides of both crossings are held in reset while
+       either reset is asserted. The minimum reset length covers the round trip.
+     - ``+test=reset_core``, ``+test=reset_pkt``, ``+test=reset_both``
+   * - R4
+     - In-order dispatch with a wait per QP let a second long read on one QP block every later descriptor.
+     - critical
+     - Read engines hold one QP with a queue of two. Descriptors of a held QP go to its engine, other reads to a free
+       engine, other acknowledgements to the ACK generator. Requests that produce no packet write no descriptor.
+       (S4 below corrects the plan's claim that one QP never holds up another.)
+     - ``+test=workload`` (two long reads on one QP among other QPs, many short reads on one QP)
+   * - R5
+     - QPs 0, 1, 2 and 8 in consecutive cycles: QP 8 read its bank in the cycle that QP 0 wrote back, and the stream
+       fell to 750 requests per 1,000 cycles.
+     - major
+     - One posted-write register per macro, which gives way to reads, merges one QP's write-backs and takes part in
+       forwarding.
+     - ``+test=workload`` (bank revisits at distances 1 to 4); pipeline model
+   * - R6
+     - Fetch-adds on one QP two cycles apart: the second read the shadow word before the first wrote it back, and
+       one addition was lost.
+     - major
+     - The atomic unit forwards from every result not yet in the shadow macro, posted write included.
+     - ``+test=atomics`` (fetch-adds at distances 1 to 4)
+   * - R7
+     - The flop estimate left out the edge registers, skid beats and ICRC data delay, and needed 17 chains.
+     - major
+     - Flop budget per domain (11 chains on ``pkt_clk``, 5 on ``core_clk``, caps 9,900 and 4,500). FIFO entries
+       carry only the fields that the far side needs. The engine count is bounded by the flop cap.
+     - flop count per domain at every synthesis (runs table); chain-length check once chains are stitched
+   * - R8
+     - An LVT tree of about 300 ps plus the OCC's gate and OR gate and the trunk came to 375 ps against 350.
+     - major
+     - SLVT clock buffers and OCC cells are named in the clock script. LVT stays first, so flops and hold buffers
+       are LVT.
+     - insertion-delay script per clock and mode (open until the clock tree is built); SLVT share script
+   * - R9
+     - With the macros in R0 and MY, their clock pins sat about 95 um from the nearest leaf.
+     - major
+     - Pairs are placed R180 and MX, so that clock and address pins face the logic. SRAM clock pins are ordinary
+       sinks of the register tree.
+     - floorplan check (orientation); skew script including macro clock pins (open until the tree is built)
+   * - R10
+     - Eight engines sending long packets under packet round robin gave the ACK generator one turn in 521 cycles.
+     - major
+     - The ACK generator has priority at each packet boundary.
+     - ``+test=workload`` (long reads with write-only messages on another QP)
+   * - R11
+     - In shift mode the OCC control flops had no clock in an SDC that created only ``scan_clk``.
+     - major
+     - ``core_clk`` and ``pkt_clk`` are created in the shift SDC too. Case analysis on the OCC select keeps the
+       domain flops on ``scan_clk``.
+     - ``signoff run --early`` (constrained check, shift mode)
+   * - R12
+     - Two fetch-adds at PSN 100 and 101, both acknowledgements lost: the retried PSN 100 was answered with the
+       value saved by 101.
+     - minor
+     - None. The context has no room for the last atomic's PSN. The limit is stated in the interface.
+     - ``+test=atomics`` (older duplicate checked against the documented answer)
+
+Second review
+-------------
+
+These cases were found by reading the plan and the requirements after the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - QPs 0, 1, 2, 3 and 0 in consecutive cycles: the first context of QP 0 entered the posted-write register,
+       the second request of QP 0 read the macro before the register drained, and in cycle 3 the first request had
+       left the pipeline and the register was empty, so the old expected PSN was used. Two fetch-adds on one QP three
+       or four cycles apart lost the first addend in the same way.
+     - critical
+     - A read whose row matches its macro's posted-write register takes the register's contents in place of the
+       macro's output. Shadow reads follow the same rule.
+     - ``+test=pipeline``, ``+test=atomics``; pipeline model (fails with the rule switched off)
+   * - S2
+     - After a packet reset alone, the rest of a packet in progress was taken as a new request, and its last beat's
+       ICRC-good flag made a false request valid. A cut egress packet was joined to the next.
+     - critical
+     - A first-beat bit in ``rx_tuser`` and ``tx_tuser``. After a reset the ingress discards beats until a first
+       beat. The transmit scheduler drops an unfinished packet when a new first beat arrives.
+     - ``+test=reset_pkt``, ``+test=drops`` (first beat cutting a packet)
+   * - S3
+     - A core reset after a fetch-add's context write-back but before its shadow write-back kept the PSN update and
+       lost the result. The retry was taken as a duplicate and answered with the previous atomic's value.
+     - critical
+     - On a core reset the core stops granting, lets every granted request finish its context and shadow
+       write-backs, drains the posted writes, and only then resets. The minimum reset length includes this drain.
+     - ``+test=reset_core``
+   * - S4
+     - One QP's long read followed by three acknowledgements of that QP filled its engine's queue, and the
+       dispatcher then held every other QP until the read ended. The plan claimed this never happens.
+     - major
+     - The guarantee is replaced by the real rule: dispatch is in order and blocks every QP while the head
+       descriptor's target has no room or no engine is free. The interface states the rule and the resulting
+       backpressure.
+     - ``+test=workload`` (long read followed by acknowledgements on one QP, with other QPs behind it)

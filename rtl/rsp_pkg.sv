@@ -1,0 +1,113 @@
+// Responder shared types
+package rsp_pkg;
+
+  // sizes
+  localparam int QPN_BITS = 11;
+  localparam int PSN_BITS = 24;
+  localparam int SHADOW_BITS = 8;
+  localparam int FIFO_DEPTH = 8;
+  localparam int DATA_BYTES = 64;
+  localparam int TEMPLATE_BYTES = 42;
+
+  // IB opcodes, RC transport
+  localparam logic [7:0] OP_SEND_FIRST = 8'h00;
+  localparam logic [7:0] OP_SEND_MIDDLE = 8'h01;
+  localparam logic [7:0] OP_SEND_LAST = 8'h02;
+  localparam logic [7:0] OP_SEND_ONLY = 8'h04;
+  localparam logic [7:0] OP_WRITE_FIRST = 8'h06;
+  localparam logic [7:0] OP_WRITE_MIDDLE = 8'h07;
+  localparam logic [7:0] OP_WRITE_LAST = 8'h08;
+  localparam logic [7:0] OP_WRITE_ONLY = 8'h0A;
+  localparam logic [7:0] OP_READ_REQUEST = 8'h0C;
+  localparam logic [7:0] OP_READ_RESPONSE_FIRST = 8'h0D;
+  localparam logic [7:0] OP_READ_RESPONSE_MIDDLE = 8'h0E;
+  localparam logic [7:0] OP_READ_RESPONSE_LAST = 8'h0F;
+  localparam logic [7:0] OP_READ_RESPONSE_ONLY = 8'h10;
+  localparam logic [7:0] OP_ACKNOWLEDGE = 8'h11;
+  localparam logic [7:0] OP_ATOMIC_ACKNOWLEDGE = 8'h12;
+  localparam logic [7:0] OP_COMPARE_SWAP = 8'h13;
+  localparam logic [7:0] OP_FETCH_ADD = 8'h14;
+
+  // AETH syndromes
+  localparam logic [7:0] SYNDROME_ACK = 8'h1F;
+  localparam logic [7:0] SYNDROME_NAK_SEQUENCE = 8'h60;
+  localparam logic [7:0] SYNDROME_NAK_INVALID = 8'h61;
+  localparam logic [7:0] SYNDROME_NAK_ACCESS = 8'h62;
+
+  // request classes, pkt to core, and register-port operations
+  typedef enum logic [3:0] {
+    REQ_SEND_FIRST = 4'd0,
+    REQ_SEND_MIDDLE = 4'd1,
+    REQ_SEND_LAST = 4'd2,
+    REQ_SEND_ONLY = 4'd3,
+    REQ_WRITE_FIRST = 4'd4,
+    REQ_WRITE_MIDDLE = 4'd5,
+    REQ_WRITE_LAST = 4'd6,
+    REQ_WRITE_ONLY = 4'd7,
+    REQ_READ = 4'd8,
+    REQ_COMPARE_SWAP = 4'd9,
+    REQ_FETCH_ADD = 4'd10,
+    REQ_CTX_LOAD = 4'd11,
+    REQ_CTX_READ = 4'd12,
+    REQ_SHADOW_LOAD = 4'd13,
+    REQ_SHADOW_READ = 4'd14
+  } request_op_t;
+
+  // request FIFO entry: data is {va, 32'b0, dma_length} for reads, {swap_add, compare} for atomics
+  typedef struct packed {
+    request_op_t op;
+    logic [QPN_BITS-1:0] qpn;
+    logic [PSN_BITS-1:0] psn;
+    logic ack_request;
+    logic [127:0] data;
+  } request_t;
+
+  // context word
+  typedef struct packed {
+    logic [SHADOW_BITS-1:0] shadow_index;
+    logic atomic_enable;
+    logic nak_state;
+    logic [5:0] coalesce_count;
+    logic [PSN_BITS-1:0] msn;
+    logic [PSN_BITS-1:0] expected_psn;
+  } context_t;
+
+  // descriptor kinds, core to pkt
+  typedef enum logic [1:0] {
+    DESC_ACK = 2'd0,
+    DESC_NAK = 2'd1,
+    DESC_READ = 2'd2,
+    DESC_ATOMIC = 2'd3
+  } descriptor_kind_t;
+
+  // descriptor: data is {va, dma_length} for reads, {original, 32'b0} for atomic acknowledges
+  typedef struct packed {
+    descriptor_kind_t kind;
+    logic [QPN_BITS-1:0] qpn;
+    logic [PSN_BITS-1:0] psn;
+    logic [PSN_BITS-1:0] msn;
+    logic [7:0] syndrome;
+    logic [95:0] data;
+  } descriptor_t;
+
+  // per-port settings, written on core_clk, read as static on pkt_clk
+  typedef struct packed {
+    logic [8*TEMPLATE_BYTES-1:0] header_template;
+    logic [63:0] seed;
+    logic [23:0] peer_qp_base;
+    logic [15:0] partition_key;
+    logic [5:0] coalesce_threshold;
+    logic [2:0] mtu_log2;
+  } port_config_t;
+
+  // pkt-domain counters, read through the counter handshake
+  typedef enum logic [2:0] {
+    PKT_COUNT_RX_PACKETS = 3'd0,
+    PKT_COUNT_RX_ICRC_DROPS = 3'd1,
+    PKT_COUNT_RX_UNSUPPORTED_DROPS = 3'd2,
+    PKT_COUNT_RX_PAYLOAD_BYTES = 3'd3,
+    PKT_COUNT_TX_PACKETS = 3'd4,
+    PKT_COUNT_TX_BEATS = 3'd5
+  } pkt_counter_t;
+
+endpackage
