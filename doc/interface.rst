@@ -79,14 +79,16 @@ Core reset alone (``core_rst_n`` low)
   atomic words stay consistent, and a retried request is answered as a duplicate. The SRAMs keep their contents.
   The per-port settings and core counters return to their reset values. ``reg_ack`` is low and ``reg_req`` is
   ignored while the core is in reset. A ``reg_req`` that is high in the first cycle after the reset ends is served.
-  The packet domain keeps running, but ``rx_tready`` stays low until both FIFO sides are out of reset.
+  The packet domain keeps running and sends the responses that it already holds, but ``rx_tready`` stays low
+  until both FIFO sides are out of reset. A request whose last beat was taken shortly before the reset and had not
+  yet entered the request FIFO is lost. A packet whose last beat is taken after the reset is a request after it.
 
 Packet reset alone (``pkt_rst_n`` low)
   The packet domain is reset: ingress state, read engines, ACK generator, packet builder and the pkt-domain counters.
   A packet being received is lost. An egress packet being sent is cut off without ``tx_tlast``. The transmit
   scheduler must drop an unfinished packet when a new first beat (``tx_tuser[8]``) arrives. Responses in flight are
-  lost, and the requester's retries are answered as duplicates. ``rx_tready`` and ``tx_tvalid`` are low while the
-  packet domain or either FIFO side is in reset. After the reset, the ingress discards beats until it sees a beat
+  lost, and the requester's retries are answered as duplicates. ``rx_tready`` is low while the packet domain or
+  either FIFO side is in reset, and ``tx_tvalid`` is low while the packet domain is in reset. After the reset, the ingress discards beats until it sees a beat
   with the first-beat bit (``rx_tuser[8]``) set. The contexts are not changed by a packet reset.
 
 Both resets
@@ -316,7 +318,8 @@ up to the byte before the ICRC, with these bytes replaced by 0xFF: 15 (IPv4 type
 24 and 25 (IPv4 header checksum), 40 and 41 (UDP checksum) and 46 (BTH byte 4). The ICRC is sent least significant
 byte first: frame byte ``len - 4`` holds bits 7:0 of the result.
 
-``tx_tkeep`` has all bits set except in the last beat, where bits ``0`` to ``(len - 1) mod 64`` are set. Packets
+``tx_tkeep`` has all bits set except in the last beat, where bits ``0`` to ``(len - 1) mod 64`` are set, and the
+bytes of the last beat beyond the frame are 0. Packets
 follow each other without idle cycles while responses are waiting and ``tx_tready`` is high.
 
 Response order

@@ -80,13 +80,13 @@ package rsp_pkg;
     DESC_ATOMIC = 2'd3
   } descriptor_kind_t;
 
-  // descriptor: data is {va, dma_length} for reads, {original, 32'b0} for atomic acknowledges
+  // descriptor: data is {va, dma_length} for reads, {original, 32'b0} for atomic acknowledges and the
+  // syndrome in bits 7:0 for a NAK, which keeps a separate syndrome field out of the FIFO
   typedef struct packed {
     descriptor_kind_t kind;
     logic [QPN_BITS-1:0] qpn;
     logic [PSN_BITS-1:0] psn;
     logic [PSN_BITS-1:0] msn;
-    logic [7:0] syndrome;
     logic [95:0] data;
   } descriptor_t;
 
@@ -109,5 +109,72 @@ package rsp_pkg;
     PKT_COUNT_TX_PACKETS = 3'd4,
     PKT_COUNT_TX_BEATS = 3'd5
   } pkt_counter_t;
+
+  // egress packet requests
+
+  typedef enum logic [2:0] {
+    PACKET_ACKNOWLEDGE = 3'd0,
+    PACKET_ATOMIC_ACKNOWLEDGE = 3'd1,
+    PACKET_READ_ONLY = 3'd2,
+    PACKET_READ_FIRST = 3'd3,
+    PACKET_READ_MIDDLE = 3'd4,
+    PACKET_READ_LAST = 3'd5
+  } packet_kind_t;
+
+  // data is the payload virtual address for read responses, the original value for atomic acknowledges
+  typedef struct packed {
+    packet_kind_t kind;
+    logic [QPN_BITS-1:0] qpn;
+    logic [PSN_BITS-1:0] psn;
+    logic [PSN_BITS-1:0] msn;
+    logic [7:0] syndrome;
+    logic [63:0] data;
+    logic [12:0] length;
+  } packet_request_t;
+
+  // Add 2^k to a value, with bits k-1:0 set in below. The carries come from a Kogge-Stone
+  // AND prefix, six gates deep, because synthesis leaves a plain adder as a long chain.
+  function automatic logic [63:0] add_power(input logic [63:0] value, input logic [63:0] below);
+    logic [63:0] prefix;
+    prefix = value | below;
+    for (int span = 1; span < 64; span = span * 2)
+      for (int i = 63; i >= span; i--)
+        prefix[i] = prefix[i] & prefix[i - span];
+    return value ^ ({prefix[62:0], 1'b1} & ~below);
+  endfunction
+
+  // subtract 2^k, with bits k-1:0 set in below
+  function automatic logic [63:0] subtract_power(input logic [63:0] value, input logic [63:0] below);
+    return ~add_power(~value, below);
+  endfunction
+
+  // Add with a Kogge-Stone carry tree, so that the depth does not rest on how synthesis maps an
+  // adder. Narrower sums use the low bits, and synthesis removes the unused upper tree.
+  function automatic logic [63:0] prefix_add(logic [63:0] left, logic [63:0] right, logic carry_in);
+    logic [63:0] half_sum;
+    logic [63:0] generate_bits;
+    logic [63:0] propagate_bits;
+    half_sum = left ^ right;
+    generate_bits = left & right;
+    propagate_bits = half_sum;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int span = 1; span < 64; span = span * 2) begin
+      for (int i = 63; i >= span; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
+      end
+    end
+    return half_sum ^ {generate_bits[62:0], carry_in};
+  endfunction
+
+  // core pipeline: shadow word operation in cycle 5
+  typedef enum logic [2:0] {
+    ATOMIC_PASS = 3'd0,
+    ATOMIC_KEEP = 3'd1,
+    ATOMIC_FETCH_ADD = 3'd2,
+    ATOMIC_COMPARE_SWAP = 3'd3,
+    ATOMIC_LOAD_TARGET = 3'd4,
+    ATOMIC_LOAD_SAVED = 3'd5
+  } atomic_op_t;
 
 endpackage

@@ -1,0 +1,362 @@
+Hartland-RSP responder partition
+================================
+
+Hartland-RSP is the RoCEv2 responder of one 400GbE port of an RDMA load-tester chip. It answers up to 2,048
+emulated queue pairs at line rate with no host memory behind them: write and send payload is counted and dropped,
+and read payload is generated from the virtual address and a per-port seed. The partition is one flat level,
+``rsp``, with the top module ``rsp_top``, built in ASAP7 with OpenROAD-flow-scripts and closed at 800 MHz in three
+modes. It holds about 50,000 cells and ten ``fakeram_256x64`` SRAM macros.
+
+What you see at the ports and registers is specified in the Hartland-RSP interface document. This document gives the
+plan behind it: the clocks and resets, the units and the core pipeline, the rules that the RTL and the models
+implement, and the budgets from which the floorplan, clocking and constraints are derived.
+
+Clocks and modes
+----------------
+
+============ ========= ========== ==========================================================================
+Clock        Period    Source     Contents
+============ ========= ========== ==========================================================================
+core_clk     1.25 ns   core PLL   request FIFO read side, context pipeline, atomic unit, registers,
+                       via OCC A  descriptor FIFO write side
+pkt_clk      1.25 ns   port PLL   ingress, decoder, request FIFO write side, descriptor FIFO read side,
+                       via OCC B  dispatcher, read engines, ACK generator, arbiter, packet builder with ICRC
+scan_clk     10 ns     test pin   scan shift only, through both OCCs
+============ ========= ========== ==========================================================================
+
+The three clocks are asynchronous to each other. Every crossing between ``core_clk`` and ``pkt_clk`` is a Gray-pointer
+FIFO or a four-phase handshake built from the synchronizer wrapper ``rsp_sync``. The constraints bound each crossing
+by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, and never by clock groups.
+
+============ ============================ =========================================== ==================================
+Mode         SDC clocks                   Case analysis                               Timed
+============ ============================ =========================================== ==================================
+func         core_clk, pkt_clk            test_mode 0, scan_en 0, scan gates closed   everything at 800 MHz
+shift        scan_clk, core_clk, pkt_clk  test_mode 1, scan_en 1, PLL gates closed    chains and test pins at 100 MHz
+capture      core_clk, pkt_clk            test_mode 1, scan_en 0, scan gates closed   launch-off-capture at 800 MHz
+============ ============================ =========================================== ==================================
+
+The PLL clocks keep running in every mode, so the shift SDC creates ``core_clk`` and ``pkt_clk`` as well, for the OCC
+control flops that they clock. The OCC select is held by case analysis on the enable pins of the OCC's clock gates,
+and only to 0, because OpenSTA passes no rising edge through an ICG whose enable is held at 1.
+
+Each OCC (``rsp_occ``) is a glitch-free switch made of two clock gates behind ``rsp_clock_gate``, one on the PLL clock
+and one on ``scan_clk``, whose outputs are ORed. A gate opens only after the other has closed and its enable has been
+synchronized into the gate's own clock. In capture, the PLL gate passes exactly two pulses after ``scan_en`` has
+fallen and been synchronized, and only if the OCC's own enable is set and the other OCC's is not. So the two OCCs never
+pulse in one pattern, and cross-domain paths keep only their functional maximum-delay bound in capture mode.
+
+Resets
+------
+
+``core_rst_n`` and ``pkt_rst_n`` are asynchronous active-low inputs. Each is synchronized by ``rsp_reset_sync`` in its
+own domain and drives synchronous resets only, because no ASAP7 scan flop has an asynchronous reset. Each is also
+synchronized into the other domain. ``rsp_reset_control`` derives five resets:
+
+======================= ========== ==========================================================================
+Reset                   Clock      Asserted while
+======================= ========== ==========================================================================
+core_halt               core_clk   ``core_rst_n`` (synchronized) is low; the context pipeline grants nothing
+core_reset              core_clk   ``core_rst_n`` is low and the context pipeline has drained
+core_crossing_reset     core_clk   either reset is low (core side of both FIFOs and the counter handshake)
+pkt_reset               pkt_clk    ``pkt_rst_n`` (synchronized) is low
+pkt_crossing_reset      pkt_clk    either reset is low (packet side of both FIFOs and the counter handshake)
+======================= ========== ==========================================================================
+
+Both sides of both crossings are held in reset while either reset is asserted. So a reset of one domain alone
+empties both FIFOs, ``rx_tready`` stays low and the descriptor reader stays idle until both sides are out of reset,
+and no Gray pointer is ever compared with a pointer that was reset on the other side alone.
+
+A core reset must not leave a request half done, because the SRAMs keep their contents. A fetch-add whose context
+write-back (cycle 4) has happened but whose shadow write-back (cycle 6) has not would advance the expected PSN and lose
+the result, and its retry would be answered as a duplicate with the previous atomic's value. So the core first halts:
+it grants no new request, lets every granted request finish its context and shadow write-backs, and lets the
+posted-write registers drain. The pipeline is six cycles deep and a posted write drains in the cycle after the last
+read, so the drain takes at most 10 ``core_clk`` cycles. Only then is ``core_reset`` asserted. Descriptors written
+during the drain go to a FIFO side that is already in reset and are lost. The requester's retry finds consistent
+state.
+
+A packet reset alone loses the packet in progress on both buses. The ingress then discards beats until a first beat
+(``rx_tuser[8]``), so the rest of a cut packet is never taken for a request. An egress packet cut by the reset has no
+``tx_tlast``, and the transmit scheduler drops it when the next first beat (``tx_tuser[8]``) arrives.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset must stay low for at least 32 cycles of both ``core_clk`` and ``pkt_clk``. The longest chain that a reset
+must complete before it is released is the core halt:
+
+================================================================ ===================
+Step                                                             core_clk cycles
+================================================================ ===================
+synchronization of ``core_rst_n`` (two stages, plus one for phase) 3
+pipeline drain and posted-write drain                            10
+``core_reset`` held for the synchronous clear of every register  1
+margin for the release to be seen after the clear                2
+================================================================ ===================
+
+That is 16 cycles. The crossing sides of the other domain see the reset after three of their own cycles and must
+hold their pointers at zero for at least one cycle while both sides are in reset. Doubling the 16 cycles covers a
+ratio of up to two between the two clocks' actual periods during bring-up. The testbench applies every reset at
+exactly this minimum.
+
+Units
+-----
+
+=================== ====== ===========================================================================================
+Unit                Domain Function
+=================== ====== ===========================================================================================
+rsp_rx_align        pkt    edge register and skid buffer, first-beat tracking, BTH, RETH and AtomicETH extraction from
+                           any offset in the first two beats by a two-stage log shifter
+rsp_rx_decode       pkt    opcode classes, drop of ICRC-bad and unsupported packets, payload byte count, request entry
+rsp_async_fifo      both   request FIFO (pkt to core) and descriptor FIFO (core to pkt), 8 entries each, Gray pointers
+rsp_ctx_pipe        core   bank scheduler, context read-modify-write on four banks, posted writes, forwarding, PSN
+                           check, NAK state, ACK coalescing, MSN, descriptor credit, halt and drain
+rsp_atomic          core   64-bit fetch-add and compare-swap on the shadow macros, replay from the saved original
+rsp_regs            core   four-phase register port, per-port settings, context and shadow operations, counters
+rsp_pkt_counters    pkt    packet-domain counters and the packet side of the counter handshake
+rsp_egress          pkt    groups the egress units below
+rsp_dispatch        pkt    issue of descriptors to read engines and the ACK generator under the per-QP order rule
+rsp_read_engine     pkt    one QP at a time, a queue of two, reads segmented at the MTU (NUM_READ_ENGINES instances)
+rsp_ack_gen         pkt    ACK, NAK and atomic acknowledge packets
+rsp_tx_arb          pkt    packet arbitration, the ACK generator first, engines round robin, decided a cycle ahead
+rsp_tx_build        pkt    header from the template, payload at 512 bits a cycle, ICRC (``rsp_icrc``), output register
+rsp_occ             each   on-chip clock controller
+rsp_reset_control   both   reset synchronization, halt and drain, crossing resets
+wrappers                   rsp_sram_256x64, rsp_clock_gate, rsp_sync, rsp_reset_sync
+=================== ====== ===========================================================================================
+
+Request FIFO entries carry only what the core needs: the request class (4 bits), QPN (11), PSN (24), AckReq (1) and
+128 bits of data that hold either the virtual address and DMA length of a read or the two operands of an atomic.
+Descriptors carry the kind (2), QPN (11), PSN (24), MSN (24), syndrome (8) and 96 bits of data that hold either the
+address and length of a read or the original value of an atomic. The types are in ``rsp_pkg``.
+
+Memories
+--------
+
+=========================== ======================================= ======================================
+Macros                      Contents                                Addressing
+=========================== ======================================= ======================================
+context banks 0 to 3, two   one 64-bit context for each of 2,048    bank ``qpn[1:0]``, macro ``qpn[2]``,
+macros each                 QPs                                     row ``qpn[10:3]``
+shadow 0                    target word of each shadow index        shadow index, 256 rows
+shadow 1                    saved original of each shadow index     shadow index
+=========================== ======================================= ======================================
+
+The context word layout is given in the interface document (section Request processing). Per-port settings (MTU,
+coalescing threshold, seed, P_Key, template, peer QP base) are registers, not context fields.
+
+The kit's simulation model of ``fakeram_256x64`` ORs a write into the old word, so the project has its own model
+(``models/fakeram_256x64.sv``) with the macro's pin names: a synchronous read of one cycle, a write that replaces the
+word, and an output that holds while the macro is not enabled.
+
+Core pipeline
+-------------
+
+A request is processed in six ``core_clk`` cycles after it leaves the request FIFO.
+
+======= ===================================================================================================
+Cycle   Work
+======= ===================================================================================================
+C1      FIFO output register, bank and row decode, grant, context macro address and enable
+C2      context read data registered (the macro's 218 ps clock-to-output, 240 ps with the 10% derate)
+C3      forwarding loop: the newest context among C4 to C6 of the same QP, else the C2 data; PSN check and
+        update of expected PSN, MSN, coalescing count and NAK state; shadow macro address
+C4      context write-back into the macro's posted-write register; shadow read data registered
+C5      atomic compute with the shadow word forwarded from the newest C6 result of the same index
+C6      shadow write-back into the shadow posted-write registers; descriptor written into the descriptor FIFO
+======= ===================================================================================================
+
+Bank scheduler
+~~~~~~~~~~~~~~
+
+The request at the FIFO output (or a register operation, which takes precedence) is granted in C1 unless one of
+these holds:
+
+* the request granted in the previous cycle was to the same bank and a different QP (the drain slot);
+* it is an atomic or a shadow operation, and the request granted in the previous cycle was an atomic or a shadow
+  operation on a different QP (the shadow drain slot);
+* the descriptor FIFO has no free entry for every request in C1 to C6 (descriptor credit);
+* the core is halting for a reset.
+
+A request granted in the cycle after a request of the same QP does not read its macro, because its context will be
+forwarded in C3. Every other granted request reads its macro in C1.
+
+Posted writes
+~~~~~~~~~~~~~
+
+Each macro has a one-entry posted-write register. A write-back in C4 goes into it. It writes into its macro in any
+cycle in which the macro is not read, and a new write-back in that same cycle stays in the register. A write-back of
+the row that the register already holds replaces it (merge). A read whose row matches the register takes the
+register's contents in place of the macro's output. Without this rule, a context that drained just after a read of
+the same QP would be lost: with QPs 0, 1, 2, 3 and 0 in consecutive cycles, the first context of QP 0 is in the
+register when the second request reads the macro, and has left both the pipeline and the register by the time the
+second request reaches C3 (finding S1 of the design review).
+
+Reads of one bank are at least two cycles apart unless they are of one QP, and write-backs of different rows to
+one macro are at least two cycles apart. So in any two consecutive cycles the macro is free in one, and the register
+never has to hold two rows. An assertion in ``rsp_ctx_pipe`` checks this.
+
+The same rules apply to the two shadow macros one stage later, with the shadow index as the row: the shadow read is
+addressed in C3 and the write-back enters the shadow posted-write registers in C6.
+
+Consequences: a bank revisited at any distance keeps one request per cycle, consecutive requests to different QPs of
+one bank take two cycles, and back-to-back requests to one QP keep one request per cycle.
+
+Register operations
+~~~~~~~~~~~~~~~~~~~
+
+Context and shadow loads and reads from the register port enter C1 as operations, so their order against traffic
+on the same QP or shadow index is pipeline order. A context load replaces the context in C3. A shadow load enters the
+shadow posted-write register in C6. Reads return the forwarded value.
+
+Descriptors and latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every request that produces a packet writes its descriptor in C6, atomic or not, so the descriptor FIFO takes at most
+one write a cycle, in pipeline order. A request reaches the descriptor FIFO 6 cycles after it leaves the request FIFO,
+against the limit of 8. An assertion checks this latency for every request. Requests that produce no packet (a write
+or send inside a coalescing run, a request dropped in the NAK state) write no descriptor.
+
+Response order
+--------------
+
+Responses to one QP follow its PSN order. The dispatcher takes descriptors in order. A read engine holds one QP at a
+time and queues up to two responses behind the one in progress. A descriptor of a QP that an engine holds goes to that
+engine's queue, read or acknowledgement alike, so it leaves behind the earlier responses. Any other read takes a free
+engine, and any other acknowledgement goes to the ACK generator. A descriptor given to the ACK generator reaches the
+arbiter no later than a descriptor given to an engine in a later cycle, so a QP's acknowledgement never falls behind
+that QP's next read.
+
+Dispatch blocks every QP while the head descriptor's target has no room, or while a read of a QP that no engine holds
+finds no free engine. So one QP's long read does hold up other QPs once its engine's queue is full or all engines are
+busy. The descriptor FIFO then fills, the context pipeline stalls and ``rx_tready`` falls. The requester's own
+window of outstanding reads bounds how often this happens.
+
+At each packet boundary the ACK generator goes first and the engines share the rest round robin. The arbiter and the
+builder's preparation register choose up to two packets ahead, so packets leave back to back, and an acknowledgement
+waits at most behind two packets already chosen.
+
+Atomic replay limit
+-------------------
+
+Shadow macro 1 keeps only the last original value of each shadow index, and the context has no room for the PSN of
+the last atomic. A duplicate atomic is therefore answered with the saved value. This is right for the QP's latest
+atomic and wrong for an older one, for example a retried PSN 100 after PSN 101 completed with both acknowledgements
+lost. The interface states the limit.
+
+ICRC
+----
+
+The ICRC is defined in the interface document. The builder computes it over 64 bytes a cycle in ``rsp_icrc``. The
+ICRC string starts eight bytes before the IPv4 header, so the eight bytes of 0xFF are laid over frame bytes 6 to 13.
+Frame bytes 0 to 5 are forced to zero and the CRC register starts from 0xFFFFFFFF run backwards through six zero
+bytes, a constant, so that every beat is a full 64-byte update. The masked fields are forced to 0xFF. The last beat
+is taken with zeros after its last valid byte, and the register is then run backwards over those zero bytes by
+constant matrices (steps of 16, 32 or 48 bytes, then 1 to 3, then 4 to 12), which is possible because the reflected
+polynomial has its top bit set. Each 512-bit update is split into four partial XOR trees, one register stage apart.
+
+The ICRC is ready three pipeline advances after the last beat. The builder does not delay the 512-bit data for that
+time. It delays the 257-bit description of each beat instead and forms the beat a second time at the output, where
+the ICRC is inserted into the last beat or a beat of its own. This saves about 760 flops on ``pkt_clk`` against a
+three-beat data delay.
+
+Payload
+-------
+
+The payload byte at virtual address ``a`` is byte ``a mod 8`` of ``(a with bits 2:0 cleared) XOR SEED``. A 64-byte
+beat that starts at address ``b`` needs the nine aligned words from ``b`` with bits 2:0 cleared onwards, and a byte
+rotate by ``b mod 8``. No state other than the address is kept, so the requester can check every byte.
+
+Timing budgets
+--------------
+
+All budgets are at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation on cells and nets, early and late,
+and 10% on the SRAM macros, which have a typical view only.
+
+Register to register
+~~~~~~~~~~~~~~~~~~~~
+
+================================================================= =========
+Item                                                              ps
+================================================================= =========
+period                                                            1,250
+setup uncertainty                                                 -30
+clock variation: 10% of at most 350 ps of unshared insertion       -35
+launch clock-to-output (flop, late derate)                        -65
+capture setup (scan flop)                                         -45
+left for logic and wires, after their 5% late derate              1,075
+the same before derate                                            1,024
+================================================================= =========
+
+The RTL is written for about 700 ps of logic per stage at SS, which leaves about 300 ps for wires, buffering and the
+growth that placement brings. The forwarding loop of C3, the 64-bit add of C5 and each level of the ICRC and header
+shifters are sized to that figure.
+
+SRAM paths
+~~~~~~~~~~
+
+======================================================= ========= =========
+Item                                                    C1 (in)   C2 (out)
+======================================================= ========= =========
+period less uncertainty and clock variation             1,185     1,185
+launch clock-to-output (flop, or macro 218 ps + 10%)    -65       -240
+capture setup (macro 50 ps + 10%, or flop)              -55       -45
+left for logic and wire                                 1,065     900
+======================================================= ========= =========
+
+C1 carries the grant and the address multiplexer to the macro pins in the channel. C2 carries the macro's output
+across the channel to a register and the posted-write capture multiplexer.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers, because the neighbouring blocks are clocked with the
+same matched insertion delay.
+
+=========================== ========== ======== =================================================
+Port group                  Clock      Outside  Left inside the block (less 30 ps uncertainty)
+=========================== ========== ======== =================================================
+rx_tdata, tkeep, tuser,     pkt_clk    500 ps   720 ps to the edge register, less its setup
+tvalid, tlast
+rx_tready                   pkt_clk    560 ps   660 ps from its flop to the pin
+tx_tdata, tkeep, tuser,     pkt_clk    560 ps   660 ps from the output register to the pin
+tvalid, tlast
+tx_tready                   pkt_clk    500 ps   720 ps, the load enable of the egress output stage
+reg_* inputs                core_clk   500 ps   720 ps
+reg_ack, reg_rdata          core_clk   500 ps   720 ps
+scan_*, test_*              scan_clk   5 ns     4.7 ns (300 ps uncertainty)
+every port in shift         scan_clk   5 ns     4.7 ns
+=========================== ========== ======== =================================================
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 4 fF. Because the south pins are spread along
+the whole edge, the ingress edge register and the egress output register are placed in the south band next to their
+byte groups, and ``tx_tready`` drives the egress stage through a buffered tree that fits the 720 ps.
+
+Crossings
+~~~~~~~~~
+
+Gray pointers, synchronizer inputs and FIFO words between ``core_clk`` and ``pkt_clk`` are bounded by
+``set_max_delay -ignore_clock_latency`` of one period (1.25 ns), with ``set_false_path -hold``. A Gray pointer then
+changes at most one bit within a period of the reading clock, and a FIFO word is stable for at least two reading
+cycles before the synchronized pointer that qualifies it arrives.
+
+Clock tree
+~~~~~~~~~~
+
+The targets, in every mode at SS, are skew of 80 ps or less and insertion delay of 350 ps or less from the clock pin
+through the OCC to every flop and macro clock pin.
+
+=========================================================== ========
+Part of the insertion delay                                 ps
+=========================================================== ========
+trunk from the north-edge clock pin to the OCC (M6 and M7)   40
+OCC clock gate and OR gate (SLVT)                           45
+tree from the OCC to the leaves, clock wire on M5, SLVT      230
+margin                                                      35
+total                                                       350
+=========================================================== ========
+
+An LVT tree of this size gives about 300 ps, which with the OCC and trunk exceeds the cap (finding R8), so the clock
+script names SLVT cells for the clock buffers and the OCC. The flow's Vt order is LVT, RVT, SLVT, so flops and hold
+buffers are LVT, and SLVT stays well below the 32% limit.

@@ -1,0 +1,102 @@
+// Packet domain counters
+module rsp_pkt_counters
+  import rsp_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  logic crossing_reset,
+  input  logic count_rx_packet,
+  input  logic count_rx_icrc_drop,
+  input  logic count_rx_unsupported_drop,
+  input  logic count_rx_payload,
+  input  logic [12:0] rx_payload_bytes,
+  input  logic count_tx_packet,
+  input  logic count_tx_beat,
+  input  logic counter_request,
+  input  pkt_counter_t counter_select,
+  output logic counter_acknowledge,
+  output logic [31:0] counter_value
+);
+
+  logic [31:0] rx_packets;
+  logic [31:0] rx_icrc_drops;
+  logic [31:0] rx_unsupported_drops;
+  logic [31:0] rx_payload_total;
+  logic [31:0] tx_packets;
+  logic [31:0] tx_beats;
+  logic [31:0] selected;
+  logic request_synced;
+
+  // count events
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rx_packets <= '0;
+      rx_icrc_drops <= '0;
+      rx_unsupported_drops <= '0;
+      rx_payload_total <= '0;
+      tx_packets <= '0;
+      tx_beats <= '0;
+    end else begin
+      if (count_rx_packet) begin
+        rx_packets <= rx_packets + 32'd1;
+      end
+      if (count_rx_icrc_drop) begin
+        rx_icrc_drops <= rx_icrc_drops + 32'd1;
+      end
+      if (count_rx_unsupported_drop) begin
+        rx_unsupported_drops <= rx_unsupported_drops + 32'd1;
+      end
+      if (count_rx_payload) begin
+        rx_payload_total <= rx_payload_total + {19'd0, rx_payload_bytes};
+      end
+      if (count_tx_packet) begin
+        tx_packets <= tx_packets + 32'd1;
+      end
+      if (count_tx_beat) begin
+        tx_beats <= tx_beats + 32'd1;
+      end
+    end
+  end
+
+  // select the counter asked for
+  always_comb begin
+    case (counter_select)
+      PKT_COUNT_RX_PACKETS: selected = rx_packets;
+      PKT_COUNT_RX_ICRC_DROPS: selected = rx_icrc_drops;
+      PKT_COUNT_RX_UNSUPPORTED_DROPS: selected = rx_unsupported_drops;
+      PKT_COUNT_RX_PAYLOAD_BYTES: selected = rx_payload_total;
+      PKT_COUNT_TX_PACKETS: selected = tx_packets;
+      PKT_COUNT_TX_BEATS: selected = tx_beats;
+      default: selected = '0;
+    endcase
+  end
+
+  // synchronize the request from the core domain
+  rsp_sync #(
+    .WIDTH(1),
+    .STAGES(2)
+  ) u_request_sync (
+    .clk(clk),
+    .in(counter_request),
+    .out(request_synced)
+  );
+
+  // The select is steady while the request is high, so it is sampled only once the synchronized request
+  // is seen. The value then stays steady until the acknowledge falls.
+  always_ff @(posedge clk) begin
+    if (crossing_reset) begin
+      counter_acknowledge <= 1'b0;
+    end else if (request_synced & ~counter_acknowledge) begin
+      counter_acknowledge <= 1'b1;
+    end else if (~request_synced & counter_acknowledge) begin
+      counter_acknowledge <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_synced & ~counter_acknowledge) begin
+      counter_value <= selected;
+    end
+  end
+
+endmodule
