@@ -14,7 +14,8 @@ stated here once.
 Ports
 -----
 
-The top module is ``rsp_top`` with one parameter, ``NUM_READ_ENGINES`` (8 unless stated otherwise at integration).
+The top module is ``rsp_top`` with one parameter, ``NUM_READ_ENGINES``, the number of read engines, which is 4.
+The ENGINES register reads it.
 
 ================== ===== ====== ============= ==============================================================
 Port               Dir   Width  Clock         Function
@@ -337,7 +338,9 @@ descriptor waits behind it, whatever its QP. So a long read can hold up other QP
 follow its long read, the third waits until the read has been sent, and with it every later descriptor. When the
 descriptor FIFO is full, the context pipeline stalls, the request FIFO fills and ``rx_tready`` falls.
 
-At each packet boundary the ACK generator goes first, and the read engines share the rest round robin.
+At each packet boundary the ACK generator goes first, and the read engines share the rest round robin. Packets are
+chosen up to two ahead so that they leave back to back, so an acknowledgement that becomes ready while a read response
+is being sent leaves after at most that packet and two more.
 
 Registers
 ---------
@@ -364,7 +367,7 @@ Address Name              Type  Reset   Function
 0x020   SEED_LO           RW    0       payload seed bits 31:0
 0x024   SEED_HI           RW    0       payload seed bits 63:32
 0x040   TEMPLATE0 to 10   RW    0       header template, at 0x040 + 4k; byte 4k + b of the frame in bits 8b+7:8b;
-                                        bytes 42 and 43 (TEMPLATE10 bits 31:16) are not used
+                                        bytes 16, 17, 38, 39, 42 and 43 are not stored and read as 0
 0x100   CONTEXT_QPN       RW    0       bits 10:0, the QP of the next context operation
 0x104   CONTEXT_LO        RW    0       context bits 31:0
 0x108   CONTEXT_HI        RW    0       context bits 63:32

@@ -133,6 +133,12 @@ module rsp_regs
     .out(acknowledge_synced)
   );
 
+  // The builder fills the IPv4 total length (bytes 16 and 17) and the UDP length (bytes 38 and 39) of every
+  // packet, so those template bytes are not stored and read as 0.
+  function automatic logic template_stored(input int index);
+    return !(index == 16 || index == 17 || index == 38 || index == 39);
+  endfunction
+
   // read data of the register being accessed
   logic [31:0] template_read;
   logic [31:0] read_value;
@@ -141,7 +147,7 @@ module rsp_regs
     template_read = 32'd0;
     for (int b = 0; b < 4; b++) begin
       for (int i = 0; i < TEMPLATE_BYTES; i++) begin
-        if (4 * int'(access_word) + b == i) begin
+        if (template_stored(i) && (4 * int'(access_word) + b == i)) begin
           template_read[8 * b +: 8] = template_byte[i];
         end
       end
@@ -287,7 +293,9 @@ module rsp_regs
       shadow_index <= '0;
       shadow_word <= 64'd0;
       for (int i = 0; i < TEMPLATE_BYTES; i++) begin
-        template_byte[i] <= 8'd0;
+        if (template_stored(i)) begin
+          template_byte[i] <= 8'd0;
+        end
       end
     end else begin
       if (write_now) begin
@@ -308,7 +316,7 @@ module rsp_regs
         endcase
         for (int b = 0; b < 4; b++) begin
           for (int i = 0; i < TEMPLATE_BYTES; i++) begin
-            if ((register_number == REG_TEMPLATE) & (4 * int'(access_word) + b == i)) begin
+            if (template_stored(i) && (register_number == REG_TEMPLATE) && (4 * int'(access_word) + b == i)) begin
               template_byte[i] <= reg_wdata[8 * b +: 8];
             end
           end
@@ -361,7 +369,9 @@ module rsp_regs
   always_comb begin
     port_config = '0;
     for (int i = 0; i < TEMPLATE_BYTES; i++) begin
-      port_config.header_template[8 * i +: 8] = template_byte[i];
+      if (template_stored(i)) begin
+        port_config.header_template[8 * i +: 8] = template_byte[i];
+      end
     end
     port_config.seed = seed;
     port_config.peer_qp_base = peer_qp_base;

@@ -2,7 +2,7 @@
 module rsp_top
   import rsp_pkg::*;
 #(
-  parameter int NUM_READ_ENGINES = 8
+  parameter int NUM_READ_ENGINES = 4
 ) (
   input  logic core_clk,
   input  logic pkt_clk,
@@ -231,12 +231,17 @@ module rsp_top
     .count_duplicate(count_duplicate)
   );
 
+  // Hold the register port in reset from the halt on, so that no access is taken while the core drains.
+  logic register_reset;
+
+  assign register_reset = core_halt | core_reset;
+
   // registers
   rsp_regs #(
     .NUM_READ_ENGINES(NUM_READ_ENGINES)
   ) u_regs (
     .clk(core_clock),
-    .reset(core_reset),
+    .reset(register_reset),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
