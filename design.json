@@ -63,7 +63,18 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reads",
+      "+test=writes",
+      "+test=atomics",
+      "+test=sequence",
+      "+test=drops",
+      "+test=backpressure +seed=1",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_pkt",
+      "+test=reset_both",
+      "+test=pipeline"
     ]
   },
   "spec": "doc/spec.rst",

@@ -165,6 +165,9 @@ the request enters the request FIFO when its last beat has been taken. For write
 RX_PAYLOAD_BYTES is incremented by the payload length, which is the packet's byte count less the BTH offset, the BTH,
 the RETH if present, the pad count and the 4 ICRC bytes. The payload itself is dropped.
 
+A request packet carries at most 4,096 bytes of payload, the largest MTU. A beat without the first-beat bit that
+arrives outside a packet is discarded without being counted.
+
 ``rx_tready`` falls when the request FIFO is full, and may fall at any time. The ingress takes one beat per
 ``pkt_clk`` cycle while ``rx_tready`` is high, including a packet of one beat in every cycle.
 
@@ -227,7 +230,7 @@ Duplicate requests never change the context or the atomic words.
 ================================ =====================================================================================
 Duplicate                        Response
 ================================ =====================================================================================
-write or send                    ACK with PSN = expected PSN - 1, only for Last, Only or AckReq set; else none
+write or send                    ACK with PSN = expected PSN - 1, for every packet (First and Middle too)
 READ                             the read response again, with the request's PSN, address and length
 atomic, atomic enable set        atomic acknowledge with the request's PSN and the saved original of the shadow index
 atomic, atomic enable clear      NAK 0x62 with the request's PSN

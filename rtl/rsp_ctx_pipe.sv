@@ -503,7 +503,9 @@ module rsp_ctx_pipe
         end else if (class3.read) begin
           produce = 1'b1;
           kind = DESC_READ;
-        end else if (class3.last_only | ack_request3) begin
+        end else begin
+          // Acknowledge every duplicate write or send packet. A requester whose window is full of unacknowledged
+          // first and middle packets resends them without AckReq, and would wait for ever on a coalesced reply.
           produce = 1'b1;
           psn_source = PSN_PREVIOUS;
         end
