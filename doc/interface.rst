@@ -82,7 +82,8 @@ Core reset alone (``core_rst_n`` low)
   ignored while the core is in reset. A ``reg_req`` that is high in the first cycle after the reset ends is served.
   The packet domain keeps running and sends the responses that it already holds, but ``rx_tready`` stays low
   until both FIFO sides are out of reset. A request whose last beat was taken shortly before the reset and had not
-  yet entered the request FIFO is lost. A packet whose last beat is taken after the reset is a request after it.
+  yet entered the request FIFO is lost, and so may be a packet whose last beat is taken while ``core_rst_n`` is low
+  (it is still counted in RX_PACKETS). A packet whose last beat is taken after the reset has ended is always served.
 
 Packet reset alone (``pkt_rst_n`` low)
   The packet domain is reset: ingress state, read engines, ACK generator, packet builder and the pkt-domain counters.
