@@ -35,7 +35,9 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_SDC_FILES := flow/rsp_flow.sdc constraints/rsp_clocks.sdc constraints/rsp_environment.sdc constraints/rsp_at_speed.sdc
 FLOOR_SCRIPTS := flow/pins.tcl flow/pin_order.py flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
 
-.PHONY: synth size floorplan picture global-place place place-timing ci-flow ci-check floorplan-check early \
+CI_BENCH_CHECKS ?= lock,design,bench
+
+.PHONY: ci synth size floorplan picture global-place place place-timing ci-flow ci-check floorplan-check early \
 	model bench $(addprefix place-timing-,$(MODES))
 
 # Fast-corner copy of the macro view under its own library name
@@ -130,3 +132,11 @@ PICTURE := $(BUILD)/rsp_placed_$(VARIANT).png
 picture: place
 	ODB=$(PLACED_ODB) BOXES=$(REPORTS)/outlines.txt $(OPENROAD) flow/layout_boxes.tcl
 	klayout -zz -r flow/layout_picture.py -rd outlines=$(REPORTS)/outlines.txt -rd png=$(PICTURE)
+
+# Test command of the README: the bench, the flow through global placement with its
+# checks, then detailed placement, the early sign-off and the floorplan targets
+ci:
+	signoff run signoff/rsp.toml --only $(CI_BENCH_CHECKS) --out build/signoff-ci-bench -j $(NUM_CORES)
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory floorplan-check
+	signoff run signoff/rsp.toml --early $(PLACED_ODB) --out build/signoff-ci-early -j $(NUM_CORES)

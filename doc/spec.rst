@@ -360,3 +360,110 @@ total                                                       350
 An LVT tree of this size gives about 300 ps, which with the OCC and trunk exceeds the cap (finding R8), so the clock
 script names SLVT cells for the clock buffers and the OCC. The flow's Vt order is LVT, RVT, SLVT, so flops and hold
 buffers are LVT, and SLVT stays well below the 32% limit.
+
+Sizing
+------
+
+The first synthesis set ``NUM_READ_ENGINES``. The plan's estimate was 50,000 cells and 14,300 flops. The caps come
+from the scan limit of 900 flops a chain: 11 chains on ``pkt_clk`` (9,900 flops) and 5 on ``core_clk`` (4,500). The
+30 OCC control flops stay off the chains and are not counted against the caps.
+
+==================== ========= ============= ================= ================= ======================
+NUM_READ_ENGINES     Cells     Area (um2)    core_clk flops    pkt_clk flops     Run
+==================== ========= ============= ================= ================= ======================
+8                    98,671    12,733        4,510             11,222            first synthesis
+4                    87,618    11,407        4,454             9,397             synthesis at 4 engines
+==================== ========= ============= ================= ================= ======================
+
+Each read engine costs about 2,800 cells and 456 flops, mostly its two waiting descriptors. At 8 engines the
+``pkt_clk`` domain exceeds its cap by 1,322 flops, and 5 engines would leave only about 50 flops of margin, so
+``NUM_READ_ENGINES`` is 4, the value nearest the cell estimate and the only one with margin under both caps. The
+design is still 75% above the cell estimate. The estimate left out the width of the ICRC trees, the 64-byte header
+shifters, the payload generator and the enable multiplexers of the wide registers. The locked ceiling is 100,000 cells.
+Four engines carry the egress goal: long reads on four QPs keep the egress at 1,000 beats per 1,000 cycles in the
+workload run.
+
+The ``core_clk`` domain is 46 flops under its cap. To get there, the descriptor carries the NAK syndrome in its data
+field, and the four template bytes that the builder fills for every packet are not stored.
+
+Floorplan
+---------
+
+The outline follows from the synthesized area at 53% utilization and an aspect of about 2.2 to 1, with the long edge
+south. ``flow/floorplan_size.tcl`` derives it and writes ``flow/floorplan_size.mk``:
+
+================================================ ===================
+Item                                             Value
+================================================ ===================
+standard cells, flops counted as SDFH            12,417 um2
+macros, 10 x 16.72 x 42 um                        7,022 um2
+core at 53%                                      36,678 um2
+core, rounded to rows and sites                  283.608 x 129.330 um
+die, with 2.16 um for the pins on each side      287.928 x 133.650 um
+================================================ ===================
+
+The macros form one row along the north edge in five pairs, from west to east: bank 0, bank 1, shadow 0 and 1,
+bank 2, bank 3. Each pair is placed R180 (west) and MX (east), so that both pin edges face the pair's channel and the
+clock, enable and address pins sit at the channel's south end, next to the logic. The channels are 23.3 um wide and
+hold rows with taps, with a 1 um keep-out around every macro. The context pipeline and atomic unit are placed south of
+the macro row, the crossing FIFOs and engines in the middle band, and the ingress and packet builder along the south
+pins.
+
+The south edge carries 1,222 pins on M5 at a pitch of 0.192 um (four M5 tracks), from x = 26.7 to 261.2 um, in the
+order of ``doc/pin_order.csv``: the handshakes and user bits of both buses at the west end, then 64 groups, each with
+``rx_tdata`` byte k, ``rx_tkeep[k]``, ``tx_tdata`` byte k and ``tx_tkeep[k]``. ``flow/pin_order.py`` generates the table
+from the port list and the die, and the pin script places the pins from the same table. The north edge carries the
+140 clock, reset, register and test pins at 0.96 um, with ``scan_clk`` at the centre and ``core_clk`` and ``pkt_clk``
+beside it.
+
+The power grid has M1 and M2 rails, M5 straps (0.12 um every 5.4 um) that cross and join the macros' M4 supply
+stripes, M6 straps (0.288 um every 5.4 um) and M7 straps (0.544 um every 10.8 um), which are the block's supply pins.
+The M6 to M7 vias use a cut pitch of 0.078 um. Nothing is placed or routed above M7.
+
+Test
+----
+
+Every functional flop is a scan flop. Synthesis maps flops to DFFHQN (DFFHQx4, which has no scan twin, is barred),
+and ``flow/scan_swap.tcl`` swaps each for SDFH by odb, with ``scan_en`` on every SE pin. The 16 chains (11 on
+``pkt_clk``, 5 on ``core_clk``, at most 900 flops each) are stitched by location in the project's own odb script,
+because the flow's scan insertion adds no lockup latches. SDFH has only QN, so the chains invert. No chain ends on the
+first stage of a synchronizer. The OCC control flops run on the raw PLL clocks and stay off the chains.
+
+The design has no functional clock gates. The wide registers load only on a handshake, and a gate per group would
+add skew and delay inside the 80 ps and 350 ps clock targets. The only clock gates are the four in the OCCs, each an
+ICG cell behind ``rsp_clock_gate``.
+
+Verification
+------------
+
+The self-checking top-level testbench (``tb/rsp_tb.sv``) was written from the interface document, apart from the RTL,
+and checks every egress frame byte by byte against a transaction-level reference model (``tb/rsp_ref_model.sv``).
+Responses are compared per QP in order, since the order between QPs is free. It runs at the real periods, with
+``core_clk`` and ``pkt_clk`` at 1.25 ns and a phase offset between them and ``scan_clk`` at 10 ns, and each run has a
+watchdog.
+
+=================== ==========================================================================================
+Run                 Contents
+=================== ==========================================================================================
+workload            sustained traffic; ``requests_per_kcycle`` and ``egress_beats_per_kcycle``; review cases R4,
+                    R5 and R10; consecutive requests to different QPs of one bank; the activity for power
+reads               reads at MTUs 256, 1,024 and 4,096, first, middle, last and only packets, pad, zero length,
+                    PSN wrap inside a read
+writes              write and send messages, coalesced ACKs every N packets and at message end, AckReq, N of 0 and 1
+atomics             fetch-add, compare-swap hit and miss, duplicates, atomic enable clear, a shared shadow index,
+                    R1, R6 and R12
+sequence            PSN wrap at 2^24, one NAK per gap, NAK state exit, duplicates of every kind
+drops               ICRC-bad, unsupported and malformed packets, a packet cut by a first beat
+backpressure        random ``tx_tready`` and ingress gaps on both buses
+registers           every register, context and shadow loads and reads, counters, loads against traffic
+reset_core          core reset alone in mid-traffic at the minimum length, access in the first cycle after it
+reset_pkt           packet reset alone, mid-packet on both buses, resynchronization on the first-beat bit
+reset_both          both resets, overlapping, from a random state, swept over each cycle of a crossing
+pipeline            pipeline hazards: QPs 0, 1, 2, 3 and 0, same-QP and same-bank runs, model counterexamples
+=================== ==========================================================================================
+
+The limit of 8 core cycles from the request FIFO to the descriptor FIFO is checked by an assertion in
+``rsp_ctx_pipe``, which compares a cycle stamp carried through the pipeline at every descriptor write. The two-cycle
+rule for one bank is measured by the figure ``same_bank_requests_per_kcycle`` (500 expected).
+
+The replay rules and the pipeline were model-checked in Murphi before the RTL was complete (see the models document).
