@@ -141,4 +141,5 @@ These cases were found by reading the plan and the requirements after the first 
      - The guarantee is replaced by the real rule: dispatch is in order and blocks every QP while the head
        descriptor's target has no room or no engine is free. The interface states the rule and the resulting
        backpressure.
-     - ``+test=workload`` (long read followed by acknowledgements on one QP, with other QPs behind it)
+     - ``+test=pipeline`` (acknowledgements and a duplicate behind a long read of the same QP, with other QPs
+       behind them)
