@@ -15,6 +15,8 @@ STAMP_DIR := $(BUILD)/stamps/$(VARIANT)
 RESULTS := $(BUILD)/results/asap7/rsp/$(VARIANT)
 REPORTS := $(BUILD)/checks/$(VARIANT)
 PLACED_ODB := $(RESULTS)/3_place.odb
+FINAL_ODB := $(RESULTS)/6_final.odb
+FINAL_GDS := $(RESULTS)/6_final.gds
 export STAMP_DIR
 $(shell mkdir -p $(REPORTS) $(STAMP_DIR))
 
@@ -26,6 +28,9 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
 	FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) DESIGN_JSON=$(DESIGN_JSON) \
 	FLOORPLAN_SIZE=$(FLOORPLAN_SIZE) DONT_USE_CELLS='$(DONT_USE)'
+# The back end reads its own settings on top of the flow's
+ORFS_BACK := $(subst flow/config.mk,flow/backend.mk,$(ORFS))
+BACK_SETTINGS := flow/config.mk flow/backend.mk flow/global_connect.tcl
 OPENROAD := openroad -no_splash -threads $(NUM_CORES) -exit
 STAGE := STAMP_SETTINGS="$(VARIANT) $(DESIGN_JSON) $(DONT_USE)" flow/stage.sh
 MODES := func shift capture
@@ -35,10 +40,10 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_SDC_FILES := flow/rsp_flow.sdc constraints/rsp_clocks.sdc constraints/rsp_environment.sdc constraints/rsp_at_speed.sdc
 FLOOR_SCRIPTS := flow/pins.tcl flow/pin_order.py flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
 
-CI_BENCH_CHECKS ?= lock,design,bench
+CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci synth size floorplan picture global-place place place-timing ci-flow ci-check floorplan-check early \
-	model bench $(addprefix place-timing-,$(MODES))
+.PHONY: ci synth size floorplan picture picture-final global-place place scan place-timing ci-flow ci-check floorplan-check early \
+	model bench $(addprefix place-timing-,$(MODES)) cts grt route fill final gds grt-timing $(addprefix grt-timing-,$(MODES)) final-timing $(FINAL_TIMING)
 
 # Fast-corner copy of the macro view under its own library name
 FAST_MACRO_LIB := $(BUILD)/views/fakeram_256x64_fast.lib
@@ -82,18 +87,78 @@ global-place: floorplan
 		$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place: global-place
-	$(STAGE) place $(PLACED_ODB) "$(STAMP_DIR)/global-place.sha flow/config.mk flow/global_connect.tcl" \
-		$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	@echo "placed database: $(PLACED_ODB)"
+	$(STAGE) place $(RESULTS)/3_5_place_dp.odb "$(STAMP_DIR)/global-place.sha flow/config.mk flow/global_connect.tcl" \
+		$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
+
+# Scan chains, stitched on the placed design
+# The stitched database is also the flow's hand-off to the clock tree.
+SCAN_ODB := $(RESULTS)/3_6_scan.odb
+scan: place
+	$(STAGE) scan $(SCAN_ODB) "$(STAMP_DIR)/place.sha flow/scan_chains.tcl" \
+		env PLACED_IN=$(RESULTS)/3_5_place_dp.odb PLACED_OUT=$(SCAN_ODB) \
+		CHAIN_TABLE=$(REPORTS)/scan_chains.csv CHAIN_SUMMARY=$(REPORTS)/scan_chains.txt \
+		$(OPENROAD) flow/scan_chains.tcl
+	cp $(SCAN_ODB) $(PLACED_ODB)
+	@echo "placed database with scan chains: $(PLACED_ODB)"
+
+# Clock tree, with timing repair in its hook
+cts: scan
+	$(STAGE) cts $(RESULTS)/4_cts.odb \
+		"$(STAMP_DIR)/scan.sha $(BACK_SETTINGS) flow/clock_prepare.tcl flow/post_cts.tcl $(FLOW_SDC_FILES)" \
+		$(ORFS_BACK) do-4_1_cts do-4_cts
+
+# Global routing with repair; read the congestion and worst paths here
+grt: cts
+	$(STAGE) grt $(RESULTS)/5_1_grt.odb "$(STAMP_DIR)/cts.sha $(BACK_SETTINGS)" \
+		$(ORFS_BACK) do-5_1_grt
+
+# Detailed routing on M2 to M7 with antenna repair
+route: grt
+	$(STAGE) route $(RESULTS)/5_2_route.odb "$(STAMP_DIR)/grt.sha $(BACK_SETTINGS)" \
+		$(ORFS_BACK) do-5_2_route
+
+# Filler cells
+fill: route
+	$(STAGE) fill $(RESULTS)/5_route.odb "$(STAMP_DIR)/route.sha $(BACK_SETTINGS)" \
+		$(ORFS_BACK) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final report and database
+final: fill
+	$(STAGE) final $(FINAL_ODB) "$(STAMP_DIR)/fill.sha $(BACK_SETTINGS)" \
+		$(ORFS_BACK) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# GDS
+gds: final
+	$(STAGE) gds $(FINAL_GDS) "$(STAMP_DIR)/final.sha $(BACK_SETTINGS)" \
+		$(ORFS_BACK) do-gds
 
 # Placed timing at SS, one session a mode
 place-timing: $(addprefix place-timing-,$(MODES))
 	@cat $(addprefix $(REPORTS)/place_timing_,$(addsuffix .summary,$(MODES)))
 
-$(addprefix place-timing-,$(MODES)): place-timing-%: place
+$(addprefix place-timing-,$(MODES)): place-timing-%: scan
 	$(STAGE) place-timing-$* $(REPORTS)/place_timing_$*.summary \
-		"$(STAMP_DIR)/place.sha $(SDC_FILES) flow/place_timing.tcl flow/read_slow.tcl" \
+		"$(STAMP_DIR)/scan.sha $(SDC_FILES) flow/place_timing.tcl scripts/read_corner.tcl" \
 		env MODE=$* ODB=$(PLACED_ODB) REPORT_DIR=$(REPORTS) $(OPENROAD) flow/place_timing.tcl
+
+# Timing at global route at SS, one session a mode
+$(addprefix grt-timing-,$(MODES)): grt-timing-%: grt
+	$(STAGE) grt-timing-$* $(REPORTS)/grt_timing_$*.summary \
+		"$(STAMP_DIR)/grt.sha $(SDC_FILES) flow/place_timing.tcl scripts/read_corner.tcl" \
+		env STAGE=grt MODE=$* ODB=$(RESULTS)/5_1_grt.odb REPORT_DIR=$(REPORTS) $(OPENROAD) flow/place_timing.tcl
+
+grt-timing: $(addprefix grt-timing-,$(MODES))
+	@cat $(addprefix $(REPORTS)/grt_timing_,$(addsuffix .summary,$(MODES)))
+
+# Timing of the final layout with its extracted parasitics, each mode and corner
+FINAL_TIMING := $(foreach mode,$(MODES),$(addprefix final-timing-$(mode)-,ss ff))
+$(FINAL_TIMING): final-timing-%: final
+	env STAGE=final MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) ODB=$(FINAL_ODB) \
+		SPEF=$(RESULTS)/6_final.spef REPORT_DIR=$(REPORTS) openroad -no_splash -threads 1 -exit flow/place_timing.tcl \
+		> $(REPORTS)/final_timing_$(subst -,_,$*).log 2>&1 || { tail -3 $(REPORTS)/final_timing_$(subst -,_,$*).log; exit 1; }
+
+final-timing: $(FINAL_TIMING)
+	@cat $(REPORTS)/final_timing_*.summary
 
 # Continuous integration: the flow through global placement, then the checks
 ci-flow: global-place
@@ -110,14 +175,14 @@ ci-check:
 		| tee $(REPORTS)/ci_check_grid.log
 
 # Floorplan and scan targets on the placed design
-floorplan-check: place
+floorplan-check: scan
 	CHECK_STAGE=floorplan ODB=$(RESULTS)/2_floorplan.odb CONFIG=flow/config.mk \
 		$(OPENROAD) flow/floorplan_check.tcl 2>&1 | tee $(REPORTS)/floorplan_check_floorplan.log
 	CHECK_STAGE=placed ODB=$(PLACED_ODB) CONFIG=flow/config.mk \
 		$(OPENROAD) flow/floorplan_check.tcl 2>&1 | tee $(REPORTS)/floorplan_check_placed.log
 
 # Constraints and taps before routing
-early: place
+early: scan
 	signoff run signoff/rsp.toml --early $(PLACED_ODB)
 
 # Protocol models and bench
@@ -129,9 +194,15 @@ bench:
 
 # Layout picture of the placed design
 PICTURE := $(BUILD)/rsp_placed_$(VARIANT).png
-picture: place
+picture: scan
 	ODB=$(PLACED_ODB) BOXES=$(REPORTS)/outlines.txt $(OPENROAD) flow/layout_boxes.tcl
 	klayout -zz -r flow/layout_picture.py -rd outlines=$(REPORTS)/outlines.txt -rd png=$(PICTURE)
+
+# Layout picture of the final design
+FINAL_PICTURE := $(BUILD)/rsp_final_$(VARIANT).png
+picture-final: final
+	ODB=$(FINAL_ODB) BOXES=$(REPORTS)/outlines_final.txt $(OPENROAD) flow/layout_boxes.tcl
+	klayout -zz -r flow/layout_picture.py -rd outlines=$(REPORTS)/outlines_final.txt -rd png=$(FINAL_PICTURE)
 
 # Test command of the README: the bench, the flow through global placement with its
 # checks, then detailed placement, the early sign-off and the floorplan targets
@@ -140,3 +211,68 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory floorplan-check
 	signoff run signoff/rsp.toml --early $(PLACED_ODB) --out build/signoff-ci-early -j $(NUM_CORES)
+
+# DFT and reset checks
+# CHECK_NETLIST is synth, final, a netlist or a database, and by default the final
+# netlist unless it is older than the synthesized one. The scan flush takes the
+# final netlist, or the furthest stitched stage before it, unless SCAN_NETLIST
+# names another.
+CHECK_NETLIST ?= auto
+SCAN_NETLIST ?= final
+
+.PHONY: reset-xcheck occ-pulses scan-flush
+
+reset-xcheck:
+	tests/reset_xcheck.sh $(CHECK_NETLIST)
+
+occ-pulses:
+	tests/occ_pulses_top.sh $(CHECK_NETLIST)
+
+scan-flush:
+	tests/scan_flush.sh $(SCAN_NETLIST)
+
+# Sign-off
+# The command judges the final layout, and the project's own checks cover the
+# targets that it does not measure. Every check runs, and any failure fails.
+FINAL_SPEF := $(RESULTS)/6_final.spef
+CORNER_NAMES := ss tt ff
+CLOCK_TREE_CHECKS := $(foreach mode,$(MODES),$(addprefix clock-tree-$(mode)-,$(CORNER_NAMES)))
+OPENROAD_ONE := openroad -no_splash -threads 1 -exit
+
+.PHONY: signoff own-checks floorplan-final clock-tree cell-count slvt-share occ-pulses-rtl $(CLOCK_TREE_CHECKS)
+
+signoff: gds
+	status=0; \
+	signoff run signoff/rsp.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: cell-count floorplan-final clock-tree slvt-share occ-pulses-rtl occ-pulses scan-flush reset-xcheck
+
+# Cell count against the specification's estimate, and the SLVT share
+cell-count:
+	CHECK=cells ODB=$(FINAL_ODB) REPORT=$(REPORTS)/cell_count.txt $(OPENROAD_ONE) scripts/cell_mix.tcl
+
+slvt-share:
+	CHECK=slvt ODB=$(FINAL_ODB) REPORT=$(REPORTS)/slvt_share.txt $(OPENROAD_ONE) scripts/cell_mix.tcl
+
+# Utilization, aspect, pins, macros, keep-outs, chains and layers of the final layout
+floorplan-final:
+	CHECK_STAGE=final ODB=$(FINAL_ODB) CONFIG=flow/config.mk \
+		$(OPENROAD_ONE) flow/floorplan_check.tcl 2>&1 | tee $(REPORTS)/floorplan_check_final.log
+
+# Skew and insertion delay of both fast clocks' domains, each mode and corner
+clock-tree: $(CLOCK_TREE_CHECKS)
+	cat $(foreach check,$(CLOCK_TREE_CHECKS),$(REPORTS)/$(subst -,_,$(check)).txt)
+
+$(CLOCK_TREE_CHECKS): clock-tree-%:
+	rm -f $(REPORTS)/clock_tree_$(subst -,_,$*).txt
+	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) \
+		REPORT=$(REPORTS)/clock_tree_$(subst -,_,$*).txt \
+		$(OPENROAD_ONE) scripts/clock_tree.tcl > $(REPORTS)/clock_tree_$(subst -,_,$*).log 2>&1 \
+		|| { tail -3 $(REPORTS)/clock_tree_$(subst -,_,$*).log; exit 1; }
+	cat $(REPORTS)/clock_tree_$(subst -,_,$*).txt
+
+# OCC pulse count of the controller alone
+occ-pulses-rtl:
+	tests/occ_pulses.sh
