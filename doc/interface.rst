@@ -206,20 +206,31 @@ DMA length ``L`` takes ``n = max(1, ceil(L / MTU))`` response packets.
 
 Expected requests clear the NAK state and then act as follows.
 
-==================================== ========================================================== ====================
-Request                              Context update                                             Response
-==================================== ========================================================== ====================
-write or send First or Middle        PSN + 1, count + 1; count cleared if a response is sent    ACK if the new count
-                                                                                                reaches ``N`` or
-                                                                                                AckReq is set
-write or send Last or Only           PSN + 1, MSN + 1, count 0                                  ACK
-READ                                 PSN + n, MSN + 1, count 0                                  read response
-FetchAdd, atomic enable set          PSN + 1, MSN + 1, count 0; target + add; saved = old      atomic acknowledge
-                                     target
-CmpSwap, atomic enable set           PSN + 1, MSN + 1, count 0; target = swap if target equals atomic acknowledge
-                                     compare; saved = old target
-atomic, atomic enable clear          count 0                                                    NAK 0x62
-==================================== ========================================================== ====================
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Request
+     - Context update
+     - Response
+   * - write or send First or Middle
+     - PSN + 1, count + 1; count cleared if a response is sent
+     - ACK if the new count reaches ``N`` or AckReq is set
+   * - write or send Last or Only
+     - PSN + 1, MSN + 1, count 0
+     - ACK
+   * - READ
+     - PSN + n, MSN + 1, count 0
+     - read response
+   * - FetchAdd, atomic enable set
+     - PSN + 1, MSN + 1, count 0; target + add; saved = old target
+     - atomic acknowledge
+   * - CmpSwap, atomic enable set
+     - PSN + 1, MSN + 1, count 0; target = swap if target equals compare; saved = old target
+     - atomic acknowledge
+   * - atomic, atomic enable clear
+     - count 0
+     - NAK 0x62
 
 Requests ahead of the expected PSN: if the NAK state is clear, a NAK with syndrome 0x60 (PSN sequence error) is sent
 with the expected PSN, the NAK state is set and the count is cleared. If the NAK state is already set, the request is

@@ -86,14 +86,14 @@ Minimum reset length
 Each reset must stay low for at least 32 cycles of both ``core_clk`` and ``pkt_clk``. The longest chain that a reset
 must complete before it is released is the core halt:
 
-================================================================ ===================
-Step                                                             core_clk cycles
-================================================================ ===================
-synchronization of ``core_rst_n`` (two stages, plus one for phase) 3
-pipeline drain and posted-write drain                            10
-``core_reset`` held for the synchronous clear of every register  1
-margin for the release to be seen after the clear                2
-================================================================ ===================
+==================================================================== ===================
+Step                                                                 core_clk cycles
+==================================================================== ===================
+synchronization of ``core_rst_n`` (two stages, plus one for phase)   3
+pipeline drain and posted-write drain                                10
+``core_reset`` held for the synchronous clear of every register      1
+margin for the release to be seen after the clear                    2
+==================================================================== ===================
 
 That is 16 cycles. The crossing sides of the other domain see the reset after three of their own cycles and must
 hold their pointers at zero for at least one cycle while both sides are in reset. Doubling the 16 cycles covers a
