@@ -1586,6 +1586,12 @@ module rsp_tb;
         measure_requests(700, rate);
         report_figure((distance == 1) ? "back_to_back_same_qp_requests_per_kcycle" :
                       $sformatf("r5_distance_%0d_requests_per_kcycle", distance), rate, 1);
+
+        // Fail a rate clearly below one request a cycle, and leave the goal of 990 to the figure
+        if (rate < 980)
+          fail($sformatf("R5: %0d requests per 1,000 cycles %s, expected one a cycle", int'(rate),
+                         (distance == 1) ? "back to back on one QP" :
+                         $sformatf("with bank revisits at distance %0d", distance)));
         `POLL(rx_queue.size() == 0)
       end
       for (int i = 0; i < 1100; i++) begin
@@ -1593,8 +1599,46 @@ module rsp_tb;
       end
       measure_requests(700, rate);
       report_figure("same_bank_requests_per_kcycle", rate, 0);
-      if (rate < 450 || rate > 560) $display("NOTE same-bank rate %0d differs from the expected 500", int'(rate));
+      if (rate < 480 || rate > 520)
+        fail($sformatf("R5: %0d requests per 1,000 cycles to different QPs of one bank, expected 500", int'(rate)));
       wait_idle("R5");
+
+      // A shadow operation reads no context macro, so it takes its own slot and no drain slot
+      phase("shadow reads among back-to-back requests");
+      begin
+        int index;
+        int operations;
+        longint unsigned start_count;
+        bit measuring;
+        index = model.context_word[qps[0]][63:56];
+        reg_write32(ADDR_CONTEXT_QPN, qps[0] + 8);
+        reg_write32(ADDR_SHADOW_INDEX, index);
+        for (int i = 0; i < 2800; i++) send_single(make_request(OP_WRITE_MIDDLE, qps[0], $urandom_range(4, 0)));
+        repeat (200) @(negedge core_clk);
+        operations = 0;
+        measuring = 1;
+        start_count = rx_accepted_single;
+        fork
+          begin
+            repeat (2000) @(negedge core_clk);
+            measuring = 0;
+          end
+          while (measuring) begin
+            reg_write32(ADDR_SHADOW_COMMAND, 3);
+            operations++;
+          end
+        join
+        rate = real'(rx_accepted_single - start_count + operations) * 1000.0 / 2000.0;
+        $display("[%0t] %0d shadow reads and %0d requests in 2,000 cycles", $time, operations,
+                 rx_accepted_single - start_count);
+        report_figure("requests_and_shadow_reads_per_kcycle", rate, 0);
+        if (operations < 40) fail($sformatf("only %0d shadow reads completed among requests", operations));
+        if (rate < 980)
+          fail($sformatf("%0d requests and shadow reads per 1,000 cycles, expected one a cycle", int'(rate)));
+        reg_expect(ADDR_SHADOW_LO, model.target_word[index][31:0], "SHADOW_LO after reads among requests");
+        reg_expect(ADDR_SHADOW_HI, model.target_word[index][63:32], "SHADOW_HI after reads among requests");
+      end
+      wait_idle("shadow reads among requests");
       set_coalesce(16);
 
       // Long reads with write-only messages on another QP
@@ -1642,7 +1686,6 @@ module rsp_tb;
       common_setup(qps, 0, 2, 8);
       for (int m = 0; m <= 7; m++) begin
         int mtu;
-        if (!(m inside {0, 2, 4, 1, 7})) continue;
         phase($sformatf("MTU register %0d", m));
         wait_idle("MTU change");
         set_mtu(m);
@@ -1668,6 +1711,21 @@ module rsp_tb;
       send(make_request(OP_READ, qps[1], 0, 3 * 256), 42);
       send(make_request(OP_READ, qps[0], 0, 10), 42);
       wait_idle("PSN wrap");
+
+      // Take the packet count through each carry of its increment, with a send behind each read to check the
+      // expected PSN that the read left
+      phase("read packet counts of 2^k - 1 MTUs and a remainder");
+      for (int k = 1; k <= 7; k++) begin
+        int q;
+        int mtu;
+        mtu = model.mtu_bytes();
+        q = qps[k % 6];
+        send_single(make_request(OP_READ, q, 0, ((1 << k) - 1) * mtu + $urandom_range(mtu - 1, 1)));
+        send_single(make_request(OP_SEND_ONLY, q, 4));
+        send_single(make_request(OP_READ, q, 0, (1 << k) * mtu));
+        send_single(make_request(OP_SEND_ONLY, q, 4));
+      end
+      wait_idle("packet counts");
 
       // Different port settings
       phase("port settings");
@@ -2052,6 +2110,15 @@ module rsp_tb;
       send(make_request(OP_SEND_ONLY, qps[3], 0), 0);
       wait_idle("offset 88 and 0");
 
+      phase("every BTH offset");
+      for (int offset = 0; offset <= 88; offset++) begin
+        op_e op;
+        op = (offset % 3 == 0) ? OP_FETCH_ADD : (offset % 3 == 1) ? OP_READ : OP_WRITE_FIRST;
+        send(make_request(op, qps[offset % 4], offset % 70, 40), offset);
+        if (offset % 8 == 7) send(make_request(OP_WRITE_LAST, qps[offset % 4], 64 - offset % 64), 88 - offset);
+      end
+      wait_idle("every BTH offset");
+
       phase("short packets");
       begin
         op_e ops[$];
@@ -2270,6 +2337,55 @@ module rsp_tb;
       reg_write32(ADDR_SHADOW_COMMAND, 32'h102);
       reg_expect(ADDR_CONTEXT_LO, 32'h12345678, "CONTEXT_LO after an unlisted command");
       check_state("unlisted commands");
+
+      // Start each command within a cycle of the end of the one before it
+      phase("context and shadow commands back to back");
+      for (int round = 0; round < 4; round++) begin
+        bit [63:0] context_value;
+        bit [63:0] target_value;
+        bit [31:0] ignored;
+        int qpn;
+        int other;
+        int index;
+        bit immediate;
+        qpn = qps[round];
+        other = qps[round + 4];
+        index = 51 * (round + 1);
+        immediate = round % 2;
+        context_value = make_context($urandom(), $urandom(), 0, 0, 0, 0);
+        target_value = random64();
+
+        // Load a context, then read a saved original
+        reg_write32(ADDR_SHADOW_INDEX, index);
+        reg_write32(ADDR_CONTEXT_QPN, qpn);
+        reg_write32(ADDR_CONTEXT_LO, context_value[31:0]);
+        reg_write32(ADDR_CONTEXT_HI, context_value[63:32]);
+        reg_write32(ADDR_CONTEXT_COMMAND, 1);
+        reg_access(1, ADDR_SHADOW_COMMAND, 4, ignored, immediate);
+        model.context_word[qpn] = context_value;
+        requester_psn[qpn] = context_value[23:0];
+        reg_expect(ADDR_SHADOW_LO, model.saved_word[index][31:0], "SHADOW_LO read just after a context load");
+        reg_expect(ADDR_SHADOW_HI, model.saved_word[index][63:32], "SHADOW_HI read just after a context load");
+
+        // Load a target word, then read the context
+        reg_write32(ADDR_SHADOW_LO, target_value[31:0]);
+        reg_write32(ADDR_SHADOW_HI, target_value[63:32]);
+        reg_write32(ADDR_SHADOW_COMMAND, 1);
+        reg_access(1, ADDR_CONTEXT_COMMAND, 2, ignored, immediate);
+        model.target_word[index] = target_value;
+        reg_expect(ADDR_CONTEXT_LO, context_value[31:0], "CONTEXT_LO read just after a target load");
+        reg_expect(ADDR_CONTEXT_HI, context_value[63:32], "CONTEXT_HI read just after a target load");
+
+        // Read another context, then the target word
+        reg_write32(ADDR_CONTEXT_QPN, other);
+        reg_write32(ADDR_CONTEXT_COMMAND, 2);
+        reg_access(1, ADDR_SHADOW_COMMAND, 3, ignored, immediate);
+        reg_expect(ADDR_SHADOW_LO, target_value[31:0], "SHADOW_LO read just after a context read");
+        reg_expect(ADDR_SHADOW_HI, target_value[63:32], "SHADOW_HI read just after a context read");
+        reg_expect(ADDR_CONTEXT_LO, model.context_word[other][31:0], "CONTEXT_LO before a target read");
+        reg_expect(ADDR_CONTEXT_HI, model.context_word[other][63:32], "CONTEXT_HI before a target read");
+      end
+      check_state("commands back to back");
 
       phase("counters while counting");
       set_mtu(4);
