@@ -276,3 +276,16 @@ $(CLOCK_TREE_CHECKS): clock-tree-%:
 # OCC pulse count of the controller alone
 occ-pulses-rtl:
 	tests/occ_pulses.sh
+
+# Hand-off views of the routed partition, each corner's timing view in an OpenROAD session of its own
+HANDOFF := build/handoff
+handoff:
+	test -f $(RESULTS)/6_final.odb -a -f $(RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF)
+	for corner in SS TT FF; do \
+		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) FINAL_ODB=$(RESULTS)/6_final.odb FLOW_HOME=$(FLOW_HOME) \
+			$(OPENROAD) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/handoff_$$corner.log; \
+		grep -q "views written" $(HANDOFF)/handoff_$$corner.log; \
+	done
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/rsp.gds
+	cp constraints/*.sdc doc/pin_order.csv $(HANDOFF)/

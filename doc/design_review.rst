@@ -143,3 +143,11 @@ These cases were found by reading the plan and the requirements after the first 
        backpressure.
      - ``+test=pipeline`` (acknowledgements and a duplicate behind a long read of the same QP, with other QPs
        behind them)
+   * - S5
+     - Found while writing the RTL: a stream of single-packet messages, each producing a descriptor. The grant holds
+       a descriptor credit for the six pipeline cycles and the five or six cycles of the FIFO's pointer round trip,
+       which eight entries cannot cover: 727 requests per 1,000 cycles, measured on the pipeline and its FIFO alone.
+     - major
+     - None yet. Sixteen entries give 1,000 but cost about 1,320 ``core_clk`` flops, over the 4,500 cap. The workload
+       of the goal (coalesced acknowledgements) reaches 999. Open.
+     - measurement of the pipeline with its FIFO; listed in the README

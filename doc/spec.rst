@@ -467,3 +467,11 @@ The limit of 8 core cycles from the request FIFO to the descriptor FIFO is check
 rule for one bank is measured by the figure ``same_bank_requests_per_kcycle`` (500 expected).
 
 The replay rules and the pipeline were model-checked in Murphi before the RTL was complete (see the models document).
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in the README. Every bench run, the test-mode bench, the OCC
+pulse count, the four-state reset run and the scan flush pass on it, and the benches cover 99.7% of its lines and
+99.1% of its branches. A later RTL change needs a reason from a report, a review finding or a failing test, written
+in its commit message.

@@ -34,6 +34,8 @@ set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE_WELLTAP" && $stage eq "floorplan"} continue
+  # Filler and decap cells only fill the rows left over
+  if {[$master getType] eq "CORE_SPACER"} continue
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
@@ -242,7 +244,7 @@ if {$stitched == 0} {
     set clocks {}
     while {[set flop [next_scan_flop $net]] ne "NULL" && $length <= $scan} {
       incr length
-      dict set clocks [dict get $domain [$flop getName]] 1
+      dict set clocks [dict get $domain [string map {\\ {}} [$flop getName]]] 1
       set net [[$flop findITerm QN] getNet]
     }
     incr chains

@@ -9,7 +9,7 @@ set die [$block getDieArea]
 puts $fp "die die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] eq "CORE_WELLTAP"} continue
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
   set box [$inst getBBox]
   set name [string map {\\ {}} [$inst getName]]
   set unit [expr {[$master isBlock] ? "macro" : [lindex [split $name /] 0]}]

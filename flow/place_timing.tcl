@@ -1,14 +1,37 @@
-# Placed timing at the slow corner, one mode
+# Timing of one mode at one corner, placed, globally routed or final
 
 set mode $::env(MODE)
-source flow/read_slow.tcl
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
+source scripts/read_corner.tcl
+read_corner $corner
 read_db $::env(ODB)
+
+# Read the mode, after the tree with propagated clocks
+# Placed and globally routed designs take the flow's estimates, the final one
+# its extracted parasitics.
+if {$stage ne "place"} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/rsp_$mode.sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+switch $stage {
+  place {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    estimate_parasitics -placement
+  }
+  grt {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+  }
+  final {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(SPEF)
+  }
+}
 
 # Write the reports
-set prefix $::env(REPORT_DIR)/place_timing_$mode
+set prefix $::env(REPORT_DIR)/${stage}_timing_${mode}[expr {$corner eq "ss" ? "" : "_$corner"}]
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $prefix.paths
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $prefix.paths
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical
@@ -18,7 +41,9 @@ check_setup -verbose > $prefix.setup
 set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set lines [list [format "mode %-8s SS  WNS %9.1f ps  TNS %12.1f ps  hold WNS %8.1f ps" $mode $wns $tns $hold]]
+set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+set lines [list [format "%s mode %-8s %s  WNS %9.1f ps  TNS %12.1f ps  hold WNS %8.1f ps  hold TNS %10.1f ps" \
+  $stage $mode [string toupper $corner] $wns $tns $hold $hold_tns]]
 foreach group {core_clk pkt_clk scan_clk} {
   set paths [find_timing_paths -path_delay max -path_group $group -group_path_count 1]
   if {[llength $paths]} {

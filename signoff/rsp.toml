@@ -40,3 +40,64 @@ reason = "scan flops are swapped in after synthesis, and the 16 chains are stitc
 top = "rsp_test_mode_tb"
 files = ["tests/rsp_test_mode_tb.sv"]
 plusargs = ["+seed=1"]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "pkt_rst_n"]
+to = ["u_reset_control.u_core_reset_sync.stage", "u_reset_control.u_core_reset_pkt_sync.stage", "u_reset_control.u_pkt_reset_sync.stage", "u_reset_control.u_pkt_reset_core_sync.stage"]
+reason = "both resets are outside pins, each synchronized in its own domain and in the other one"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_request_fifo.write_gray", "u_request_fifo.read_gray", "u_request_fifo.read_pointer[3]", "u_descriptor_fifo.write_gray", "u_descriptor_fifo.read_gray", "u_descriptor_fifo.read_pointer[3]"]
+reason = "Gray pointers of the request and descriptor FIFOs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.counter_request", "u_pkt_counters.counter_acknowledge"]
+reason = "request and acknowledge of the four-phase counter handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_occ_core.pll_closed", "u_occ_pkt.pll_closed"]
+reason = "an OCC's PLL gate seen closed on scan_clk before the scan gate opens"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["test_capture_core", "test_capture_pkt"]
+to = ["u_occ_core.u_control_sync.stage", "u_occ_pkt.u_control_sync.stage"]
+reason = "static capture enables from test pins, synchronized by each OCC"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_request_fifo.storage", "u_descriptor_fifo.storage"]
+to = ["u_request_fifo.read_data", "u_descriptor_fifo.read_data"]
+reason = "FIFO words, read under the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pkt_counters.counter_value", "u_regs.counter_select"]
+reason = "counter select and value, held steady while the synchronized request or acknowledge is high"
+
+[[crossing]]
+scheme = "static"
+from = ["u_regs.partition_key", "u_regs.template_byte", "u_regs.peer_qp_base", "u_regs.seed", "u_regs.mtu_log2"]
+reason = "packet-domain settings, changed only while no request or response is in flight (interface, Where requests meet)"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ctx_pipe.u_atomic.base_saved5[21]", "u_descriptor_fifo.read_data[68]", "u_egress.g_engine[*].u_read_engine.waiting", "u_egress.g_engine[2].u_read_engine.request[127]", "u_request_fifo.read_data[136]", "u_rx_align.coarse_data[324]", "u_rx_align.header[49]", "u_rx_align.held_data", "u_rx_align.skid_data[24]", "u_request_fifo.storage", "u_descriptor_fifo.storage"]
+to = ["scan_out"]
+reason = "last flops of the scan chains; scan_out is read only in shift, when those flops run on scan_clk"
+
+# outputs and inputs left constant or unread by the interface
+[[allow]]
+what = "constant_output"
+names = ["tx_tuser[0]", "tx_tuser[2]", "tx_tuser[4]", "tx_tuser[6]", "tx_tuser[9]", "tx_tuser[10]", "tx_tuser[11]", "tx_tuser[12]", "tx_tuser[13]", "tx_tuser[14]", "tx_tuser[15]", "tx_tuser[16]", "tx_tuser[17]", "tx_tuser[18]", "tx_tuser[19]", "tx_tuser[20]", "tx_tuser[21]", "tx_tuser[22]", "tx_tuser[23]", "tx_tuser[24]", "tx_tuser[25]", "tx_tuser[26]", "tx_tuser[27]", "tx_tuser[28]", "tx_tuser[29]", "tx_tuser[30]", "tx_tuser[31]"]
+reason = "tx_tuser[31:9] are 0, and the BTH offset in bits 6:0 is always 42, whose bits 0, 2, 4 and 6 are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["rx_tuser[9]", "rx_tuser[10]", "rx_tuser[11]", "rx_tuser[12]", "rx_tuser[13]", "rx_tuser[14]", "rx_tuser[15]", "rx_tuser[16]", "rx_tuser[17]", "rx_tuser[18]", "rx_tuser[19]", "rx_tuser[20]", "rx_tuser[21]", "rx_tuser[22]", "rx_tuser[23]", "rx_tuser[24]", "rx_tuser[25]", "rx_tuser[26]", "rx_tuser[27]", "rx_tuser[28]", "rx_tuser[29]", "rx_tuser[30]", "rx_tuser[31]", "reg_addr[0]", "reg_addr[1]"]
+reason = "rx_tuser[31:9] are ignored by the interface, and registers are 32-bit words, so address bits 1:0 are ignored"

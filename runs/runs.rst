@@ -1,0 +1,19 @@
+Runs
+====
+
+Each row is one run of the flow on this machine at 8 threads. Timing is at SS: ideal clocks and placement
+parasitics up to placement, propagated clocks and global-route estimates at global route, and extracted parasitics
+after detailed routing. WNS and TNS are the worst over the func and capture modes (shift has over 500 ps of slack in
+every run). Hold is the worst hold slack of the three modes, at FF where the run reached it. Overflow is that of the
+last routing step reached. Area is the standard cell area without fill, taps and decaps.
+
+================== ============= ========== ========== ========== ================ ======= ========== ============================
+Run                Stage reached WNS (ps)   TNS (ps)   Hold (ps)  Overflow         DRC     Area (um2) Record
+================== ============= ========== ========== ========== ================ ======= ========== ============================
+8 engines          placement     +11.2      0          n/r        n/r              n/r     12,733     place_4_engines.rst
+4 engines          placement     +38.8      0          +34.1      0.27% of tiles   n/r     11,407     place_4_engines.rst
+first full run     GDS           +3.0       0          +7.6       0                0       13,523     first_full_run.rst
+================== ============= ========== ========== ========== ================ ======= ========== ============================
+
+n/r: not recorded. The 8-engine run was placed once and dropped for its flop count. The 4-engine placement passed
+``make ci-flow`` (no unconstrained endpoint, no empty constraint, legal macros, every supply pin connected).
