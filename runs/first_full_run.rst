@@ -1,59 +1,61 @@
-First full run
-==============
+First full run to GDS
+=====================
 
-``make signoff -j 8`` rebuilt the partition from the placed database of the four-engine run: 16 scan chains stitched
-by location, the OCCs placed at their domains' centroids, the clock tree with SLVT buffers and clock wire modelled on
-M5, global and detailed routing on M2 to M7, fill and GDS. It then ran every check of ``signoff run
-signoff/rsp.toml`` in func, shift and capture at SS, TT and FF with extracted parasitics, and the project's own
-scripts. Detailed routing took 56 minutes and ended with 0 violations. The run's verdict was SIGNOFF FAIL.
+The placed database at four read engines was taken through scan stitching, the clock tree, global and detailed
+routing, fill and GDS (``make gds``, 8 threads), and ``make signoff`` was run once on the result.
 
-Figures from ``build/signoff/rsp/report.json`` (sign-off's own extraction):
+.. image:: rsp_final.png
 
-==================================== ======================= ======================= =======================
-Figure                               func                    capture                 shift
-==================================== ======================= ======================= =======================
-setup slack SS / TT / FF (ps)        +3.0 / +218.0 / +303.5  +3.0 / +218.0 / +303.5  +541.7 / +775.0 / +902.1
-hold slack SS / TT / FF (ps)         +42.1 / +24.7 / +12.2   +42.1 / +24.7 / +12.2   +36.3 / +21.1 / +7.6
-==================================== ======================= ======================= =======================
+Stages
+------
+
+======================= ======== =====================================================================
+Stage                   Time (s) Result
+======================= ======== =====================================================================
+scan                    4        16 chains, 854 to 891 flops
+cts                     380      14,424 hold buffers in the post-tree repair (12,241 endpoints, margin 20 ps)
+grt                     686      0 overflow, 22.5% usage; 764 more hold buffers; setup +0.8 ps at SS
+route                   3,730    violations by iteration 31,147, 3,958, 2,970, 80, 11, 6, 5, 5, 0
+fill, final, gds        about 500
+sign-off                about 1,850
+======================= ======== =====================================================================
+
+Clock tree
+----------
+
+The first tree gave 126 ps of skew and 450 ps of insertion on ``core_clk`` (the SRAMs hung on leaf nets with 218 ps
+of slew) and 388 ps on ``pkt_clk`` (the port drove the 90 um trunk, and the tree builder put two buffers at each
+OCC gate). A buffer at each clock pin now drives the trunk, each SRAM has its own buffer at the leaf level, leaves
+take 30 flops, and the OCC gates are SLVT. With extracted parasitics:
+
+=========== ======== ======== ============== ===============
+Domain      Mode     Corner   Skew (ps)      Insertion (ps)
+=========== ======== ======== ============== ===============
+core_clk    func     SS       43.6           272.8
+pkt_clk     func     SS       23.7           287.1
+core_clk    shift    SS       43.6           285.5
+pkt_clk     shift    SS       23.7           299.8
+core_clk    func     TT / FF  37.7 / 35.5    214.9 / 183.4
+pkt_clk     func     TT / FF  19.1 / 17.3    222.7 / 188.6
+=========== ======== ======== ============== ===============
+
+Capture equals func. The trunks are not held to M6 and M7: OpenROAD has no layer range for one net.
+
+Sign-off
+--------
 
 .. code-block:: text
 
-   final mode func     SS  WNS       3.0 ps  TNS          0.0 ps  hold WNS     42.0 ps
-     core_clk worst       3.0 ps  u_ctx_pipe/qpn2[0]$_DFF_P_/QN -> u_ctx_pipe/prepared_read3[30]$_DFF_P_/D
-     pkt_clk  worst      64.3 ps  tx_tready -> u_egress/u_tx_build/tx_tdata[487]$_DFFE_PP_/D
-   final mode shift    SS  WNS     541.7 ps  TNS          0.0 ps  hold WNS     42.0 ps
-     core_clk worst     541.7 ps  u_occ_core/capture_step[1]$_SDFFE_PP0P_/QN -> u_occ_core/pll_enable$_DFF_P_/D
-   ss   func     core_clk  sinks  4454 flops 10 macros  skew   43.6 ps  insertion  272.8 ps  clock pin slew  62.0 ps  ok
-   ss   func     pkt_clk   sinks  9397 flops  0 macros  skew   23.7 ps  insertion  287.1 ps  clock pin slew  56.0 ps  ok
-   ss   shift    pkt_clk   sinks  9397 flops  0 macros  skew   23.7 ps  insertion  299.8 ps  clock pin slew  56.0 ps  ok
-   slvt_share: 5.9% of 100799 cells are SLVT, limit 32%
+   SIGNOFF FAIL rsp (not signed off): 24 passed; failed: rtl, structure, crossings, electrical, record
 
-=========================================== ===================================
-Figure                                      Value
-=========================================== ===================================
-cells placed (synthesized)                  100,799 (87,618)
-cell area, macro area                       13,523 um2, 7,022 um2
-utilization (cells, taps and macros)        56.3%
-global-route overflow                       0 on every layer (22.5% of capacity used)
-router violations, DRC, LVS                 0, pass, pass
-wire length, vias                           635,291 um, 1,042,685
-power at TT on the workload (estimate)      76.4 mW, 47.8 mW of it in the SRAMs
-static IR drop (estimate, 2.5 mW a SRAM)    0.46% (3.2 mV)
-=========================================== ===================================
+Setup slack is +3.0 ps (func and capture, SS), +218 ps at TT, +542 ps in shift; hold is +7.6 ps (shift, FF) and
++12.2 ps (func, FF). The worst setup path is ``u_ctx_pipe/qpn2[0]`` to ``prepared_read3[31]``, where the QPN bit fans
+out to 245 loads through six buffers. DRC and router violations are 0, IR drop 0.46%, power 76.4 mW, clock pin
+slew 55.6 ps at TT, port skew 34 ps. The own checks pass except the cell count (100,799 against 50,000): floorplan
+and chains, skew and insertion in every mode and corner, SLVT 5.9%, OCC pulses, scan flush, reset X-check.
 
-Failed checks and their cause:
+Next
+----
 
-* ``rtl``: synthesis merged and renamed 95 registers (synchronizer stages and equal bits of ``tx_tkeep``), so the
-  comparison with the RTL left 61 outputs and 1,416 registers unproved. ``equiv`` (final against synthesized) and
-  ``gatesim`` (the bench on both netlists) passed.
-* ``electrical``: two pins of ``u_occ_core/capture_step[0]`` reach 0.3248 ns of slew at SS against 0.32 ns.
-* ``structure`` and ``crossings``: no ``[[allow]]`` and ``[[crossing]]`` entries yet. They were added after the run
-  and both checks pass in ``signoff run --only structure,crossings``.
-* ``record``: no row in ``runs/signoff.csv``.
-
-Next: keep register names in synthesis (splitnets and renamed flops ahead of dfflibmap) and rebuild; an ECO stage
-that upsizes the driver of the OCC counter; record a passing run. The worst path at SS, cycle 2 of the context
-pipeline (macro select, posted-row compare and PSN preparation), has 3 ps left and is the first to move if the
-netlist changes.
-
-.. image:: rsp_final.png
+Find why ``rtl`` sees the synthesized netlist differ from the RTL, list the crossings and the constant and unread
+ports, fix the two slews in ``u_occ_core``, and cut the hold buffers by a smaller margin on the scan paths.

@@ -53,10 +53,13 @@ share, floorplan and pin order, chain lengths, the scan flush, the OCC pulse cou
 Open, in `signoff/pending`:
 
 - `rtl`: synthesis merged and renamed 95 registers, so the comparison of the final netlist with the RTL leaves 61
-  outputs unproved. The bench passes on both netlists and `equiv` passes. Next: keep register names in synthesis.
+  outputs and 1,416 registers differing or unproved. The bench passes on both netlists and `equiv` passes, so the
+  difference is not yet explained. Next: keep register names in synthesis and rerun.
 - `electrical`: two pins of the core OCC's capture counter have 0.3248 ns of slew at SS against 0.32 ns. Next: an
   ECO stage that upsizes the driver.
 - `record`: no run has been recorded in `runs/signoff.csv` yet.
+- `cell_count` (own key): 100,799 cells in the final layout, 14,424 of them hold buffers, against the estimate of
+  50,000.
 
 Other open items: the cell count is 75% over the specification's estimate of 50,000 (see the specification, Sizing);
 when every request produces a response, descriptor credit limits the core to about 730 requests per 1,000 cycles (727, measured on the pipeline and its FIFO alone)
