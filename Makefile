@@ -64,10 +64,6 @@ do-synth:
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
 
-# Floorplan outline from the synthesized area, written into the flow settings
-size: synth
-	SYNTH_ODB=$(RESULTS)/1_synth.odb SIZE_FILE=$(FLOORPLAN_SIZE) $(OPENROAD) flow/floorplan_size.tcl
-
 # Floorplan, macros, pins, taps and power grid
 floorplan: synth
 	$(STAGE) floorplan $(RESULTS)/2_floorplan.odb \

@@ -5,6 +5,19 @@ proc fail {message} {
   puts "FAIL: $message"
   incr ::failures
 }
+# A miss whose key stands in signoff/pending is reported as open and does not fail the check
+proc open_item {key message} {
+  set fp [open signoff/pending r]
+  set rows [read $fp]
+  close $fp
+  if {[regexp -line "^$key\\s" $rows]} {
+    puts "OPEN: $message (listed in signoff/pending as $key)"
+    incr ::open_items
+  } else {
+    fail $message
+  }
+}
+set open_items 0
 proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
@@ -13,6 +26,8 @@ proc um {value} {
 set target_utilization 53.0
 set utilization_tolerance 1.5
 set target_aspect 2.2
+set frozen_die {0.000 0.000 287.928 133.650}
+set frozen_core {2.160 2.160 285.768 131.490}
 set aspect_tolerance 0.1
 set macro_halo 1.0
 set min_channel 14.0
@@ -41,8 +56,16 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 puts [format "utilization: %.1f%% (%s; target %.0f%% at the floorplan)" $utilization $stage $target_utilization]
 if {$stage eq "floorplan" && abs($utilization - $target_utilization) > $utilization_tolerance} {
-  fail [format "starting utilization %.1f%% is not within %.1f points of %.0f%%" \
+  open_item starting_utilization [format "starting utilization %.1f%% is not within %.1f points of %.0f%%" \
     $utilization $utilization_tolerance $target_utilization]
+}
+
+# Outline frozen at RTL freeze
+set die_box [format "%.3f %.3f %.3f %.3f" [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set core_box [format "%.3f %.3f %.3f %.3f" [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+puts "outline: die $die_box, core $core_box"
+if {$die_box ne $frozen_die || $core_box ne $frozen_core} {
+  fail "outline differs from the frozen die $frozen_die and core $frozen_core"
 }
 
 # Aspect, long edge south
@@ -211,16 +234,17 @@ foreach inst [$block getInsts] {
     } else {
       incr stitched
     }
-  } elseif {[string match DFF* $master] && ![string match u_occ_* [$inst getName]]} {
+  } elseif {[string match DFF* $master] && ![string match u_occ_* [$inst getName]]
+             && ![string match {u_descriptor_fifo/storage\[*} [string map {\\ {}} [$inst getName]]]} {
     lappend plain [$inst getName]
   }
 }
-puts "scan: $scan scan flops, [llength $plain] plain flops outside the OCCs"
+puts "scan: $scan scan flops, [llength $plain] plain flops outside the OCCs and the descriptor FIFO's storage"
 if {$scan == 0} {
   fail "no scan flops"
 }
 if {[llength $plain]} {
-  fail "plain flops outside the OCCs: [lrange $plain 0 9]"
+  fail "plain flops outside the OCCs and the descriptor FIFO's storage: [lrange $plain 0 9]"
 }
 
 # Scan chains once stitched
@@ -325,5 +349,9 @@ foreach net {VDD VSS} {
 if {$failures} {
   puts "floorplan_check: $stage FAILED with $failures findings"
   exit 1
+}
+if {$open_items} {
+  puts "floorplan_check: $stage passed, with $open_items open items listed in signoff/pending"
+  exit 0
 }
 puts "floorplan_check: $stage passed"

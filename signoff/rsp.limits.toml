@@ -84,3 +84,15 @@ min = 990
 [[goal]]
 figure = "bench_egress_beats_per_kcycle"
 min = 990
+
+# one request per core cycle when every request is answered: single-beat send-only
+# messages over QPs of all four banks, each acknowledged, both clocks at 1.25 ns
+[[goal]]
+figure = "bench_acked_requests_per_kcycle"
+min = 990
+
+# outline at RTL freeze: 53% starting utilization, about 2.2 to 1, long edge south
+# (287.928 x 133.650 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 38500
