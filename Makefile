@@ -204,6 +204,7 @@ picture-final: final
 # checks, then detailed placement, the early sign-off and the floorplan targets
 ci:
 	signoff run signoff/rsp.toml --only $(CI_BENCH_CHECKS) --out build/signoff-ci-bench -j $(NUM_CORES)
+	$(MAKE) --no-print-directory fifo-bypass
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory floorplan-check
 	signoff run signoff/rsp.toml --early $(PLACED_ODB) --out build/signoff-ci-early -j $(NUM_CORES)
@@ -216,7 +217,7 @@ ci:
 CHECK_NETLIST ?= auto
 SCAN_NETLIST ?= final
 
-.PHONY: reset-xcheck occ-pulses scan-flush
+.PHONY: reset-xcheck occ-pulses scan-flush fifo-bypass
 
 reset-xcheck:
 	tests/reset_xcheck.sh $(CHECK_NETLIST)
@@ -226,6 +227,10 @@ occ-pulses:
 
 scan-flush:
 	tests/scan_flush.sh $(SCAN_NETLIST)
+
+# Test-mode bypass and shift gate of the descriptor FIFO's storage array
+fifo-bypass:
+	tests/fifo_bypass.sh
 
 # Sign-off
 # The command judges the final layout, and the project's own checks cover the
@@ -237,15 +242,17 @@ OPENROAD_ONE := openroad -no_splash -threads 1 -exit
 
 .PHONY: signoff own-checks floorplan-final clock-tree cell-count slvt-share occ-pulses-rtl $(CLOCK_TREE_CHECKS)
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_ARGS ?=
 signoff: gds
 	status=0; \
-	signoff run signoff/rsp.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/rsp.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: cell-count floorplan-final clock-tree slvt-share occ-pulses-rtl occ-pulses scan-flush reset-xcheck
+own-checks: cell-count floorplan-final clock-tree slvt-share occ-pulses-rtl occ-pulses scan-flush reset-xcheck fifo-bypass
 
-# Cell count against the specification's estimate, and the SLVT share
+# Cell count against the planned size (reported only), and the SLVT share
 cell-count:
 	CHECK=cells ODB=$(FINAL_ODB) REPORT=$(REPORTS)/cell_count.txt $(OPENROAD_ONE) scripts/cell_mix.tcl
 

@@ -148,6 +148,60 @@ These cases were found by reading the plan and the requirements after the first 
        a descriptor credit for the six pipeline cycles and the five or six cycles of the FIFO's pointer round trip,
        which eight entries cannot cover: 727 requests per 1,000 cycles, measured on the pipeline and its FIFO alone.
      - major
-     - None yet. Sixteen entries give 1,000 but cost about 1,320 ``core_clk`` flops, over the 4,500 cap. The workload
-       of the goal (coalesced acknowledgements) reaches 999. Open.
-     - measurement of the pipeline with its FIFO; listed in the README
+     - The descriptor FIFO has 16 entries, and its storage array is taken off the scan chains, which cannot hold it
+       (specification, Descriptor credit and Test). The change was reviewed again before the RTL was changed (below).
+     - ``+test=workload`` (``acked_requests_per_kcycle``, goal 990: 1,000 measured)
+
+Review of the descriptor credit change
+--------------------------------------
+
+The change for S5 (16 descriptor FIFO entries, storage array off the chains) was given with the requirements to a
+reviewer who had no part in it, before the RTL was changed. The credit loop was recomputed edge by edge (11 core
+cycles at equal periods, so 8 entries give 727 and 16 give one request a cycle), and the rest of the stream's path,
+the resets, the crossing bound of the wider read multiplexer and the chain counts were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The 1,256 added storage flops, their hold multiplexers and the wider read multiplexer raise the starting
+       utilization in the frozen outline above 53% (estimated 54.3%; 55.2% measured after synthesis).
+     - major
+     - None in the outline, which is frozen with the pin order given to the neighbouring blocks. The specification
+       states the resulting utilization, and the miss is listed as open.
+     - ``make floorplan-check`` (reports the miss as open); ``signoff/pending``
+   * - C2
+     - A ``pkt_clk`` capture with the FIFO not empty loads the output register from the array, whose contents
+       the pattern generator does not know. The second pulse carries X into the dispatcher's decode and the engine
+       queues, and every launch from the output register is lost. Shift also writes random words into the array.
+     - major
+     - The array is not written while ``scan_en`` is high, and in test mode the output register loads the write-side
+       word, which ``core_clk`` scan flops hold still in a ``pkt_clk`` capture.
+     - ``make fifo-bypass`` (four-state simulation; fails on copies without the bypass or the shift gate)
+   * - C3
+     - The claimed coverage of the array by functional traffic does not hold for cycle-exact tester patterns, and
+       the array with its decode and multiplexers is about 7,400 cells (8%), not 6%.
+     - major
+     - The specification states the 8% and that the chip's traffic tests exercise the array without a graded
+       coverage figure. The test gap is listed in the README.
+     - none (a test gap, listed)
+   * - C4
+     - The 990 goal was not in the plan, and a stream whose banks are drawn at random meets one bank on two
+       consecutive requests a quarter of the time, which limits it to 800.
+     - minor
+     - The plan and the interface state the goal with QPs that rotate over the four banks.
+     - ``+test=workload`` (acknowledged send phase)
+   * - C5
+     - Under acknowledged sends at one a cycle, the ACK generator wins every packet boundary, so a read response
+       in progress on an engine waits for the whole stream.
+     - minor
+     - None. A turn for the engines after a run of acknowledgements would let a read response pass an earlier
+       acknowledgement of its QP that still waits in the ACK generator, which breaks the per-QP order. The
+       interface states that read responses wait for gaps in such a stream.
+     - none (stated in the interface)

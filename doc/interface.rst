@@ -355,7 +355,9 @@ descriptor FIFO is full, the context pipeline stalls, the request FIFO fills and
 
 At each packet boundary the ACK generator goes first, and the read engines share the rest round robin. Packets are
 chosen up to two ahead so that they leave back to back, so an acknowledgement that becomes ready while a read response
-is being sent leaves after at most that packet and two more.
+is being sent leaves after at most that packet and two more. Because acknowledgements go first, a read response
+waits while the ACK generator has a packet ready at every boundary, as under a stream of acknowledged sends at one a
+cycle, and proceeds in the gaps of that stream.
 
 Registers
 ---------
@@ -453,7 +455,10 @@ Performance
 
 With both clocks at 1.25 ns, the responder accepts one request per core cycle. Single-beat requests offered on every
 ``pkt_clk`` cycle to QPs that rotate over the four banks are accepted at 990 or more per 1,000 ``core_clk`` cycles
-(``requests_per_kcycle``). Consecutive requests to different QPs of one bank run at half that rate. A request reaches
+(``requests_per_kcycle``). This holds also when every request is answered by its own acknowledgement: single-beat
+send-only messages, each a message end, to QPs that rotate over the four banks, with ``tx_tready`` high, give 990 or
+more acknowledged requests per 1,000 ``core_clk`` cycles (``acked_requests_per_kcycle``). Consecutive requests to
+different QPs of one bank run at half that rate. A request reaches
 the descriptor FIFO 6 core cycles after it leaves the request FIFO (limit: 8), without contention.
 
 With long reads in flight on several QPs and ``tx_tready`` high, the egress sends 990 or more beats per 1,000

@@ -108,6 +108,14 @@ minutes, so it is split as shown. The register configuration allows one
 register operation per run, and the reset configuration uses a descriptor FIFO
 of 6 entries.
 
+The models' descriptor FIFO has 8 entries (6 in the reset configuration),
+against 16 in the RTL. The credit rule does not depend on the depth, and a
+smaller FIFO reaches its full state in fewer steps, which is where the rule is
+tested. The pointer round trip between the clocks is not modelled: the FIFO
+count falls as soon as an entry is taken, so the models check that the C6 write
+always finds room, not how fast the credit returns (the testbench measures
+that).
+
 Rules decided by the models
 ---------------------------
 

@@ -5,7 +5,7 @@ Hartland-RSP is the RoCEv2 responder of one 400GbE port of an RDMA load-tester c
 emulated queue pairs at line rate with no host memory behind them: write and send payload is counted and dropped,
 and read payload is generated from the virtual address and a per-port seed. The partition is one flat level,
 ``rsp``, with the top module ``rsp_top``, built in ASAP7 with OpenROAD-flow-scripts and closed at 800 MHz in three
-modes. It holds about 50,000 cells and ten ``fakeram_256x64`` SRAM macros.
+modes. It holds about 95,000 cells and ten ``fakeram_256x64`` SRAM macros.
 
 What you see at the ports and registers is specified in the Hartland-RSP interface document. This document gives the
 plan behind it: the clocks and resets, the units and the core pipeline, the rules that the RTL and the models
@@ -109,7 +109,7 @@ Unit                Domain Function
 rsp_rx_align        pkt    edge register and skid buffer, first-beat tracking, BTH, RETH and AtomicETH extraction from
                            any offset in the first two beats by a two-stage log shifter
 rsp_rx_decode       pkt    opcode classes, drop of ICRC-bad and unsupported packets, payload byte count, request entry
-rsp_async_fifo      both   request FIFO (pkt to core) and descriptor FIFO (core to pkt), 8 entries each, Gray pointers
+rsp_async_fifo      both   request FIFO (pkt to core, 8 entries) and descriptor FIFO (core to pkt, 16 entries), Gray pointers
 rsp_ctx_pipe        core   bank scheduler, context read-modify-write on four banks, posted writes, forwarding, PSN
                            check, NAK state, ACK coalescing, MSN, descriptor credit, halt and drain
 rsp_atomic          core   64-bit fetch-add and compare-swap on the shadow macros, replay from the saved original
@@ -217,6 +217,39 @@ Every request that produces a packet writes its descriptor in C6, atomic or not,
 one write a cycle, in pipeline order. A request reaches the descriptor FIFO 6 cycles after it leaves the request FIFO,
 against the limit of 8. An assertion checks this latency for every request. Requests that produce no packet (a write
 or send inside a coalescing run, a request dropped in the NAK state) write no descriptor.
+
+Descriptor credit
+~~~~~~~~~~~~~~~~~
+
+The pipeline cannot stall after a grant, so a request is granted only if the descriptor FIFO has a free entry for it
+and for every request still in C2 to C6 that may write a descriptor. The write side counts free entries from its
+own write pointer and the synchronized read pointer. An entry is therefore held from its request's grant until the
+read pointer that frees it has come back through the synchronizer:
+
+=============================================================== ================
+Step                                                            core_clk cycles
+=============================================================== ================
+grant in C1 to the descriptor write at the end of C6            6
+write pointer through the packet-side synchronizer              2
+load into the FIFO's output register, read pointer advanced     1
+read pointer through the core-side synchronizer                 2
+free-entry count register                                       0 to 1
+=============================================================== ================
+
+With both clocks at 1.25 ns the two phase waits add up to one cycle whatever the phase, so an entry is held for 11
+core cycles, and 12 when a synchronizer resolves late at nearly coincident edges.
+When every request writes a descriptor, as in a stream of single-packet sends that are each acknowledged, one
+request per cycle needs 12 entries. With the plan's 8 entries the pipeline reached 727 requests per 1,000 cycles
+(finding S5 of the design review). The descriptor FIFO has 16 entries, which leaves four entries for the dispatcher's
+own stalls. The request FIFO keeps 8 entries, because its writer does not reserve ahead: an entry is held only for
+the pointer round trip of 6 or 7 cycles.
+
+The goal for this stream is at least 990 acknowledged requests per 1,000 core cycles, with single-beat send-only
+messages whose QPs rotate over the four banks (so that no two consecutive requests meet in one bank), both clocks at
+1.25 ns and ``tx_tready`` high. An acknowledgement is one beat (62 bytes with the ICRC), so the egress keeps up.
+
+The 16 entries of 157 bits do not fit on the chains (see Test), so the descriptor FIFO's storage array is the one
+group of functional flops outside the scan chains.
 
 Response order
 --------------
@@ -364,43 +397,54 @@ buffers are LVT, and SLVT stays well below the 32% limit.
 Sizing
 ------
 
-The first synthesis set ``NUM_READ_ENGINES``. The plan's estimate was 50,000 cells and 14,300 flops. The caps come
-from the scan limit of 900 flops a chain: 11 chains on ``pkt_clk`` (9,900 flops) and 5 on ``core_clk`` (4,500). The
-30 OCC control flops stay off the chains and are not counted against the caps.
+The plan's estimate was 50,000 cells and 14,300 flops. The planned size is the trial synthesis at
+``NUM_READ_ENGINES`` 4, 87,618 cells. The estimate left out the width of the ICRC trees, the 64-byte header
+shifters, the payload generator and the enable multiplexers of the wide registers. An estimate is not a limit. The
+locked ceiling is 100,000 cells.
 
-==================== ========= ============= ================= ================= ======================
-NUM_READ_ENGINES     Cells     Area (um2)    core_clk flops    pkt_clk flops     Run
-==================== ========= ============= ================= ================= ======================
-8                    98,671    12,733        4,510             11,222            first synthesis
-4                    87,618    11,407        4,454             9,397             synthesis at 4 engines
-==================== ========= ============= ================= ================= ======================
+The first synthesis set ``NUM_READ_ENGINES``. The flop caps come from the scan limit of 900 flops a chain: 11 chains
+on ``pkt_clk`` (9,900 scan flops) and 5 on ``core_clk`` (4,500). The 30 OCC control flops and the descriptor FIFO's
+storage array stay off the chains and are not counted against the caps.
+
+==================== ========= ============= ================= ================= ==================================
+Synthesis            Cells     Area (um2)    core_clk scan     pkt_clk scan      Run
+                                             flops             flops
+==================== ========= ============= ================= ================= ==================================
+8 engines            98,671    12,733        4,510             11,222            first synthesis
+4 engines            87,618    11,407        4,454             9,397             synthesis at 4 engines (planned)
+4 engines, 16-entry  94,771    12,296        3,203             9,401             synthesis after the descriptor
+descriptor FIFO                                                                  credit change
+==================== ========= ============= ================= ================= ==================================
 
 Each read engine costs about 2,800 cells and 456 flops, mostly its two waiting descriptors. At 8 engines the
 ``pkt_clk`` domain exceeds its cap by 1,322 flops, and 5 engines would leave only about 50 flops of margin, so
-``NUM_READ_ENGINES`` is 4, the value nearest the cell estimate and the only one with margin under both caps. The
-design is still 75% above the cell estimate. The estimate left out the width of the ICRC trees, the 64-byte header
-shifters, the payload generator and the enable multiplexers of the wide registers. The locked ceiling is 100,000 cells.
-Four engines carry the egress goal: long reads on four QPs keep the egress at 1,000 beats per 1,000 cycles in the
-workload run.
+``NUM_READ_ENGINES`` is 4, the only value with margin under both caps. Four engines carry the egress goal: long reads
+on four QPs keep the egress at 1,000 beats per 1,000 cycles in the workload run.
 
-The ``core_clk`` domain is 46 flops under its cap. To get there, the descriptor carries the NAK syndrome in its data
-field, and the four template bytes that the builder fills for every packet are not stored.
+Before the descriptor credit change the ``core_clk`` domain was 46 flops under its cap. To get there, the descriptor
+carries the NAK syndrome in its data field, and the four template bytes that the builder fills for every packet are
+not stored. The 16-entry descriptor FIFO adds 7,153 cells, of which 2,512 are its plain storage flops.
 
 Floorplan
 ---------
 
-The outline follows from the synthesized area at 53% utilization and an aspect of about 2.2 to 1, with the long edge
-south. ``flow/floorplan_size.tcl`` derives it and writes ``flow/floorplan_size.mk``:
+The outline is frozen at RTL freeze, because the pin order given to the neighbouring blocks assumes it. It was sized
+then from the synthesized area at 53% utilization and an aspect of about 2.2 to 1, with the long edge south, and
+``flow/floorplan_size.mk`` holds it:
 
 ================================================ ===================
 Item                                             Value
 ================================================ ===================
-standard cells, flops counted as SDFH            12,417 um2
+standard cells at RTL freeze, flops as SDFH      12,417 um2
 macros, 10 x 16.72 x 42 um                        7,022 um2
 core at 53%                                      36,678 um2
 core, rounded to rows and sites                  283.608 x 129.330 um
-die, with 2.16 um for the pins on each side      287.928 x 133.650 um
+die, with 2.16 um for the pins on each side      287.928 x 133.650 um (38,481.6 um2)
 ================================================ ===================
+
+The descriptor credit change added 7,153 cells after the freeze. In the frozen outline the starting utilization is
+55.2% (floorplan of the synthesis after the change), against the 53% that the outline was sized for. The miss stays
+open, since a larger die would change the pin order.
 
 The macros form one row along the north edge in five pairs, from west to east: bank 0, bank 1, shadow 0 and 1,
 bank 2, bank 3. Each pair is placed R180 (west) and MX (east), so that both pin edges face the pair's channel and the
@@ -423,11 +467,30 @@ The M6 to M7 vias use a cut pitch of 0.078 um. Nothing is placed or routed above
 Test
 ----
 
-Every functional flop is a scan flop. Synthesis maps flops to DFFHQN (DFFHQx4, which has no scan twin, is barred),
-and ``flow/scan_swap.tcl`` swaps each for SDFH by odb, with ``scan_en`` on every SE pin. The 16 chains (11 on
+Every functional flop except the descriptor FIFO's storage array is a scan flop. Synthesis maps flops to DFFHQN
+(DFFHQx4, which has no scan twin, is barred), and ``flow/scan_swap.tcl`` swaps each for SDFH by odb, with ``scan_en``
+on every SE pin. The 16 chains (11 on
 ``pkt_clk``, 5 on ``core_clk``, at most 900 flops each) are stitched by location in the project's own odb script,
 because the flow's scan insertion adds no lockup latches. SDFH has only QN, so the chains invert. No chain ends on the
 first stage of a synchronizer. The OCC control flops run on the raw PLL clocks and stay off the chains.
+
+The descriptor FIFO's storage array (16 entries of 157 bits, 2,512 flops on ``core_clk``) stays plain DFFHQN. The
+chains hold at most 14,400 flops, and the scan flops already numbered 13,851 with the plan's 8 entries, of which the
+array took 1,256. With the whole array off the chains, ``core_clk`` has 3,198 scan flops and ``pkt_clk`` 9,397.
+
+Two rules keep the array from spoiling the patterns. The array is not written while ``scan_en`` is high, so shift
+leaves its contents alone and does not toggle it. In test mode the FIFO's output register loads the write-side word
+(the descriptor that C6 presents) in place of the array's word. Without this bypass, a ``pkt_clk`` capture that loads
+the output register would take an unknown word, and the first pulse would carry X into the dispatcher's decode and
+every engine queue behind it. The write-side word comes from ``core_clk`` scan flops, which stay still in a
+``pkt_clk`` capture because the two OCCs never pulse in one pattern. The crossing timing of the bypass is the
+functional bound of one period.
+
+The scan patterns therefore do not cover the array, its write-enable decode, its 16-to-1 read multiplexer, or the
+descriptor bits whose only load is the array. With about 7,400 cells (2,512 flops, their hold multiplexers and the
+read multiplexer) that is about 8% of the cells. Descriptors of every kind pass through the array in normal
+operation, so the chip's own traffic tests exercise it, but those tests are not graded for fault coverage. The gap is
+listed in the README.
 
 The design has no functional clock gates. The wide registers load only on a handshake, and a gate per group would
 add skew and delay inside the 80 ps and 350 ps clock targets. The only clock gates are the four in the OCCs, each an
@@ -445,8 +508,9 @@ watchdog.
 =================== ==========================================================================================
 Run                 Contents
 =================== ==========================================================================================
-workload            sustained traffic; ``requests_per_kcycle`` and ``egress_beats_per_kcycle``; review cases R4,
-                    R5 and R10; consecutive requests to different QPs of one bank; the activity for power
+workload            sustained traffic; ``requests_per_kcycle``, ``acked_requests_per_kcycle`` and
+                    ``egress_beats_per_kcycle``; review cases R4, R5 and R10; consecutive requests to different
+                    QPs of one bank; the activity for power
 reads               reads at MTUs 256, 1,024 and 4,096, first, middle, last and only packets, pad, zero length,
                     PSN wrap inside a read
 writes              write and send messages, coalesced ACKs every N packets and at message end, AckReq, N of 0 and 1
@@ -466,6 +530,15 @@ The limit of 8 core cycles from the request FIFO to the descriptor FIFO is check
 ``rsp_ctx_pipe``, which compares a cycle stamp carried through the pipeline at every descriptor write. The two-cycle
 rule for one bank is measured by the figure ``same_bank_requests_per_kcycle`` (500 expected).
 
+The figure ``acked_requests_per_kcycle`` is measured in the workload run, because the sign-off command takes at most
+twelve runs. The bench offers single-beat SEND Only packets, with the BTH at offset 0, to 16 QPs in turn, so that
+consecutive requests rotate over the four banks, and holds ``tx_tready`` high. Every packet is a whole message, so
+each request writes a descriptor and gets an ACK of its own that coalescing cannot merge. From 200 core cycles after
+the first ACK, the bench counts over 2,000 ``core_clk`` cycles the ACKs that leave the egress and match the reference
+model. ACKs are counted rather than grants because the goal is stated for answered requests and a grant cannot be
+seen at the ports. In steady state the two rates are equal. The run fails if the ingress runs out of requests inside
+the window. The goal is 990.
+
 The replay rules and the pipeline were model-checked in Murphi before the RTL was complete (see the models document).
 
 RTL freeze
@@ -475,3 +548,13 @@ The RTL is frozen from the commit that declares it in the README. Every bench ru
 pulse count, the four-state reset run and the scan flush pass on it, and the benches cover 99.7% of its lines and
 99.1% of its branches. A later RTL change needs a reason from a report, a review finding or a failing test, written
 in its commit message.
+
+The RTL has changed three times since the freeze, each for a reason from a report or a review:
+
+* The descriptor FIFO has 16 entries with its storage array off the chains (review finding S5 and the review of
+  that change), because the acknowledged message stream reached only 727 requests per 1,000 cycles.
+* Cycle 2 selects the macro's read data by a one-hot register of its own, because the placed design missed setup
+  by 2.2 ps from ``qpn2``, whose fan-out to the next grant's compares delayed the read data multiplexer.
+* The opcode bit that is set in every register operation, and the two low bits of the ICRC's last-beat count,
+  which are the same for every packet, are no longer stored. Synthesis replaced those registers by constants, and
+  the comparison of the netlist with the RTL could not pair them.

@@ -2,7 +2,11 @@
 
 # Replace each DFFHQN by the SDFH of the same drive and Vt. SDFH has only QN,
 # like DFFHQN, so D, CLK and QN keep their nets. The OCC control flops run on
-# the raw PLL clocks and stay plain, off the chains.
+# the raw PLL clocks and stay plain, off the chains. So does the descriptor
+# FIFO's storage array, which the 16 chains of 900 flops cannot hold.
+# Database names escape the separator and brackets, so they are matched unescaped.
+set storage_pattern {u_descriptor_fifo/storage\[*}
+set storage_expected [expr {16 * 157}]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [$block findNet scan_en]
@@ -12,12 +16,17 @@ if {$scan_enable eq "NULL"} {
 
 set swapped 0
 set kept 0
+set storage 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} [$master getName] -> drive vt]} continue
   set name [$inst getName]
   if {[string match u_occ_* $name]} {
     incr kept
+    continue
+  }
+  if {[string match $storage_pattern [string map {\\ {}} $name]]} {
+    incr storage
     continue
   }
   set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
@@ -42,11 +51,15 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# Check that no plain flop is left outside the OCCs
+# Check that no plain flop is left outside the OCCs and the storage array
+if {$storage != $storage_expected} {
+  utl::error FLW 924 "$storage storage flops of the descriptor FIFO found, $storage_expected expected"
+}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[regexp {^DFF} $name] && ![string match u_occ_* [$inst getName]]} {
+  if {[regexp {^DFF} $name] && ![string match u_occ_* [$inst getName]]
+      && ![string match $storage_pattern [string map {\\ {}} [$inst getName]]]} {
     utl::error FLW 922 "[$inst getName] is a $name, which has no scan twin"
   }
 }
-puts "scan_swap: $swapped flops swapped to SDFH, $kept OCC control flops kept"
+puts "scan_swap: $swapped flops swapped to SDFH, $kept OCC control flops and $storage storage flops kept"

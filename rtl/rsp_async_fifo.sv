@@ -1,7 +1,8 @@
 // Asynchronous FIFO
 module rsp_async_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 8
+  parameter int DEPTH = 8,
+  parameter bit SCAN_STORAGE = 1
 ) (
   input  logic write_clk,
   input  logic write_reset,
@@ -13,7 +14,12 @@ module rsp_async_fifo #(
   input  logic read_reset,
   output logic read_valid,
   output logic [WIDTH-1:0] read_data,
-  input  logic read_ready
+  input  logic read_ready,
+  // used only by a storage array off the chains
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic test_mode,
+  input  logic scan_enable
+  /* verilator lint_on UNUSEDSIGNAL */
 );
 
   localparam int ADDRESS_BITS = $clog2(DEPTH);
@@ -71,8 +77,17 @@ module rsp_async_fifo #(
     end
   end
 
+  // A storage array off the chains is not written during shift, which would only toggle it.
+  logic storage_write;
+
+  if (SCAN_STORAGE) begin : g_scan_storage
+    assign storage_write = write_enable;
+  end else begin : g_plain_storage
+    assign storage_write = write_enable & ~scan_enable;
+  end
+
   always_ff @(posedge write_clk) begin
-    if (write_enable) begin
+    if (storage_write) begin
       storage[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
     end
   end
@@ -96,6 +111,16 @@ module rsp_async_fifo #(
   assign load = stored & (~read_valid | read_ready);
   assign read_pointer_next = read_pointer + (ADDRESS_BITS + 1)'(1);
 
+  // Bypass a storage array off the chains in test mode. Its words are unknown to the pattern generator, so the
+  // output register takes the write-side word, which scan flops of the other domain hold steady in a capture.
+  logic [WIDTH-1:0] read_word;
+
+  if (SCAN_STORAGE) begin : g_scan_read
+    assign read_word = storage[read_pointer[ADDRESS_BITS-1:0]];
+  end else begin : g_plain_read
+    assign read_word = test_mode ? write_data : storage[read_pointer[ADDRESS_BITS-1:0]];
+  end
+
   // move the oldest entry into the output register
   always_ff @(posedge read_clk) begin
     if (read_reset) begin
@@ -113,7 +138,7 @@ module rsp_async_fifo #(
 
   always_ff @(posedge read_clk) begin
     if (load) begin
-      read_data <= storage[read_pointer[ADDRESS_BITS-1:0]];
+      read_data <= read_word;
     end
   end
 

@@ -15,7 +15,7 @@ module rsp_ctx_pipe
   output logic [63:0] operation_result,
   output logic descriptor_valid,
   output descriptor_t descriptor,
-  input  logic [$clog2(8):0] descriptor_space,
+  input  logic [$clog2(DESCRIPTOR_FIFO_DEPTH):0] descriptor_space,
   input  logic [5:0] coalesce_threshold,
   input  logic [2:0] mtu_log2,
   input  logic test_enable,
@@ -212,7 +212,7 @@ module rsp_ctx_pipe
   logic context_skip;
   logic shadow_skip;
   logic [2:0] reserved;
-  logic [3:0] needed;
+  logic [$clog2(DESCRIPTOR_FIFO_DEPTH):0] needed;
   logic credit_ok;
   logic grant;
 
@@ -239,7 +239,7 @@ module rsp_ctx_pipe
                   + 3'(valid4 & produce4)
                   + 3'(valid5 & produce5)
                   + 3'(valid6 & produce6);
-  assign needed = {1'b0, reserved} + 4'(is_request(candidate_class));
+  assign needed = $bits(needed)'(reserved) + $bits(needed)'(is_request(candidate_class));
   assign credit_ok = descriptor_space >= needed;
 
   assign grant = candidate_valid & ~halt & ~bank_blocked & ~shadow_blocked & credit_ok;

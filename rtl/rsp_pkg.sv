@@ -5,7 +5,8 @@ package rsp_pkg;
   localparam int QPN_BITS = 11;
   localparam int PSN_BITS = 24;
   localparam int SHADOW_BITS = 8;
-  localparam int FIFO_DEPTH = 8;
+  localparam int REQUEST_FIFO_DEPTH = 8;
+  localparam int DESCRIPTOR_FIFO_DEPTH = 16;
   localparam int DATA_BYTES = 64;
   localparam int TEMPLATE_BYTES = 42;
 

@@ -40,7 +40,8 @@ module rsp_top
 
   localparam int REQUEST_BITS = $bits(request_t);
   localparam int DESCRIPTOR_BITS = $bits(descriptor_t);
-  localparam int SPACE_BITS = $clog2(FIFO_DEPTH) + 1;
+  localparam int REQUEST_SPACE_BITS = $clog2(REQUEST_FIFO_DEPTH) + 1;
+  localparam int DESCRIPTOR_SPACE_BITS = $clog2(DESCRIPTOR_FIFO_DEPTH) + 1;
 
   logic core_clock;
   logic pkt_clock;
@@ -66,7 +67,7 @@ module rsp_top
   logic ingress_request_ready;
   // the decoder stalls on write_ready alone
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [SPACE_BITS-1:0] request_space;
+  logic [REQUEST_SPACE_BITS-1:0] request_space;
   /* verilator lint_on UNUSEDSIGNAL */
   logic core_request_valid;
   request_t core_request;
@@ -77,7 +78,7 @@ module rsp_top
   /* verilator lint_off UNUSEDSIGNAL */
   logic descriptor_write_ready;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [SPACE_BITS-1:0] descriptor_space;
+  logic [DESCRIPTOR_SPACE_BITS-1:0] descriptor_space;
   logic egress_descriptor_valid;
   descriptor_t egress_descriptor;
   logic egress_descriptor_ready;
@@ -189,7 +190,7 @@ module rsp_top
   // request crossing, pkt to core
   rsp_async_fifo #(
     .WIDTH(REQUEST_BITS),
-    .DEPTH(FIFO_DEPTH)
+    .DEPTH(REQUEST_FIFO_DEPTH)
   ) u_request_fifo (
     .write_clk(pkt_clock),
     .write_reset(pkt_crossing_reset),
@@ -201,7 +202,9 @@ module rsp_top
     .read_reset(core_crossing_reset),
     .read_valid(core_request_valid),
     .read_data(core_request),
-    .read_ready(core_request_ready)
+    .read_ready(core_request_ready),
+    .test_mode(1'b0),
+    .scan_enable(1'b0)
   );
 
   // context pipeline
@@ -269,7 +272,8 @@ module rsp_top
   // descriptor crossing, core to pkt
   rsp_async_fifo #(
     .WIDTH(DESCRIPTOR_BITS),
-    .DEPTH(FIFO_DEPTH)
+    .DEPTH(DESCRIPTOR_FIFO_DEPTH),
+    .SCAN_STORAGE(1'b0)
   ) u_descriptor_fifo (
     .write_clk(core_clock),
     .write_reset(core_crossing_reset),
@@ -281,7 +285,9 @@ module rsp_top
     .read_reset(pkt_crossing_reset),
     .read_valid(egress_descriptor_valid),
     .read_data(egress_descriptor),
-    .read_ready(egress_descriptor_ready)
+    .read_ready(egress_descriptor_ready),
+    .test_mode(test_mode),
+    .scan_enable(scan_en)
   );
 
   // packet domain counters

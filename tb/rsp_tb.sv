@@ -162,6 +162,7 @@ module rsp_tb;
   int unsigned tb_tx_beats = 0;
   longint unsigned rx_accepted_single = 0;
   longint unsigned tx_beats_total = 0;
+  longint unsigned acks_checked = 0;
 
   // Ingress driver state
   rx_packet rx_queue[$];
@@ -808,7 +809,12 @@ module rsp_tb;
         return;
       end
       r = model.pop(qpn);
-      compare_frame(r, frame);
+      begin
+        int errors_before;
+        errors_before = errors;
+        compare_frame(r, frame);
+        if (r.kind == RESP_ACK && errors == errors_before) acks_checked++;
+      end
       if (logging && affected.exists(qpn)) begin
         frame_record record;
         record = new();
@@ -1671,6 +1677,29 @@ module rsp_tb;
       if (latency_max > idle_latency + 3 * 66 + 8)
         fail($sformatf("R10: an acknowledgement waited %0d cycles behind long reads, %0d alone", latency_max,
                        idle_latency));
+
+      // Measure ACKs of single-packet messages rotating over the banks
+      // A SEND Only packet is a whole message, so coalescing never merges these ACKs. Only ACKs that match the model
+      // are counted, and the measurement fails if the ingress runs dry inside the window.
+      phase("acknowledged send-only messages rotating over the banks");
+      for (int i = 0; i < 3000; i++) send(make_request(OP_SEND_ONLY, qps[i % 16], $urandom_range(48, 0)), 0);
+      begin
+        longint unsigned start_acks;
+        longint unsigned start_count;
+        start_acks = acks_checked;
+        `POLL(acks_checked != start_acks)
+        repeat (200) @(negedge core_clk);
+        window = 2000;
+        start_acks = acks_checked;
+        start_count = rx_accepted_single;
+        repeat (window) @(negedge core_clk);
+        rate = real'(acks_checked - start_acks) * 1000.0 / real'(window);
+        $display("[%0t] %0d ACKs checked and %0d requests taken in %0d core cycles", $time, acks_checked - start_acks,
+                 rx_accepted_single - start_count, window);
+        if (rx_queue.size() == 0) fail("acknowledged sends: the ingress ran out of requests inside the window");
+        report_figure("acked_requests_per_kcycle", rate, 1);
+      end
+      wait_idle("acknowledged sends");
 
       phase("final checks");
       check_counters("workload");

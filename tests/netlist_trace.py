@@ -290,9 +290,11 @@ def command_chains(netlist, arguments):
     if not scan_flops:
         fail("no scan flops in the netlist")
     plain = [name for name, (cell, _) in netlist.instances.items()
-             if is_sequential(cell) and not is_scan_flop(cell) and not name.startswith("u_occ_")]
+             if is_sequential(cell) and not is_scan_flop(cell) and not name.startswith("u_occ_")
+             and not name.startswith("u_descriptor_fifo/storage[")]
     if plain:
-        fail(f"{len(plain)} flops outside the OCCs are not scan flops, e.g. {plain[0]}")
+        fail(f"{len(plain)} flops outside the OCCs and the descriptor FIFO's storage are not scan flops, "
+             f"e.g. {plain[0]}")
     progress(f"{len(scan_flops)} scan flops")
 
     def next_stage(net):
