@@ -131,6 +131,7 @@ module rsp_ctx_pipe
   logic valid2;
   class_t class2;
   logic [QPN_BITS-1:0] qpn2;
+  logic [7:0] macro_select2;
   logic [PSN_BITS-1:0] psn2;
   logic ack_request2;
   logic [127:0] data2;
@@ -361,6 +362,7 @@ module rsp_ctx_pipe
   always_ff @(posedge clk) begin
     class2 <= candidate_class;
     qpn2 <= candidate.qpn;
+    macro_select2 <= 8'(1) << macro_of(candidate.qpn);
     psn2 <= candidate.psn;
     ack_request2 <= candidate.ack_request;
     data2 <= candidate.data;
@@ -371,13 +373,28 @@ module rsp_ctx_pipe
 
   // Replace the read data with the posted write of the same row. Taken in cycle 2, the posted write
   // also holds the write-back made in the read cycle, so cycle 3 forwards from cycles 4 and 5 only.
-  logic [2:0] macro2;
+  // The macro is selected by a one-hot register of its own, because qpn2 also feeds the next grant's
+  // compares and its fan-out made this the slowest path of the pipeline.
+  logic [7:0] row_hit2;
   logic posted_hit2;
+  context_t posted_word2;
+  context_t ram_word2;
   context_t read_context2;
 
-  assign macro2 = macro_of(qpn2);
-  assign posted_hit2 = posted_valid[macro2] & (posted_row[macro2] == qpn2[QPN_BITS-1:3]);
-  assign read_context2 = posted_hit2 ? posted_data[macro2] : ram_read_data[macro2];
+  always_comb begin
+    posted_word2 = '0;
+    ram_word2 = '0;
+    for (int i = 0; i < 8; i++) begin
+      row_hit2[i] = posted_valid[i] & (posted_row[i] == qpn2[QPN_BITS-1:3]);
+      if (macro_select2[i]) begin
+        posted_word2 = posted_word2 | posted_data[i];
+        ram_word2 = ram_word2 | ram_read_data[i];
+      end
+    end
+  end
+
+  assign posted_hit2 = |(macro_select2 & row_hit2);
+  assign read_context2 = posted_hit2 ? posted_word2 : ram_word2;
 
   // register cycle 3 with the figures of every candidate prepared
   always_ff @(posedge clk) begin
