@@ -54,7 +54,7 @@ $(FAST_MACRO_LIB): $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
 # Synthesis
 synth: $(FAST_MACRO_LIB)
-	$(STAGE) synth $(RESULTS)/1_synth.odb "$(DESIGN_JSON) $(RTL_FILES) flow/config.mk $(FLOW_SDC_FILES) $(FAST_MACRO_LIB)" \
+	$(STAGE) synth $(RESULTS)/1_synth.odb "$(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/synth_canonicalize.tcl $(FLOW_SDC_FILES) $(FAST_MACRO_LIB)" \
 		$(MAKE) --no-print-directory do-synth
 	$(STAGE) synth-report $(REPORTS)/synth.txt "$(STAMP_DIR)/synth.sha flow/synth_report.tcl" \
 		env SYNTH_ODB=$(RESULTS)/1_synth.odb REPORT=$(REPORTS)/synth.txt $(OPENROAD) flow/synth_report.tcl

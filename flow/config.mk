@@ -27,6 +27,9 @@ export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 export SYNTH_HIER_SEPARATOR   = /
+# Registers keep their RTL names and are never merged, so that the final
+# netlist can be proved against the RTL register by register.
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_canonicalize.tcl
 
 # Analysis corners
 # The macro has one typical view. OpenSTA keeps one library of a name, so the

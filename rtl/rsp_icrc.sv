@@ -1,12 +1,14 @@
 // ICRC generator
-module rsp_icrc (
+module rsp_icrc #(
+  parameter logic [1:0] COUNT_LOW = 2'b01    // bits 1:0 of beat_count, the same for every packet
+) (
   input  logic clk,
   input  logic reset,
   input  logic enable,              // pipeline advance, every register holds while low
   input  logic beat_valid,
   input  logic beat_first,          // frame bytes 0 to 63
   input  logic beat_last,           // holds the last byte before the ICRC
-  input  logic [5:0] beat_count,    // bytes of the last beat before the ICRC, minus one
+  input  logic [5:2] beat_count,    // bytes of the last beat before the ICRC, minus one
   input  logic [511:0] beat_data,
   output logic icrc_valid,          // icrc belongs to the last beat taken three advances ago
   output logic [31:0] icrc);        // combinational from the last register, bits 7:0 go first on the wire
@@ -95,13 +97,14 @@ module rsp_icrc (
   logic partial_valid;
   logic partial_first;
   logic partial_last;
-  logic [5:0] partial_shift;
+  logic [5:0] last_count;
+  logic [5:2] partial_shift;
   logic [32*GROUPS-1:0] partial_sum;
   logic [31:0] beat_sum;
   logic [31:0] next_state;
   logic state_valid;
   logic state_last;
-  logic [5:0] state_shift;
+  logic [5:2] state_shift;
   logic [31:0] state;
   logic [31:0] back_high;
   logic [31:0] back_low;
@@ -110,10 +113,13 @@ module rsp_icrc (
   logic [31:0] result;
   logic [31:0] result_shifted;
 
+  // Only bits 5:2 of the count vary, so only they are registered for the backward run.
+  assign last_count = {beat_count, COUNT_LOW};
+
   // mask the first beat and the tail of the last
   always_comb begin
     for (int q = 0; q < 64; q++) begin
-      if (beat_last && (7'(q) > {1'b0, beat_count}))
+      if (beat_last && (7'(q) > {1'b0, last_count}))
         masked_data[8*q +: 8] = 8'h00;
       else if (beat_first && ZERO_BYTES[q])
         masked_data[8*q +: 8] = 8'h00;
@@ -174,7 +180,7 @@ module rsp_icrc (
       2'd2: back_high = multiply(BACK_32_ROWS, state);
       default: back_high = multiply(BACK_48_ROWS, state);
     endcase
-    case (state_shift[1:0])
+    case (~COUNT_LOW)
       2'd0: back_low = back_high;
       2'd1: back_low = multiply(BACK_1_ROWS, back_high);
       2'd2: back_low = multiply(BACK_2_ROWS, back_high);

@@ -120,7 +120,8 @@ module rsp_regs
   logic [63:0] shadow_word;
   logic [31:0] core_counter [6];
 
-  // operation in progress
+  // Register operations are opcodes 11 to 14, whose bit 3 is always set, so it is not stored.
+  logic [2:0] operation_code;
   request_op_t operation_op;
   logic operation_saved;
 
@@ -179,7 +180,9 @@ module rsp_regs
 
   // command of a context or shadow operation
   logic command_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
   request_op_t command_op;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic command_saved;
 
   always_comb begin
@@ -336,10 +339,12 @@ module rsp_regs
   // hold the operation
   always_ff @(posedge clk) begin
     if (write_now & command_valid) begin
-      operation_op <= command_op;
+      operation_code <= command_op[2:0];
       operation_saved <= command_saved;
     end
   end
+
+  assign operation_op = request_op_t'({1'b1, operation_code});
 
   always_comb begin
     operation = '0;

@@ -351,14 +351,16 @@ module rsp_tx_build
   // ICRC over the beat as formed here; the same beat is formed again three stages later
   assign crc_data = form_beat(beat_control, port_config);
 
-  rsp_icrc u_icrc (
+  rsp_icrc #(
+    .COUNT_LOW(2'b01)
+  ) u_icrc (
     .clk(clk),
     .reset(reset),
     .enable(advance),
     .beat_valid(p_valid && !beat_control.tail),
     .beat_first(p_first),
     .beat_last(p_crc_last),
-    .beat_count({p_icrc_offset, 2'b01}),
+    .beat_count(p_icrc_offset),
     .beat_data(crc_data),
     .icrc_valid(icrc_valid),
     .icrc(icrc));
