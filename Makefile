@@ -98,10 +98,12 @@ scan: place
 	@echo "placed database with scan chains: $(PLACED_ODB)"
 
 # Clock tree, with timing repair in its hook
+# The hook reorders the chains by leaf buffer and writes their table again.
 cts: scan
 	$(STAGE) cts $(RESULTS)/4_cts.odb \
 		"$(STAMP_DIR)/scan.sha $(BACK_SETTINGS) flow/clock_prepare.tcl flow/post_cts.tcl $(FLOW_SDC_FILES)" \
-		$(ORFS_BACK) do-4_1_cts do-4_cts
+		$(ORFS_BACK) CHAIN_TABLE=$(CURDIR)/$(REPORTS)/scan_chains.csv CHAIN_SUMMARY=$(CURDIR)/$(REPORTS)/scan_chains.txt \
+		do-4_1_cts do-4_cts
 
 # Global routing with repair; read the congestion and worst paths here
 grt: cts

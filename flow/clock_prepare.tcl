@@ -33,6 +33,53 @@ proc occ_parts {domain} {
   return [list $cells $merge]
 }
 
+# Find the OCC's gates between its named cells
+# Synthesis renamed them, so they are found as drivers whose loads all lie in
+# the OCC. Ports stop the search, so that the input buffers stay at their pins.
+proc occ_logic {cells} {
+  set members {}
+  foreach inst $cells {
+    dict set members $inst 1
+  }
+  set found {}
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [dict keys $members] {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        set driver "NULL"
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq "NULL" || [dict exists $members $driver]} continue
+        if {[[$driver getMaster] isBlock] || [[$driver getMaster] isSequential]} continue
+        set inside 1
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} {
+            set inside 0
+          }
+        }
+        foreach pin [$driver getITerms] {
+          if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [llength [[$pin getNet] getBTerms]]} {
+            set inside 0
+          }
+        }
+        if {$inside} {
+          dict set members $driver 1
+          lappend found $driver
+          set changed 1
+        }
+      }
+    }
+  }
+  return $found
+}
+
 foreach domain {core pkt} {
   lassign [occ_parts $domain] cells merge
   set clock_net [[$merge findITerm Y] getNet]
@@ -55,13 +102,16 @@ foreach domain {core pkt} {
   set x [expr {$sum_x / $flops}]
   set y [expr {$sum_y / $flops}]
 
-  # Move the OCC to the centroid; detailed placement spreads it out
-  foreach inst [concat $cells [list $merge]] {
+  # Move the OCC and its gates to the centroid; detailed placement spreads them out
+  # A gate left behind would drive a net across the block to its flop.
+  set logic [occ_logic $cells]
+  foreach inst [concat $cells $logic [list $merge]] {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
   }
-  puts [format "clock_prepare: u_occ_%s (%d cells) placed at %.2f %.2f um, centroid of %d flops" \
-    $domain [expr {[llength $cells] + 1}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $flops]
+  puts [format "clock_prepare: u_occ_%s (%d cells, %d of them renamed gates) placed at %.2f %.2f um, centroid of %d flops" \
+    $domain [expr {[llength $cells] + [llength $logic] + 1}] [llength $logic] [expr {double($x) / $dbu}] \
+    [expr {double($y) / $dbu}] $flops]
 
   # Swap the OCC's clock path to SLVT
   # The two gates and the OR gate sit between the clock pin and every flop, so

@@ -67,7 +67,10 @@ export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/global_connect.tcl
 # timing is repaired from the hook instead of by the stock step.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 20
+# Routing moved hold slack by under 10 ps at all but one near-critical endpoint
+# of the first full run, from global route to extraction, so 12 ps on top of
+# the 10 ps hold uncertainty covers it without buffering every scan link.
+export HOLD_SLACK_MARGIN      = 12
 export SETUP_SLACK_MARGIN     = 0
 
 export SKIP_REPORT_METRICS = 1

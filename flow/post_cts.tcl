@@ -160,6 +160,180 @@ foreach entry $::sram_clock_pins {
 }
 detailed_placement
 
+# Reorder each scan chain by leaf buffer
+# The chains are cut from a serpentine of the placed flops, which crosses the
+# tree's leaf clusters every few flops, so a shift path often joins two leaves
+# and takes their skew. Each chain keeps its flops and now visits the flops of
+# one leaf together, leaf after leaf from west to east, so that most shift
+# paths start and end on one leaf buffer.
+proc leaf_of {flop} {
+  return [driver_of [[$flop findITerm CLK] getNet]]
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {first second} {
+  lassign [centre_of $first] x1 y1
+  lassign [centre_of $second] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+proc chain_flops {block chain} {
+  set flops {}
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq "NULL"} break
+    lappend flops $next
+    if {[llength $flops] > 100000} {
+      utl::error FLW 957 "scan chain $chain does not end"
+    }
+    set net [[$next findITerm QN] getNet]
+  }
+  set buffer [$block findInst "scan_out_buffer_$chain"]
+  if {$buffer eq "NULL" || [[$buffer findITerm A] getNet] ne $net} {
+    utl::error FLW 956 "scan chain $chain does not end at scan_out_buffer_$chain"
+  }
+  return $flops
+}
+
+proc is_synchronizer {inst} {
+  return [string match *_sync*stage* [$inst getName]]
+}
+
+proc leaf_crossings {flops} {
+  set count 0
+  foreach launch [lrange $flops 0 end-1] capture [lrange $flops 1 end] {
+    if {[leaf_of $launch] ne [leaf_of $capture]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Read the domain of each chain from the stitching table
+set table_file $::env(CHAIN_TABLE)
+set table [open $table_file r]
+gets $table
+set chain_domain {}
+while {[gets $table line] >= 0} {
+  lassign [split $line ,] chain domain
+  dict set chain_domain $chain $domain
+}
+close $table
+
+set table [open $table_file w]
+puts $table "chain,domain,position,flop,x_um,y_um"
+set summary {}
+for {set chain 0} {[dict exists $chain_domain $chain]} {incr chain} {
+  set flops [chain_flops $block $chain]
+  set before [leaf_crossings $flops]
+
+  # Order the leaves by the mean x of their flops
+  set members {}
+  foreach flop $flops {
+    dict lappend members [leaf_of $flop] $flop
+  }
+  set leaves {}
+  dict for {leaf group} $members {
+    set sum 0
+    foreach flop $group {
+      incr sum [lindex [centre_of $flop] 0]
+    }
+    lappend leaves [list [expr {double($sum) / [llength $group]}] $leaf]
+  }
+
+  # Walk each leaf's flops from the nearest to the last one placed
+  set ordered {}
+  foreach entry [lsort -real -index 0 $leaves] {
+    set remaining [dict get $members [lindex $entry 1]]
+    while {[llength $remaining]} {
+      set best 0
+      if {[llength $ordered]} {
+        set best_distance [distance [lindex $ordered end] [lindex $remaining 0]]
+        for {set index 1} {$index < [llength $remaining]} {incr index} {
+          set candidate [distance [lindex $ordered end] [lindex $remaining $index]]
+          if {$candidate < $best_distance} {
+            set best $index
+            set best_distance $candidate
+          }
+        }
+      } else {
+        set best_x [lindex [centre_of [lindex $remaining 0]] 0]
+        for {set index 1} {$index < [llength $remaining]} {incr index} {
+          set candidate [lindex [centre_of [lindex $remaining $index]] 0]
+          if {$candidate < $best_x} {
+            set best $index
+            set best_x $candidate
+          }
+        }
+      }
+      lappend ordered [lindex $remaining $best]
+      set remaining [lreplace $remaining $best $best]
+    }
+  }
+
+  # Keep synchronizer flops off the chain end, as at stitching
+  if {[is_synchronizer [lindex $ordered end]]} {
+    for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
+      if {![is_synchronizer [lindex $ordered $index]]} break
+    }
+    set tail [lindex $ordered $index]
+    set ordered [concat [lreplace $ordered $index $index] [list $tail]]
+  }
+
+  # Connect each scan input to the new previous output
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set position 0
+  foreach flop $ordered {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    lassign [centre_of $flop] x y
+    puts $table [format "%d,%s,%d,%s,%.3f,%.3f" $chain [dict get $chain_domain $chain] $position [$flop getName] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr position
+  }
+
+  # Drive the scan output from the new last flop, with its buffer beside it
+  # The chain can now end at the far side of the block from its pin, and the
+  # design repair leaves port nets alone, so the buffer is made stronger.
+  set buffer [$block findInst "scan_out_buffer_$chain"]
+  $buffer swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $previous
+  lassign [centre_of [lindex $ordered end]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "post_cts: scan chain $chain, [llength $ordered] flops, links between leaves $before before, [leaf_crossings $ordered] after"
+
+  set length [llength $ordered]
+  lappend summary [format "%-5d %-4s %6d %10d  %-8s  %s -> %s" $chain [dict get $chain_domain $chain] $length $length \
+    [expr {$length % 2 ? "inverted" : "true"}] [[lindex $ordered 0] getName] [[lindex $ordered end] getName]]
+}
+close $table
+if {$chain == 0} {
+  utl::error FLW 958 "no scan chain in $table_file"
+}
+
+# Write the summary again with the new chain ends
+set fp [open $::env(CHAIN_SUMMARY) w]
+puts $fp [format "%-5s %-4s %6s %10s  %-8s  %s" chain clock flops inversions scan_out "first flop -> last flop"]
+foreach line $summary {
+  puts $fp $line
+}
+close $fp
+detailed_placement
+
 # Port budgets count from the built tree's mean arrival, so the SDC is read
 # again once the tree stands and only then is timing repaired.
 set ::clock_tree_built 1
