@@ -42,8 +42,8 @@ FLOOR_SCRIPTS := flow/pins.tcl flow/pin_order.py flow/scan_swap.tcl flow/macros.
 
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci synth size floorplan picture picture-final global-place place scan place-timing ci-flow ci-check floorplan-check early \
-	model bench $(addprefix place-timing-,$(MODES)) cts grt route fill final gds grt-timing $(addprefix grt-timing-,$(MODES)) final-timing $(FINAL_TIMING)
+.PHONY: ci synth floorplan picture picture-final global-place place scan place-timing ci-flow ci-check floorplan-check early \
+	model bench $(addprefix place-timing-,$(MODES)) cts grt route fill eco final gds grt-timing $(addprefix grt-timing-,$(MODES)) final-timing $(FINAL_TIMING)
 
 # Fast-corner copy of the macro view under its own library name
 FAST_MACRO_LIB := $(BUILD)/views/fakeram_256x64_fast.lib
@@ -116,13 +116,34 @@ route: grt
 		$(ORFS_BACK) do-5_2_route
 
 # Filler cells
+FILLED_ODB := $(RESULTS)/5_3_fillcell.odb
 fill: route
-	$(STAGE) fill $(RESULTS)/5_route.odb "$(STAMP_DIR)/route.sha $(BACK_SETTINGS)" \
-		$(ORFS_BACK) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(STAGE) fill $(FILLED_ODB) "$(STAMP_DIR)/route.sha $(BACK_SETTINGS)" \
+		$(ORFS_BACK) do-5_3_fillcell
+
+# Post-route ECO on the extracted layout
+# It writes the flow's routed database, 5_route.odb, in place of the copy that
+# ORFS would make, so the final report and the GDS start from the repaired
+# layout. Its report is eco.txt in the checks folder.
+ECO_SPEF := $(RESULTS)/5_3_fillcell.spef
+ECO_FILES := flow/eco.tcl flow/extract.tcl scripts/read_corner.tcl $(FLOW_SDC_FILES) $(FAST_MACRO_LIB)
+eco: fill $(FAST_MACRO_LIB)
+	$(STAGE) eco $(RESULTS)/5_route.odb "$(STAMP_DIR)/fill.sha $(ECO_FILES)" \
+		$(MAKE) --no-print-directory do-eco
+
+.PHONY: do-eco
+do-eco:
+	rm -f $(RESULTS)/5_route.odb
+	env FLOW_HOME=$(FLOW_HOME) ODB=$(FILLED_ODB) SPEF=$(ECO_SPEF) \
+		$(OPENROAD) flow/extract.tcl 2>&1 | tee $(REPORTS)/eco_extract.log
+	env FLOW_HOME=$(FLOW_HOME) FAST_MACRO_LIB=$(FAST_MACRO_LIB) DONT_USE_CELLS='$(DONT_USE)' \
+		ECO_IN=$(FILLED_ODB) ECO_OUT=$(RESULTS)/5_route.odb SPEF=$(ECO_SPEF) REPORT_DIR=$(REPORTS) \
+		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(REPORTS)/eco.log
+	$(ORFS_BACK) do-5_route.sdc
 
 # Final report and database
-final: fill
-	$(STAGE) final $(FINAL_ODB) "$(STAMP_DIR)/fill.sha $(BACK_SETTINGS)" \
+final: eco
+	$(STAGE) final $(FINAL_ODB) "$(STAMP_DIR)/eco.sha $(BACK_SETTINGS)" \
 		$(ORFS_BACK) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 # GDS

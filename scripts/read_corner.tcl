@@ -1,7 +1,10 @@
 # Standard cell and macro views of one corner
 
-# The macro has a typical view only, which every corner reads.
-proc read_corner {corner} {
+# The macro has a typical view only, which every corner reads. Further
+# arguments go to read_liberty, such as -corner where a session holds both
+# corners. The fast corner then reads the flow's copy of the macro view,
+# because OpenSTA keeps one library of a name.
+proc read_corner {corner args} {
   set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
   set tag [dict get {ss SS tt TT ff FF} $corner]
   foreach vt {LVT RVT SLVT} {
@@ -12,8 +15,12 @@ proc read_corner {corner} {
       if {![file exists $path]} {
         error "read_corner: $path is missing"
       }
-      read_liberty $path
+      read_liberty {*}$args $path
     }
   }
-  read_liberty $lib_dir/fakeram_256x64.lib
+  set macro_lib $lib_dir/fakeram_256x64.lib
+  if {[llength $args] && $corner eq "ff"} {
+    set macro_lib $::env(FAST_MACRO_LIB)
+  }
+  read_liberty {*}$args $macro_lib
 }

@@ -1,0 +1,218 @@
+# Post-route ECO
+
+set report_dir $::env(REPORT_DIR)
+set report [open $report_dir/eco.txt w]
+proc note {line} {
+  puts "eco: $line"
+  puts $::report $line
+  flush $::report
+}
+
+# Read both corners
+suppress_message STA 1212
+source scripts/read_corner.tcl
+define_corners ss ff
+read_corner ss -corner ss
+read_corner ff -corner ff
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+
+# Read the flow constraints on the built tree
+set ::clock_tree_built 1
+read_sdc flow/rsp_flow.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Annotate the extracted layout
+# The platform has one set of extraction rules, so both corners read the same
+# SPEF. Wires of new nets are estimated from the platform's layer values.
+read_spef -corner ss $::env(SPEF)
+read_spef -corner ff $::env(SPEF)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# Summarize setup at SS, hold at FF and the electrical checks
+# Count the violations from the check report, because
+# sta::max_fanout_violation_count crashes on this design.
+proc report_state {label} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+  set electrical $::report_dir/eco_${label}.electrical
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 > $electrical
+  report_checks -path_delay max -corner ss -digits 1 > $::report_dir/eco_${label}.paths
+  report_checks -path_delay min -corner ff -digits 1 >> $::report_dir/eco_${label}.paths
+  set count {slew 0 capacitance 0 fanout 0}
+  set pins {}
+  set check slew
+  set fp [open $electrical]
+  foreach line [split [read $fp] \n] {
+    regexp {^max (slew|capacitance|fanout)} $line -> check
+    if {[string match *VIOLATED* $line]} {
+      dict incr count $check
+      lappend pins "  $check $line"
+    }
+  }
+  close $fp
+  note [format "%-7s setup WNS %7.1f ps TNS %9.1f ps  hold WNS %6.1f ps TNS %8.1f ps  slew %d  capacitance %d  fanout %d" \
+    $label $setup $setup_tns $hold $hold_tns {*}[dict values $count]]
+  foreach pin $pins {
+    note $pin
+  }
+  set electrical_count [tcl::mathop::+ {*}[dict values $count]]
+  return [expr {$setup < 0 || $hold < 0 || $electrical_count > 0}]
+}
+
+note "ECO of $::env(ECO_IN)"
+note "flow constraints, extracted parasitics, setup at SS, hold at FF"
+set violated [report_state before]
+
+# Keep the database as it is when nothing fails
+if {!$violated} {
+  note "no violations, database copied unchanged"
+  file copy -force $::env(ECO_IN) $::env(ECO_OUT)
+  close $report
+  exit
+}
+
+# Take out the fillers so that new and resized cells find room
+remove_fillers
+
+# Record the netlist before the repairs
+set masters {}
+set nets_of {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set masters $name [[$inst getMaster] getName]
+  dict set nets_of $name [lmap iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL"} continue
+    [$iterm getNet] getName
+  }]
+}
+
+# Repair slew, capacitance and fanout, then any setup and hold left
+global_route -start_incremental
+repair_design -verbose
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -verbose
+}
+if {[sta::worst_slack_cmd min] < 0} {
+  repair_timing -hold -verbose
+}
+
+# List what the repairs changed
+set added {}
+set resized {}
+set removed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters $name]} {
+    lappend added $inst
+    note [format "added    %-50s %s" $name $master]
+  } elseif {[dict get $masters $name] ne $master} {
+    lappend resized $inst
+    note [format "resized  %-50s %s -> %s" $name [dict get $masters $name] $master]
+  }
+}
+foreach name [dict keys $masters] {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend removed $name
+    note [format "removed  %-50s %s" $name [dict get $masters $name]]
+  }
+}
+note "[llength $added] cells added, [llength $resized] resized, [llength $removed] removed"
+
+# Keep the database as it is when the repairs found nothing to change
+if {![llength $added] && ![llength $resized] && ![llength $removed]} {
+  note "violations remain and the repairs changed nothing, database copied unchanged"
+  file copy -force $::env(ECO_IN) $::env(ECO_OUT)
+  close $report
+  exit
+}
+
+# Legalize with every unchanged cell locked
+# Only new and resized cells move, so the routing of the rest stays valid.
+set changed [concat $added $resized]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Remove the wires of every net on a changed or removed cell
+set dirty {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set dirty [$net getName] 1
+    }
+  }
+}
+foreach name $removed {
+  foreach net_name [dict get $nets_of $name] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set dirty $net_name 1
+    }
+  }
+}
+foreach net_name [dict keys $dirty] {
+  set wire [[$block findNet $net_name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  note "rerouted $net_name"
+}
+note "[dict size $dirty] nets rerouted"
+
+# Route the changed nets
+global_route -end_incremental
+set route_args [list -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+if {[catch {detailed_route {*}$route_args} message]} {
+  # A pin without an access point can stop the router on a net that was not
+  # changed. Its wire is removed and the route run once more.
+  if {![regexp {No access point for (\S+)/([^/\s]+)} $message -> inst_name pin_name]} {
+    error $message
+  }
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  note "router stopped at $inst_name/$pin_name, rerouting [$net getName] too"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  detailed_route {*}$route_args
+}
+set markers 0
+if {[file exists $report_dir/eco_route_drc.rpt]} {
+  set markers [llength [regexp -all -inline -line {^violation type} [exec cat $report_dir/eco_route_drc.rpt]]]
+}
+note "router violations $markers"
+check_antennas -report_file $report_dir/eco_antennas.txt
+
+# Fill the rows again and connect the supplies
+filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* \
+  DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
+check_placement
+global_connect
+write_db $::env(ECO_OUT)
+note "wrote $::env(ECO_OUT)"
+
+# Extract the new layout and time it again
+# Extraction drops the router's patches, so it follows the write.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $report_dir/eco_after.spef
+read_spef -corner ss $report_dir/eco_after.spef
+read_spef -corner ff $report_dir/eco_after.spef
+if {[report_state after]} {
+  note "violations remain after the ECO"
+}
+close $report
