@@ -50,7 +50,7 @@ reason = "both resets are outside pins, each synchronized in its own domain and 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_request_fifo.write_gray", "u_request_fifo.read_gray", "u_request_fifo.read_pointer[3]", "u_descriptor_fifo.write_gray", "u_descriptor_fifo.read_gray", "u_descriptor_fifo.read_pointer[3]"]
+from = ["u_request_fifo.write_gray", "u_request_fifo.read_gray", "u_descriptor_fifo.write_gray", "u_descriptor_fifo.read_gray"]
 reason = "Gray pointers of the request and descriptor FIFOs"
 
 [[crossing]]
@@ -76,6 +76,13 @@ to = ["u_request_fifo.read_data", "u_descriptor_fifo.read_data"]
 reason = "FIFO words, read under the synchronized write pointer"
 
 [[crossing]]
+scheme = "other"
+from = ["u_ctx_pipe.*"]
+to = ["u_descriptor_fifo.read_data"]
+modes = ["shift", "capture"]
+reason = "test-mode bypass of the descriptor FIFO's storage array: the output register loads the C6 descriptor, which core_clk scan flops hold still in a pkt_clk capture, since the two OCCs never pulse in one pattern"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_pkt_counters.counter_value", "u_regs.counter_select"]
 reason = "counter select and value, held steady while the synchronized request or acknowledge is high"
@@ -87,7 +94,7 @@ reason = "packet-domain settings, changed only while no request or response is i
 
 [[crossing]]
 scheme = "other"
-from = ["u_ctx_pipe.u_atomic.base_saved5[21]", "u_descriptor_fifo.read_data[68]", "u_egress.g_engine[*].u_read_engine.waiting", "u_egress.g_engine[2].u_read_engine.request[127]", "u_request_fifo.read_data[136]", "u_rx_align.coarse_data[324]", "u_rx_align.header[49]", "u_rx_align.held_data", "u_rx_align.skid_data[24]", "u_request_fifo.storage", "u_descriptor_fifo.storage"]
+from = ["u_egress.u_tx_build.p_msn[16]", "u_egress.u_tx_build.q_msn[22]", "u_rx_align.edge_data[505]", "u_egress.g_engine[1].u_read_engine.waiting[117]", "u_rx_align.edge_data[507]", "u_egress.u_tx_build.skid_icrc[15]", "u_egress.u_tx_build.u_icrc.result[30]", "u_egress.g_engine[0].u_read_engine.waiting[249]", "u_egress.g_engine[0].u_read_engine.request[86]", "u_egress.g_engine[0].u_read_engine.request[89]", "u_egress.g_engine[0].u_read_engine.waiting[259]", "u_regs.reg_rdata[29]", "u_ctx_pipe.descriptor_psn6[22]", "u_ctx_pipe.posted_data[6][41]", "u_ctx_pipe.posted_data[6][33]"]
 to = ["scan_out"]
 reason = "last flops of the scan chains; scan_out is read only in shift, when those flops run on scan_clk"
 
