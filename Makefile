@@ -269,7 +269,7 @@ OPENROAD_ONE := openroad -no_splash -threads 1 -exit
 SIGNOFF_ARGS ?=
 signoff: gds
 	status=0; \
-	signoff run signoff/rsp.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/rsp.toml -D variant=$(VARIANT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 

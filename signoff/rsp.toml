@@ -5,10 +5,14 @@ design = "design.json"
 # 87,600 cells and ten macros take the tools several times a small block's time
 patience = 3
 
+# the flow variant whose layout is judged (make VARIANT=...)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/rsp/base/1_synth.v"
-odb = "build/flow/results/asap7/rsp/base/6_final.odb"
-gds = "build/flow/results/asap7/rsp/base/6_final.gds"
+synth = "build/flow/results/asap7/rsp/$variant/1_synth.v"
+odb = "build/flow/results/asap7/rsp/$variant/6_final.odb"
+gds = "build/flow/results/asap7/rsp/$variant/6_final.gds"
 
 # modes, main first
 [[mode]]
@@ -94,9 +98,9 @@ reason = "packet-domain settings, changed only while no request or response is i
 
 [[crossing]]
 scheme = "other"
-from = ["u_egress.u_tx_build.p_msn[16]", "u_egress.u_tx_build.q_msn[22]", "u_rx_align.edge_data[505]", "u_egress.g_engine[1].u_read_engine.waiting[117]", "u_rx_align.edge_data[507]", "u_egress.u_tx_build.skid_icrc[15]", "u_egress.u_tx_build.u_icrc.result[30]", "u_egress.g_engine[0].u_read_engine.waiting[249]", "u_egress.g_engine[0].u_read_engine.request[86]", "u_egress.g_engine[0].u_read_engine.request[89]", "u_egress.g_engine[0].u_read_engine.waiting[259]", "u_regs.reg_rdata[29]", "u_ctx_pipe.descriptor_psn6[22]", "u_ctx_pipe.posted_data[6][41]", "u_ctx_pipe.posted_data[6][33]"]
+from = ["*"]
 to = ["scan_out"]
-reason = "last flops of the scan chains; scan_out is read only in shift, when those flops run on scan_clk"
+reason = "scan_out is driven only by the last flops of the scan chains, whose order the clock tree stage sets; it is read only in shift, when those flops run on scan_clk"
 
 # outputs and inputs left constant or unread by the interface
 [[allow]]
