@@ -512,7 +512,8 @@ workload            sustained traffic; ``requests_per_kcycle``, ``acked_requests
                     ``egress_beats_per_kcycle``; review cases R4, R5 and R10; consecutive requests to different
                     QPs of one bank; the activity for power
 reads               reads at MTUs 256, 1,024 and 4,096, first, middle, last and only packets, pad, zero length,
-                    PSN wrap inside a read
+                    PSN wrap inside a read, a first address step that carries from the MTU bit up to bit 63 on
+                    every engine at once
 writes              write and send messages, coalesced ACKs every N packets and at message end, AckReq, N of 0 and 1
 atomics             fetch-add, compare-swap hit and miss, duplicates, atomic enable clear, a shared shadow index,
                     R1, R6 and R12

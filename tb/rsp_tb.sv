@@ -1776,6 +1776,39 @@ module rsp_tb;
       end
       wait_idle("random reads");
 
+      // Carry the first address step from the MTU bit up to bit 63 on every engine
+      // Engines are taken lowest free first, so four reads to four QPs fill them in order. The bench fails if a read
+      // ends before all four have sent a packet, since the fourth engine could then have been skipped.
+      phase("address carry on every engine");
+      set_mtu(0);
+      begin
+        int length;
+        int count;
+        bit started;
+        length = 8 * model.mtu_bytes() + 3;
+        count = model.read_packet_count(length);
+        for (int i = 0; i < 4; i++) begin
+          request_t r;
+          r = make_request(OP_READ, qps[i], 0, length);
+          r.address = 64'h7FFF_FFFF_FFFF_FFC0 + 64'(i);
+          send_single(r);
+        end
+        `POLL(rx_queue.size() == 0 && rx_current == null)
+        do begin
+          started = 1;
+          for (int i = 0; i < 4; i++) begin
+            if (model.expected[qps[i]].size() == count) started = 0;
+            if (model.expected[qps[i]].size() == 0) begin
+              fail($sformatf("address carry: the read of QP %0d ended before all four engines had started",
+                             qps[i]));
+              started = 1;
+            end
+          end
+          @(negedge pkt_clk);
+        end while (!started);
+      end
+      wait_idle("address carry");
+
       phase("final checks");
       check_counters("reads");
       check_state("reads");
