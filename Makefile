@@ -219,7 +219,9 @@ picture: scan
 
 # Layout picture of the final design
 FINAL_PICTURE := $(BUILD)/rsp_final_$(VARIANT).png
-picture-final: final
+# It reads the final database as it stands and rebuilds nothing.
+picture-final:
+	test -f $(FINAL_ODB)
 	ODB=$(FINAL_ODB) BOXES=$(REPORTS)/outlines_final.txt $(OPENROAD) flow/layout_boxes.tcl
 	klayout -zz -r flow/layout_picture.py -rd outlines=$(REPORTS)/outlines_final.txt -rd png=$(FINAL_PICTURE)
 

@@ -64,6 +64,11 @@ In functional mode tie ``test_mode``, ``test_capture_core``, ``test_capture_pkt`
 output. In capture, set exactly one of ``test_capture_core`` and ``test_capture_pkt``: with both set, neither OCC
 pulses.
 
+The descriptor FIFO's storage array (2,512 flops on ``core_clk``) is not on the chains. It holds its contents while
+``scan_en`` is high, and in test mode the FIFO's output register bypasses it, so no pattern sees an unknown from it.
+The scan patterns do not cover the array, its decode and its read multiplexer (about 8% of the cells). Cover them in
+the chip's functional test, by traffic through the port whose responses are checked.
+
 Transmit scheduler
 ------------------
 

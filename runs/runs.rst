@@ -13,7 +13,13 @@ Run                Stage reached WNS (ps)   TNS (ps)   Hold (ps)  Overflow      
 8 engines          placement     +11.2      0          n/r        n/r              n/r     12,733     place_4_engines.rst
 4 engines          placement     +38.8      0          +34.1      0.27% of tiles   n/r     11,407     place_4_engines.rst
 first full run     GDS           +3.0       0          +7.6       0                0       13,523     first_full_run.rst
+16-entry FIFO      placement     -2.2       -4.3       +34.9      n/r              n/r     12,296     descriptor_credit.rst
+one-hot select     placement     +27.2      0          +35.1      n/r              n/r     n/r        descriptor_credit.rst
+second full run    GDS           +5.2       0          -7.5       0                0       13,453     closure_run.rst
+FSM encoding kept  global route  +5.5       0          +12.0      0                n/r     n/r        rtl_comparison.rst
 ================== ============= ========== ========== ========== ================ ======= ========== ============================
 
-n/r: not recorded. The 8-engine run was placed once and dropped for its flop count. The 4-engine placement passed
+n/r: not recorded. Hold at global route is the flow's estimate at FF with its 12 ps margin met. The run with the FSM
+encoding kept was stopped after global route, because its detailed route could not share the machine's memory with
+the second full run's sign-off. The 8-engine run was placed once and dropped for its flop count. The 4-engine placement passed
 ``make ci-flow`` (no unconstrained endpoint, no empty constraint, legal macros, every supply pin connected).

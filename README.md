@@ -7,67 +7,76 @@ payload and atomic acknowledgements leave on a second 512-bit bus with their ICR
 `rsp` (top module `rsp_top`), in ASAP7 with OpenROAD-flow-scripts, with ten `fakeram_256x64` macros, closed at 800 MHz
 in the modes func, shift and capture.
 
-![Placed layout](runs/rsp_placed.png)
+![Routed layout](runs/rsp_final.png)
 
 ## Targets and results
 
-Flow figures come from the first full run of `make signoff` on the tree of the commit that adds
-`runs/first_full_run.rst` (RTL unchanged since commit f01a67a); synthesis and placement figures from the runs in `runs/place_4_engines.rst`. Figures
-that rest on the SRAM's typical-only model (its timing at SS and FF, its 2.5 mW) are estimates.
+Flow and sign-off figures come from the second full run of `make signoff` (`runs/closure_run.rst`): the layout was
+built from commit 77ff78c, and the sign-off checks ran with the bench and configuration of commit 715d598, which add
+a reads case and list the chain-end crossings by pattern. Commit fb343ff, between them, also keeps FSM encodings in
+synthesis; that change is not in the layout, and no full run has been made from the last commit. Figures that rest on the SRAM's typical-only model (its timing at
+SS and FF, its 2.5 mW) are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| cells | about 50,000 (estimate), locked ceiling 100,000 | 87,618 synthesized, 100,799 routed | synthesis; first full run |
-| scan flops, pkt_clk / core_clk | 9,900 / 4,500 | 9,397 / 4,454 | synthesis, 4 engines |
-| scan chains | 16, at most 900 flops | 11 x 854-855 (pkt_clk), 5 x 890-891 (core_clk), flushed | first full run |
-| utilization, aspect | 53%, about 2.2 to 1 | 53.0%, 2.15 (287.9 x 133.7 um) | placement, 4 engines |
-| placed WNS func / capture / shift (SS) | -62 ps or better | +38.8 / +38.8 / +971.5 ps | placement, 4 engines |
-| routed WNS func / capture / shift (SS, flow's extraction) | 0 | +3.0 / +3.0 / +541.7 ps, TNS 0 | first full run |
-| routed hold WNS (FF) | 0 | +12.2 ps | first full run |
-| detailed-route DRC | 0 | 0 | first full run |
-| core_clk skew, insertion (func, SS) | 80 ps, 350 ps | 43.6 ps, 272.8 ps | first full run |
-| pkt_clk skew, insertion (func, SS) | 80 ps, 350 ps | 23.7 ps, 287.1 ps | first full run |
-| SLVT share | 32% | 5.9% | first full run |
-| requests per 1,000 core cycles | 990 | 999 | bench, workload |
+| cells | planned 87,618 (trial synthesis), locked ceiling 100,000 | 94,533 synthesized, 95,404 routed | second full run |
+| scan flops, pkt_clk / core_clk | 9,900 / 4,500 | 9,432 / 3,210, plus 2,512 plain storage flops | second full run |
+| scan chains | 16, at most 900 flops | 11 x 857-858 (pkt_clk), 5 x 642 (core_clk), flushed | second full run |
+| die, aspect | at most 38,500 um2, about 2.2 to 1 | 38,481.6 um2 (287.928 x 133.650 um), 2.15 | second full run |
+| starting utilization | 53% | 55.2% (**open**) | floorplan of the second full run |
+| setup WNS func / capture / shift (SS) | 0 | +5.2 / +5.2 / +910.5 ps, TNS 0 | sign-off, second full run |
+| hold WNS (FF) | 0 | -7.5 ps, 2 endpoints (**open**) | sign-off, second full run |
+| hold buffers | no target | 3,210 (first run 15,188) | second full run |
+| slew at SS | 0.32 ns | 57 pins over, worst 0.3451 ns (**open**) | sign-off, second full run |
+| clock pin slew (TT) | 60 ps | 190.6 ps on 47 core_clk pins (**open**) | sign-off, second full run |
+| core_clk skew, insertion (SS) | 80 ps, 350 ps | 97.7 ps, 379.1 ps (**open**) | `make own-checks`, second full run |
+| pkt_clk skew, insertion (SS) | 80 ps, 350 ps | 27.5 ps, 286.7 ps | `make own-checks`, second full run |
+| SLVT share | 32% | 5.4% | second full run |
+| DRC, LVS, router violations | clean | pass, pass, 0 | sign-off, second full run |
+| IR drop, power | 3% | 0.57%, 79.7 mW (estimates) | sign-off, second full run |
+| requests per 1,000 core cycles | 990 | 1,000 | bench, workload |
+| acknowledged requests per 1,000 core cycles | 990 | 1,000 (727 before the descriptor FIFO change) | bench, workload |
 | egress beats per 1,000 pkt cycles | 990 | 1,000 | bench, workload |
-| same-bank requests per 1,000 cycles | about 500 (two-cycle rule) | 500 | bench, workload |
-| coverage, lines / branches | 90% / 90% | 99.7% / 99.1% | signoff coverage |
-| mutants caught, all / control | 85% / 70% | 29 of 30 / 19 of 20 with the test-mode bench (28 / 18 without it) | signoff mutants |
-| OCC pulses, four-state reset | counts as specified, no X | pass, pass (final netlist) | `make occ-pulses`, `make reset-xcheck` |
-| routing layers | M1 to M7 | signals M2 to M7, supply M1 to M7 | first full run |
+| coverage, lines / branches | 90% / 90% | 99.8% / 99.2% | sign-off, second full run |
+| mutants caught, all / control | 85% / 70% | 29 of 30 / 19 of 20 | sign-off, second full run |
+| OCC pulses, four-state reset, scan flush | counts as specified, no X, every chain | pass, pass, pass (final netlist) | own checks, second full run |
+| routing layers | M1 to M7 | signals M2 to M7, supply M1 to M7 | second full run |
 
 ## What is closed and what is open
 
-The design is **not signed off**. The first full run of `make signoff` (rebuilt to GDS, every check of `signoff run
-signoff/rsp.toml` in three modes and three corners, and the project's own scripts) ended SIGNOFF FAIL. Since then the
-crossings and structure checks have been given their `[[crossing]]` and `[[allow]]` entries and pass in a run of
-their own (`--only structure,crossings`); the other failures stand in `signoff/pending`.
+The design is **not signed off**. The second full run of `make signoff` (rebuilt to GDS with the ECO stage, every
+check of `signoff run signoff/rsp.toml` in three modes and three corners, and the project's own scripts) ended
+SIGNOFF FAIL with rtl, slack, clocks, electrical and record failing.
 
-Closed in that run: lock, design, bench (12 runs), coverage, mutants, gatesim (synthesized and final netlists),
-size, equiv, placement, macros, grid, routing (0 router violations), power, ir, drc, lvs, corners, parasitics, slack
-(setup and hold in func, shift and capture at SS, TT and FF), clocks, sdc, constrained, exceptions and goals
-(`bench_requests_per_kcycle` 999, `bench_egress_beats_per_kcycle` 1,000). antenna has nothing to judge (ASAP7 has no
-antenna rules). The project's own scripts pass: skew and insertion (worst 43.6 ps and 299.8 ps, shift at SS), SLVT
-share, floorplan and pin order, chain lengths, the scan flush, the OCC pulse count and the four-state reset run.
+Closed in that run: lock, design, bench (12 runs), coverage, mutants, gatesim, size, equiv, structure, crossings,
+placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions and goals
+(`bench_requests_per_kcycle`, `bench_egress_beats_per_kcycle` and `bench_acked_requests_per_kcycle` 1,000,
+`die_area_um2` 38,482). antenna has nothing to judge (ASAP7 has no antenna rules). The project's own checks pass for
+pkt_clk skew and insertion, the SLVT share, the final floorplan and pins, the OCC pulse count, the four-state reset
+run, the scan flush and the FIFO bypass test. The `record` failure was only a stale pending row; the run wrote
+`runs/signoff.csv`.
 
 Open, in `signoff/pending`:
 
-- `rtl`: synthesis merged and renamed 95 registers, so the comparison of the final netlist with the RTL leaves 61
-  outputs and 1,416 registers differing or unproved. The bench passes on both netlists and `equiv` passes, so the
-  difference is not yet explained. Next: keep register names in synthesis and rerun.
-- `electrical`: two pins of the core OCC's capture counter have 0.3248 ns of slew at SS against 0.32 ns. Next: an
-  ECO stage that upsizes the driver.
-- `record`: no run has been recorded in `runs/signoff.csv` yet.
-- `cell_count` (own key): 100,799 cells in the final layout, 14,424 of them hold buffers, against the estimate of
-  50,000.
+- `rtl`: 24 next states of `u_ctx_pipe.descriptor_psn5` differ, because Yosys recoded `psn_source4` as one-hot
+  and its unused code has no counterpart (`runs/rtl_comparison.rst`). Commit fb343ff keeps every encoding, and the
+  check passes on its synthesized netlist; it has not been through a full run.
+- `slack`: hold -7.5 ps at FF on two SRAM data pins; routing moved them by more than the 12 ps margin and one ECO
+  round did not fix them.
+- `electrical`: 57 pins over 0.32 ns at SS after one ECO round (230 before it); three `scan_in` ports meet a flop
+  with no buffer, because the chain reorder connects the first flop to the port net.
+- `clocks` and the own check `clock_tree`: core_clk leaves near the macro row reach 190 to 200 ps of slew, so skew
+  is 97.7 ps and insertion 379.1 ps at SS (88.5 and 84.4 ps of skew at TT and FF, which the script judges only at
+  SS). The first run had 43.6 ps and 272.8 ps; the cause is not yet found.
+- `starting_utilization` (own key): 55.2% against 53%, because the outline is frozen and the descriptor FIFO added
+  2,512 flops after it was sized.
 
-Other open items: the cell count is 75% over the specification's estimate of 50,000 (see the specification, Sizing);
-when every request produces a response, descriptor credit limits the core to about 730 requests per 1,000 cycles (727, measured on the pipeline and its FIFO alone)
-(the 990 goal is met by the specified workload, which coalesces acknowledgements); two surviving mutants (bit 23 of
-RX_PACKETS, which no short test reaches, and an equivalent term in the ingress shift). There is one level, `rsp`, so
-no flat timing across levels is needed.
+Other open items: the descriptor FIFO's storage array and its multiplexers (about 8% of the cells) are not covered by
+the scan patterns (specification, Test); two mutants survive (bit 23 of RX_PACKETS, which no short test reaches, and
+an equivalent term in the ingress shift); `make handoff` has not been run; the ECO stage makes one round only. There
+is one level, `rsp`, so no flat timing across levels is needed.
 
-The RTL is frozen (see the specification, RTL freeze).
+The RTL has changed since the freeze for the reasons listed in the specification (RTL freeze).
 
 ## Using the repository
 
@@ -77,8 +86,12 @@ command `signoff`, which is the project's sign-off: only its verdict SIGNOFF PAS
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, detailed placement, the floorplan and scan check, and `signoff run --early` on the placed database |
-| `make synth size place place-timing` | synthesis, outline from the synthesized area, floorplan, placement, placed timing per mode at SS |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the FIFO bypass test, the flow through global placement with its checks, detailed placement, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make signoff` | the whole flow to GDS from a clean `build/` (synthesis, floorplan, placement, scan, clock tree, routing, fill, ECO, final report, GDS), then every check of `signoff run signoff/rsp.toml` and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make place place-timing` | synthesis, floorplan, placement, scan chains and placed timing per mode at SS |
+| `make eco` | the post-route ECO on the filled layout; its report is `build/flow/checks/base/eco.txt` |
+| `make handoff` | the hand-off views of the routed partition: GDS, abstract LEF, netlist, one Liberty and SPEF per corner (each written in an OpenROAD session of its own), the mode SDCs and the pin order, in `build/handoff/` |
+| `make own-checks` | the project's own checks on the final layout: cell count, floorplan and pins, skew and insertion per mode and corner, SLVT share, OCC pulses, scan flush, four-state reset, FIFO bypass |
 | `make model` | the Murphi models of the replay rules and the core pipeline (outside CI, about seven minutes) |
 | `make bench` | the bench alone under `signoff` |
 
@@ -89,7 +102,8 @@ Build outputs go to `build/`, which is never committed. CI runs `.ci/run`, which
 
 - `doc/spec.rst`: the specification with its clocking, pipeline rules, budgets, sizing and floorplan.
 - `doc/interface.rst`: ports, side-band bits, registers and packets, enough to verify from.
-- `doc/design_review.rst`: the review table.
+- `doc/design_review.rst`: the review tables, with the test or run that covers each finding.
 - `doc/models.rst`: the Murphi models, what they cover and what they found.
+- `doc/integration.rst`: what the chip's top level needs from the partition.
 - `doc/pin_order.csv`: the south and north pin order for the neighbouring blocks (generated by `flow/pin_order.py`).
-- `runs/`: records of the runs that decided something.
+- `runs/`: the table of runs (`runs/runs.rst`) and records of the runs and fixes that decided something.
