@@ -63,9 +63,21 @@ proc report_state {label} {
   return [expr {$setup < 0 || $hold < 0 || $electrical_count > 0}]
 }
 
+# Margins of the repairs
+# The repairs estimate the wires of new nets from placement, and routing them
+# moves slew and hold a little, so the ECO repairs to a margin: slew and
+# capacitance to 10% under their limits, and hold to 8 ps.
+set slew_margin 10
+set cap_margin 10
+set hold_margin 8.0
+
 note "ECO of $::env(ECO_IN)"
-note "flow constraints, extracted parasitics, setup at SS, hold at FF"
+note "flow constraints, extracted parasitics, setup at SS, hold at FF; repairs to slew and capacitance margins of $slew_margin% and $cap_margin% and a hold margin of $hold_margin ps"
 set violated [report_state before]
+if {!$violated && [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+  note "hold is met but within the $hold_margin ps margin"
+  set violated 1
+}
 
 # Keep the database as it is when nothing fails
 if {!$violated} {
@@ -92,12 +104,12 @@ foreach inst [$block getInsts] {
 
 # Repair slew, capacitance and fanout, then any setup and hold left
 global_route -start_incremental
-repair_design -verbose
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -verbose
 }
-if {[sta::worst_slack_cmd min] < 0} {
-  repair_timing -hold -verbose
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -verbose
 }
 
 # List what the repairs changed

@@ -181,9 +181,18 @@ proc distance {first second} {
   return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
+# A chain starts at its scan input's buffer (flow/scan_chains.tcl)
+proc chain_start {block chain} {
+  set buffer [$block findInst "scan_in_buffer_$chain"]
+  if {$buffer eq "NULL" || [[$buffer findITerm A] getNet] ne [[$block findBTerm "scan_in\[$chain\]"] getNet]} {
+    utl::error FLW 959 "scan_in\[$chain\] has no scan_in_buffer_$chain"
+  }
+  return [[$buffer findITerm Y] getNet]
+}
+
 proc chain_flops {block chain} {
   set flops {}
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set net [chain_start $block $chain]
   while {$net ne "NULL"} {
     set next "NULL"
     foreach iterm [$net getITerms] {
@@ -291,7 +300,7 @@ for {set chain 0} {[dict exists $chain_domain $chain]} {incr chain} {
   }
 
   # Connect each scan input to the new previous output
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous [chain_start $block $chain]
   set position 0
   foreach flop $ordered {
     set si [$flop findITerm SI]

@@ -127,6 +127,15 @@ foreach entry $chains {
 }
 set chains [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $numbered]] {lindex $entry 2}]
 
+# A point inside the core next to a port's pin
+proc pin_point {bterm} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+  return [list $x $y]
+}
+
 # Stitch each chain from its scan_in port to its scan_out port
 # scan_out is tied low in the RTL, so the tie cell is removed and a buffer
 # beside the last flop drives the port.
@@ -143,12 +152,24 @@ foreach entry $chains {
     utl::error FLW 935 "no scan_in or scan_out port for chain $chain"
   }
 
-  # Connect each scan input to the previous output
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $previous
+  # Buffer the scan input at its pin
+  # Every digital port meets a buffer first. The chain starts at the buffer's
+  # output, which the chain reorder after the tree (flow/post_cts.tcl) keeps.
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $port_net
   }
+  if {[llength [$port_net getITerms]]} {
+    utl::error FLW 937 "scan_in\[$chain\] already drives [llength [$port_net getITerms]] pins before stitching"
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  lassign [pin_point $scan_in] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $previous
   set position 0
   foreach inst $flops {
     set si [$inst findITerm SI]

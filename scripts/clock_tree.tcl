@@ -37,7 +37,7 @@ proc tree_sinks {net} {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     set pin [[$iterm getMTerm] getName]
-    if {([string match SDFH* [$master getName]] && $pin eq "CLK") || ([$master isBlock] && $pin eq "clk")} {
+    if {([$master isSequential] && $pin eq "CLK") || ([$master isBlock] && $pin eq "clk")} {
       lappend sinks $iterm
     } elseif {[string match BUF* [$master getName]]} {
       lappend sinks {*}[tree_sinks [[$inst findITerm Y] getNet]]
@@ -106,7 +106,7 @@ foreach {domain clock_name} {core core_clk pkt pkt_clk} {
   lassign [lindex $arrivals end] latest latest_pin
   set skew [expr {$latest - $earliest}]
   set verdict ok
-  if {$corner eq "ss" && ($skew > $max_skew || $latest > $max_insertion)} {
+  if {$skew > $max_skew || $latest > $max_insertion} {
     set verdict FAIL
     incr failures
   }
@@ -123,8 +123,8 @@ foreach line $lines {
 }
 close $fp
 if {$failures} {
-  puts [format "clock_tree: FAIL, %d domains over %.0f ps of skew or %.0f ps of insertion at SS in %s mode" \
-    $failures $max_skew $max_insertion $mode]
+  puts [format "clock_tree: FAIL, %d domains over %.0f ps of skew or %.0f ps of insertion in %s mode at %s" \
+    $failures $max_skew $max_insertion $mode [string toupper $corner]]
   exit 1
 }
 puts "clock_tree: $mode mode, $corner corner passed"
