@@ -181,17 +181,20 @@ final-timing: $(FINAL_TIMING)
 
 # Continuous integration: the flow through global placement, then the checks
 ci-flow: global-place
-	$(MAKE) --no-print-directory ci-check ODB=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory -j 5 ci-check ODB=$(RESULTS)/3_3_place_gp.odb
 
 # The grid is checked on the floorplan, where every cell on it sits on a row
 ODB ?= $(PLACED_ODB)
-ci-check:
-	for mode in $(MODES); do \
-		MODE=$$mode ODB=$(ODB) $(OPENROAD) flow/ci_check.tcl 2>&1 | tee $(REPORTS)/ci_check_$$mode.log; \
-	done
-	MODE=layout CHECK_GRID=0 ODB=$(ODB) $(OPENROAD) flow/ci_check.tcl 2>&1 | tee $(REPORTS)/ci_check_layout.log
-	MODE=layout CHECK_GRID=1 ODB=$(RESULTS)/2_floorplan.odb $(OPENROAD) flow/ci_check.tcl 2>&1 \
-		| tee $(REPORTS)/ci_check_grid.log
+CI_CHECKS := $(addprefix ci-check-,$(MODES) layout grid)
+.PHONY: $(CI_CHECKS)
+ci-check: $(CI_CHECKS)
+
+$(CI_CHECKS): ci-check-%:
+	MODE=$(if $(filter grid,$*),layout,$*) CHECK_GRID=$(if $(filter grid,$*),1,0) \
+		ODB=$(if $(filter grid,$*),$(RESULTS)/2_floorplan.odb,$(ODB)) \
+		$(OPENROAD_ONE) flow/ci_check.tcl > $(REPORTS)/ci_check_$*.log 2>&1 \
+		|| { cat $(REPORTS)/ci_check_$*.log; echo "ci-check-$*: FAIL"; exit 1; }
+	cat $(REPORTS)/ci_check_$*.log
 
 # Floorplan and scan targets on the placed design
 floorplan-check: scan
@@ -227,9 +230,16 @@ picture-final:
 
 # Test command of the README: the bench, the flow through global placement with its
 # checks, then detailed placement, the early sign-off and the floorplan targets
+# The bench half and the layout half share nothing, so they run side by side.
 ci:
+	$(MAKE) --no-print-directory -j 2 ci-bench ci-layout
+
+.PHONY: ci-bench ci-layout
+ci-bench:
 	signoff run signoff/rsp.toml --only $(CI_BENCH_CHECKS) --out build/signoff-ci-bench -j $(NUM_CORES)
 	$(MAKE) --no-print-directory fifo-bypass
+
+ci-layout:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory floorplan-check
 	signoff run signoff/rsp.toml --early $(PLACED_ODB) --out build/signoff-ci-early -j $(NUM_CORES)

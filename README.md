@@ -86,7 +86,7 @@ command `signoff`, which is the project's sign-off: only its verdict SIGNOFF PAS
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the FIFO bypass test, the flow through global placement with its checks, detailed placement, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command, in two halves side by side: `signoff run --only lock,design,bench,coverage,mutants` with the FIFO bypass test, and the flow through global placement with its checks, detailed placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make signoff` | the whole flow to GDS from a clean `build/` (synthesis, floorplan, placement, scan, clock tree, routing, fill, ECO, final report, GDS), then every check of `signoff run signoff/rsp.toml` and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make place place-timing` | synthesis, floorplan, placement, scan chains and placed timing per mode at SS |
 | `make eco` | the post-route ECO on the filled layout; its report is `build/flow/checks/base/eco.txt` |
