@@ -315,15 +315,42 @@ $(CLOCK_TREE_CHECKS): clock-tree-%:
 occ-pulses-rtl:
 	tests/occ_pulses.sh
 
-# Hand-off views of the routed partition, each corner's timing view in an OpenROAD session of its own
-HANDOFF := build/handoff
-handoff:
-	test -f $(RESULTS)/6_final.odb -a -f $(RESULTS)/6_final.gds
-	mkdir -p $(HANDOFF)
-	for corner in SS TT FF; do \
-		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) FINAL_ODB=$(RESULTS)/6_final.odb FLOW_HOME=$(FLOW_HOME) \
-			$(OPENROAD) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/handoff_$$corner.log; \
-		grep -q "views written" $(HANDOFF)/handoff_$$corner.log; \
+# Hand-off views of a routed database
+# Each mode's Liberty view and constraints at each corner are written in an
+# OpenROAD session of their own. ASAP7's extraction rules hold one RC corner,
+# so the flow's SPEF of the final database serves every corner.
+HANDOFF ?= build/handoff
+HANDOFF_SOURCE ?= $(RESULTS)
+HANDOFF_LOGS ?= $(HANDOFF)-logs
+HANDOFF_CORNERS := SS TT FF
+
+.PHONY: handoff do-handoff handoff-readback
+
+handoff: gds
+	$(MAKE) --no-print-directory do-handoff
+
+do-handoff:
+	for file in 6_final.odb 6_final.gds 6_final.spef; do \
+		test -f $(HANDOFF_SOURCE)/$$file || { echo "do-handoff: $(HANDOFF_SOURCE)/$$file is missing"; exit 1; }; \
 	done
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/rsp.gds
-	cp constraints/*.sdc doc/pin_order.csv $(HANDOFF)/
+	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	rm -f $(HANDOFF)/rsp.gds $(HANDOFF)/rsp.lef $(HANDOFF)/rsp.v $(HANDOFF)/rsp_*.lib $(HANDOFF)/rsp_*.spef \
+		$(HANDOFF)/rsp_*.sdc $(HANDOFF)/rsp_*.sdc.raw $(HANDOFF)/pin_order.csv
+	env HANDOFF=$(HANDOFF) HANDOFF_SOURCE=$(HANDOFF_SOURCE) $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(HANDOFF_LOGS)/layout.log
+	for corner in $(HANDOFF_CORNERS); do \
+		for mode in $(MODES); do \
+			log=$(HANDOFF_LOGS)/timing_$${mode}_$$corner.log; \
+			env FLOW_HOME=$(FLOW_HOME) HANDOFF=$(HANDOFF) HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_CORNER=$$corner \
+				HANDOFF_MODE=$$mode $(OPENROAD) flow/handoff_timing.tcl > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
+			grep "^handoff:" $$log; \
+		done; \
+		cp $(HANDOFF_SOURCE)/6_final.spef $(HANDOFF)/rsp_$$corner.spef; \
+	done
+	cp $(HANDOFF_SOURCE)/6_final.gds $(HANDOFF)/rsp.gds
+	python3 flow/pin_order.py --size $(FLOORPLAN_SIZE) --out $(HANDOFF)/pin_order.csv
+	cmp doc/pin_order.csv $(HANDOFF)/pin_order.csv
+	ls -l $(HANDOFF)
+
+# Timing and layout views read back by a new user, outside the build
+handoff-readback:
+	NUM_CORES=$(NUM_CORES) tests/handoff_readback.sh $(HANDOFF)

@@ -1,68 +1,208 @@
 Integration notes
 =================
 
-These notes are for the owner of the chip's top level, who places eight copies of the responder, one beside each
-port's parser and deparser slices. The behaviour at the ports is given in the interface document. This page gives
-what you need to place, connect, clock and time the partition.
+The responder partition (``rsp_top``) answers RoCEv2 requests for one 400GbE port. The chip's top level places eight
+copies, one beside each port's parser and deparser slices. What the partition does at its ports is given in the
+Hartland-RSP interface. These notes give what you need to place, power, clock, time and test it from its hand-off
+views.
 
 Views
 -----
 
-``make handoff`` writes the views of the routed partition into ``build/handoff/``:
+``make handoff`` builds the final layout and writes the views into ``build/handoff/``. ``make do-handoff`` writes
+them from any routed database: it reads ``6_final.odb``, ``6_final.gds`` and ``6_final.spef`` from
+``HANDOFF_SOURCE`` (the flow's results folder by default) and writes into ``HANDOFF``. Corner names are SS, TT and FF
+in every file name.
 
-====================== ==========================================================================================
-View                   Contents
-====================== ==========================================================================================
-``rsp.gds``            the layout, with the macros' and cells' GDS merged
-``rsp.lef``            the abstract: outline, pins on M5 (south and north edges), obstructions up to M7
-``rsp_<corner>.lib``   one timing view a corner (SS, TT, FF), each written in an OpenROAD session of its own, so
-                       that the fast view does not take the slow corner's delays
-``rsp.v``              the final netlist, scan chains included
-``rsp_<corner>.spef``  the parasitics extracted in each corner's session
-``rsp_<mode>.sdc``     the constraints of func, shift and capture (with the files that they source)
-``pin_order.csv``      the pin order of both edges (``doc/pin_order.csv``)
-====================== ==========================================================================================
+============================ ============================================= ======================================
+View                         Contents                                      Left out
+============================ ============================================= ======================================
+``rsp.gds``                  the layout, top cell ``rsp_top``, with the    the SRAMs' layout (see Estimates)
+                             standard cells' GDS merged
+``rsp.lef``                  the abstract: outline, signal pins on M5 at   antenna data, the cells inside
+                             the south and north edges, VDD and VSS pins
+                             on the M7 straps, and M1 to M7 obstructed
+                             but for 2 um bands at the west and east ends
+``rsp.v``                    the final netlist with the 16 scan chains     taps, decaps and fillers
+``rsp_<mode>_<corner>.lib``  the timing view of ``func``, ``shift`` and    derates, loads and the early
+                             ``capture`` at each corner, cell ``rsp_top``  clock-to-output (see below)
+                             in library ``rsp_top_<mode>_<corner>``
+``rsp_<corner>.spef``        the parasitics of the final layout            nothing (the three files are equal)
+``rsp_<mode>_<corner>.sdc``  the constraints of ``func``, ``shift`` and    any file or command outside the folder
+                             ``capture`` at each corner, in plain values
+``pin_order.csv``            the pin table of both edges                   nothing
+============================ ============================================= ======================================
 
-The timing views are written from constraints without ``set_driving_cell``, because that cell's delay would
-otherwise be counted into every arc of the view.
+A mode's Liberty view and constraints at one corner are written in an OpenROAD session of their own, with only that
+corner's libraries loaded. With several corners in one session, the fast view would take the slow corner's
+clock-to-output and hide hold misses at the top.
+
+Each Liberty view holds its mode's case analysis and exceptions, so in shift the partition's ports are timed against
+``scan_clk`` and only the OCCs' control inputs against the PLL clocks. One view for every mode would keep the PLL
+clocks' arcs in shift, where the OCCs stop them, and show false hold misses at the neighbours' registers. Use the view
+of the mode that you time. The views are written before the mode's ``set_driving_cell`` is applied, because OpenSTA's
+``write_timing_model`` would count the driver's delay into every arc. The command also sets port delays and derates
+aside, so the arcs are nominal and you apply the mode's 5% derates at the top. Each clock pin carries the partition's
+insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``. The clock-to-output arcs hold the late delay
+only, so hold on a path out of the partition reads optimistic at the top by the spread of its output paths. The
+partition's own sign-off checks that hold against the port budgets.
+
+ASAP7's extraction rules have one RC corner, so the flow's SPEF of the final database serves every corner, and the
+three SPEF files are copies of it.
+
+Constraints
+~~~~~~~~~~~
+
+The project's constraints count every port delay from the mean clock arrival at the partition's registers, through
+a helper of the sign-off tool that adds ``-reference_pin`` to each port delay, and they source one another. You have
+neither the helper nor the files that they source. ``flow/handoff_timing.tcl`` therefore reads each mode's constraints on the routed database with its
+extracted parasitics, writes them back with ``write_sdc``, and replaces each reference pin by its clock arrival at
+that corner. An input's ``-max`` delay gains the late arrival and its ``-min`` delay the early one, and an output's
+delays lose them likewise. An output reached only from registers of another clock (``scan_out`` in functional and
+capture mode) is timed by its crossing bound, which ignores the reference, so its delay stays as written. The files
+then source nothing and name no reference register. Re-timed on the routed database, every port path of each mode at
+SS and of ``func`` at FF had the same slack with the plain file as with the project's constraints, within 0.01 ps.
+
+There is one set for each corner, and each carries its own corner's arrivals, because the arrival at SS is 80 to
+100 ps later than at FF. One set at SS would hide hold misses at the inputs at FF, and one at FF would break the
+outputs' setup budget at SS. The head of each file lists the arrivals that it carries:
+
+.. code-block:: text
+
+   # Clock arrival at the reference registers, in the port delays
+   #   arrival pkt_clk early 250.3 late 289.7 ps
+
+The files keep two kinds of line that name objects inside the partition: case analysis on the OCCs' clock gate
+enables, and the 10% derate of the SRAM. They apply as they stand when you time ``rsp.v``. When you time the
+Liberty view, drop them, together with ``current_design``.
+
+Estimates
+~~~~~~~~~
+
+The SRAM (``fakeram_256x64``) has a typical view only, which every corner reads with a derate of 10%. Every slack of
+a path to or from an SRAM in ``rsp.v`` is therefore an estimate, as are the partition's power and IR drop, which take
+each SRAM as 2.5 mW. The Liberty views do not rest on it: no path from an input port reaches an SRAM pin, and no
+path from an SRAM reaches an output port. The kit's SRAM is an abstract without layout, so its cell in ``rsp.gds`` is
+empty and its ten instances must be replaced by the real macro's layout before the chip's DRC and LVS.
 
 Placement and pins
 ------------------
 
-The partition is a rectangle of 287.928 by 133.650 um with its long edge south. The 1,222 south pins sit on M5 at a
-pitch of 0.192 um, byte-interleaved west to east in the order of ``doc/pin_order.csv``, so that ingress byte k lies
-beside egress byte k of the deparser. The 140 north pins carry the clocks (``scan_clk`` at the centre,
-``core_clk`` and ``pkt_clk`` beside it), the resets, the register port and the test pins. Place the partition with
-its south edge against the parser and deparser slices. Route nothing of your own over the partition below M8: its
-supply straps run on M7, and its signals use M2 to M7.
+The partition is a rectangle of 287.928 by 133.650 um with its long edge south. Place every copy in R0, with its
+south edge against the port's parser and deparser slices. A mirrored copy (MY) reverses the west-to-east order of the
+bus pins, and R180 or MX would turn them away from the slices. Put the origin on a multiple of 0.048 um in x, so
+that the pins stay on the top's M5 tracks.
+
+The 1,222 south pins are on M5 at a pitch of 0.192 um (four M5 tracks) from x = 26.748 to 261.180 um. The
+handshakes and user bits of both buses sit at the west end, followed by 64 groups, each with ``rx_tdata`` byte k,
+``rx_tkeep[k]``, ``tx_tdata`` byte k and ``tx_tkeep[k]``, so that the parser's and the deparser's byte k meet the
+partition side by side. The 140 north pins are on M5 at 0.96 um and carry the clocks (``scan_clk`` at the centre,
+``core_clk`` and ``pkt_clk`` beside it), the resets, the register port and the test pins.
+
+``pin_order.csv`` has one row a pin:
+
+========== ======================================================================
+Column     Meaning
+========== ======================================================================
+edge       ``south`` or ``north``
+index      position along the edge, from west to east
+pin        port name, one bit a row
+direction  ``input`` or ``output``
+x_um       centre of the pin from the partition's west edge
+layer      metal layer of the pin (M5)
+========== ======================================================================
+
+``flow/pin_order.py`` generates the table from the port list and the die width in ``flow/floorplan_size.mk``, and
+the pin placement script places the pins from the same table, so the layout and the table cannot differ. Give the
+same file to the slices' owners for their own pin order. ``make do-handoff`` generates it again and fails unless it
+equals ``doc/pin_order.csv``, and the read-back compares every pin of ``rsp.lef`` with it.
+
+Route nothing of your own over the partition below M8. Its signals use M2 to M7 and its supply straps are on M7.
 
 Supplies
 --------
 
-VDD and VSS are M7 straps, 0.544 um wide every 10.8 um, which are the partition's supply pins. Join them from M8 in
-your grid. The static drop inside the partition is judged against the specification's 3%, with each SRAM taken as
-2.5 mW, and the drop of the top's grid adds to it, so the 3% is shared between the levels.
+VDD and VSS are M7 straps, 0.544 um wide every 10.8 um, which run south to north and are the partition's supply
+pins. Join them from the M8 straps of your grid. ASAP7's M8 and M9 have no resistance in the platform, so your own
+drop analysis needs ``set_layer_rc`` on them.
+
+The static drop limit of 3% a rail is shared between the levels, since the drop of your grid down to the M7 straps
+adds to the partition's own. Keep your grid's drop at the partition's straps within 3% less the partition's figure.
+
+==================================== ====================================================================
+Item                                 Value
+==================================== ====================================================================
+partition's drop, fed at every       0.57% (estimate, each SRAM taken as 2.5 mW)
+M7 strap
+left for the top's grid              2.43% at the partition's M7 straps
+==================================== ====================================================================
 
 Clocks
 ------
 
-``core_clk`` and ``pkt_clk`` are 800 MHz from the core PLL and the port PLL, asynchronous to each other. ``scan_clk``
-is 100 MHz from the test pin. Each PLL clock passes its own OCC inside the partition, and the insertion delay from
-the clock pin to every flop and macro clock pin is matched to 350 ps or less, like the port's other blocks. The port
-budgets count from the mean clock arrival at the registers, so clock the neighbouring slices with the same matched
-insertion delay.
+``core_clk`` and ``pkt_clk`` are 800 MHz from the core PLL and the port PLL, asynchronous to each other.
+``scan_clk`` is 100 MHz from a test pin and is used for shift only. Each PLL clock passes its own OCC inside the
+partition. The targets for the insertion delay from the clock pin through the OCC to every flop and macro clock pin
+are 350 ps or less, with skew of 80 ps or less, in every mode at SS.
 
-Resets and test
----------------
+The port budgets count from the mean clock arrival at the partition's registers, so clock the neighbouring slices'
+port registers at that arrival. Each constraint file lists the arrival that its port delays assume, and each Liberty
+view gives the range as its clock pins' clock tree paths. The measured arrivals, midway between early and late, are:
+
+======= ======== ============================== ======== ============================== ========
+Corner  Mode     core_clk domain, earliest to   Skew     pkt_clk domain, earliest to    Skew
+                 latest (ps)                    (ps)     latest (ps)                    (ps)
+======= ======== ============================== ======== ============================== ========
+SS      func     278.9 to 379.1                 100.3    259.2 to 286.7                 27.5
+SS      capture  278.9 to 379.1                 100.3    259.2 to 286.7                 27.5
+SS      shift    272.2 to 372.4                 100.3    261.3 to 288.8                 27.5
+TT      func     214.3 to 304.9                 90.5     202.8 to 225.3                 22.5
+TT      capture  214.3 to 304.9                 90.5     202.8 to 225.3                 22.5
+TT      shift    209.3 to 299.9                 90.5     205.0 to 227.5                 22.5
+FF      func     179.8 to 265.9                 86.1     172.1 to 192.6                 20.5
+FF      capture  179.8 to 265.9                 86.1     172.1 to 192.6                 20.5
+FF      shift    175.7 to 261.8                 86.1     174.6 to 195.1                 20.5
+======= ======== ============================== ======== ============================== ========
+
+In shift both domains are clocked by ``scan_clk``. The ``core_clk`` domain misses both targets at SS in this layout,
+so balance your tree to the arrivals in the files rather than to the 350 ps target.
+
+Resets
+------
 
 ``core_rst_n`` and ``pkt_rst_n`` are asynchronous and active low. Hold each low for at least 32 cycles of both fast
-clocks. The partition synchronizes them itself.
+clocks (40 ns at 800 MHz). The partition synchronizes them itself, in its own domain and in the other one.
 
-In functional mode tie ``test_mode``, ``test_capture_core``, ``test_capture_pkt`` and ``scan_en`` low. For scan, connect
-``scan_in[15:0]`` and ``scan_out[15:0]`` to the chip's scan router. Chains 0 to 10 are on ``pkt_clk`` and chains 11 to
-15 on ``core_clk``, each of at most 900 flops. The chains invert, because the ASAP7 scan flop has only an inverted
-output. In capture, set exactly one of ``test_capture_core`` and ``test_capture_pkt``: with both set, neither OCC
-pulses.
+Test
+----
+
+In functional mode tie ``test_mode``, ``test_capture_core``, ``test_capture_pkt`` and ``scan_en`` low. For scan,
+connect ``scan_in[15:0]`` and ``scan_out[15:0]`` to the chip's scan router:
+
+============ ========== ================
+Chains       Clock      Flops a chain
+============ ========== ================
+0 to 10      pkt_clk    857 or 858
+11 to 15     core_clk   642
+============ ========== ================
+
+The chains invert, because the ASAP7 scan flop has only an inverted output. ``scan_en`` drives the scan enable of
+every scan flop and is timed at ``scan_clk``. ``test_mode`` puts both OCCs under test control and stays high for
+the whole test. ``test_capture_core`` and ``test_capture_pkt`` select which OCC pulses in a capture. Set exactly one of
+them for each pattern, because with both set neither OCC pulses. The OCC control flops run on the PLL clocks and
+are not on the chains, so both PLLs must run during test.
+
+A launch-off-capture pattern runs as follows, in the sequence that the OCC pulse simulation checks:
+
+#. Enter test mode with ``scan_en`` high and ``scan_clk`` running. The first two ``scan_clk`` cycles after
+   ``test_mode`` rises reach no flop, because each OCC opens its scan gate only once it has seen its PLL gate
+   closed, synchronized to ``scan_clk``.
+#. Set the capture enable of the domain under test and shift the pattern in at up to 100 MHz.
+#. Hold ``scan_clk`` low and drop ``scan_en``. Each OCC synchronizes ``scan_en`` into its PLL clock in two stages
+   and then counts PLL cycles. The selected OCC opens its PLL gate for exactly two cycles, which gives the launch and
+   the capture pulse within eight PLL cycles of the fall.
+#. Wait at least 40 ns, then raise ``scan_en`` and shift the result out while the next pattern shifts in.
+#. To leave test mode, drop ``scan_en`` and then ``test_mode``.
 
 The descriptor FIFO's storage array (2,512 flops on ``core_clk``) is not on the chains. It holds its contents while
 ``scan_en`` is high, and in test mode the FIFO's output register bypasses it, so no pattern sees an unknown from it.
@@ -72,6 +212,59 @@ the chip's functional test, by traffic through the port whose responses are chec
 Transmit scheduler
 ------------------
 
-A packet reset of the partition can cut an egress packet without ``tx_tlast``. The transmit scheduler must drop an
-unfinished packet when a new first beat (``tx_tuser[8]``) arrives. The IPv4 header checksum of every egress frame is
-taken from the template as it was loaded, and the transmit scheduler recomputes it.
+A packet reset of the partition can cut an egress packet without ``tx_tlast``. The transmit scheduler must therefore
+drop an unfinished packet when a new first beat arrives, which is marked by ``tx_tuser[8]`` (Hartland-RSP interface,
+Clocks and resets and Egress side band). The IPv4 header checksum of every egress frame is taken from the template as
+it was loaded, and the transmit scheduler recomputes it.
+
+Reading the views
+-----------------
+
+``make handoff-readback`` (``tests/handoff_readback.sh`` with the same ``HANDOFF``) uses the views as a new user
+would, in fresh sessions that read only the hand-off folder and the platform's files. It fails on any error or
+warning other than the platform Liberty's own STA-1212, on a missing or empty view, and on an unconstrained or
+unclocked endpoint. It runs these steps:
+
+#. It checks that every view is there and that no constraint file sources, reads or names another file.
+#. It reads ``rsp.gds`` with KLayout and compares its single top cell and outline with the MACRO and SIZE of
+   ``rsp.lef`` and with the frozen die. Every cell of the GDS must have shapes, except the SRAM.
+#. It compares every pin of ``rsp.lef`` with ``pin_order.csv`` in edge, layer and position, and checks that VDD and
+   VSS are on M7.
+#. It times a wrapper (``tests/cases/rsp_handoff_wrapper.v``) in every mode at every corner. The session reads the
+   tech and RVT cell LEFs, ``rsp.lef``, the corner's RVT Liberty files and ``rsp_<mode>_<corner>.lib``. The wrapper
+   instantiates ``rsp_top`` with a register on each of four port pairs (``rx_tready`` to ``rx_tvalid``,
+   ``tx_tvalid`` to ``tx_tready``, ``reg_ack`` to ``reg_req``, and chain 0 from ``scan_out[0]`` to ``scan_in[0]``),
+   so every clock has one. Negative slack on a path through those registers fails it.
+#. It times ``rsp.v`` with ``rsp_<corner>.spef`` and each mode's constraints at SS and FF. Every driver with a load
+   must be annotated, and the block's worst setup and hold slack are reported, not judged.
+
+The wrapper keeps the partition's port names, so each constraint file applies to it as you would adapt it to your
+own top. Drop ``current_design``, the lines that name pins or library cells inside the partition, and the lines on
+ports that no longer reach the top (here the eight that the wrapper's registers take inside). Clock the registers
+that face the partition at the arrivals listed in the file. The read-back does this with ``set_clock_latency`` on
+their clock pins, where your tree would balance them. The 27 outputs that ``rsp.v`` ties low (``tx_tuser`` bits 31
+to 9 and the zero bits of the BTH offset) have no arc in the Liberty views and are the only unconstrained endpoints
+allowed.
+
+The read-back was seen to fail on a LEF with a changed SIZE, a constraint file with a misspelt command, a
+constraint file without the input delay of ``rx_tlast``, and a folder without one SPEF. Every step passed on the
+layout of the second full run. The block's slack with the hand-off files equals the
+sign-off figures of that run:
+
+======= ======== ================================== ==================================
+Corner  Mode     Wrapper registers, worst setup /   ``rsp.v``, setup / hold WNS (ps)
+                 hold slack (ps)
+======= ======== ================================== ==================================
+SS      func     451.2 / 110.7                      5.2 / 34.3
+SS      shift    9,398.8 / 116.3                    910.5 / 18.3
+SS      capture  451.2 / 110.7                      5.2 / 34.3
+TT      func     629.8 / 74.5                       not timed
+TT      shift    9,492.2 / 92.4                     not timed
+TT      capture  629.8 / 74.5                       not timed
+FF      func     731.3 / 51.7                       270.9 / -7.5
+FF      shift    9,534.3 / 76.0                     1,069.2 / -7.5
+FF      capture  731.3 / 51.7                       270.9 / -7.5
+======= ======== ================================== ==================================
+
+The read-back does not run DRC or LVS on the GDS, route to the abstract, time the chip flat, or compare the views'
+hold with flat timing. Top-level DRC and LVS need the real SRAM layout first.
