@@ -17,9 +17,12 @@ first full run     GDS           +3.0       0          +7.6       0             
 one-hot select     placement     +27.2      0          +35.1      n/r              n/r     n/r        descriptor_credit.rst
 second full run    GDS           +5.2       0          -7.5       0                0       13,453     closure_run.rst
 FSM encoding kept  global route  +5.5       0          +12.0      0                n/r     n/r        rtl_comparison.rst
+leaves 20 / 40 um  global route  +3.4       0          +36.7      0                n/r     n/r        clock_leaves.rst
+leaves 16 / 30 um  global route  -0.0       -0.0       +35.9      0                n/r     n/r        clock_leaves.rst
 ================== ============= ========== ========== ========== ================ ======= ========== ============================
 
-n/r: not recorded. Hold at global route is the flow's estimate at FF with its 12 ps margin met. The run with the FSM
+n/r: not recorded. Hold at global route is the flow's estimate at FF with its 12 ps margin met, except in the two
+leaf runs, which give it at SS. The run with the FSM
 encoding kept was stopped after global route, because its detailed route could not share the machine's memory with
 the second full run's sign-off. The 8-engine run was placed once and dropped for its flop count. The 4-engine placement passed
 ``make ci-flow`` (no unconstrained endpoint, no empty constraint, legal macros, every supply pin connected).
