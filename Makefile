@@ -231,8 +231,15 @@ picture-final:
 # Test command of the README: the bench, the flow through global placement with its
 # checks, then detailed placement, the early sign-off and the floorplan targets
 # The bench half and the layout half share nothing, so they run side by side.
+# The halves are shell jobs rather than make -j, because the flow's own stage
+# lists must run one after another.
 ci:
-	$(MAKE) --no-print-directory -j 2 ci-bench ci-layout
+	{ $(MAKE) --no-print-directory ci-bench 2>&1 | sed -u 's/^/[bench] /'; } & bench=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory ci-layout || status=1; \
+	wait $$bench || status=1; \
+	if [ $$status -ne 0 ]; then echo "ci: FAIL"; else echo "ci: passed"; fi; \
+	exit $$status
 
 .PHONY: ci-bench ci-layout
 ci-bench:
