@@ -47,6 +47,12 @@ plusargs = ["+seed=1"]
 
 # clock-domain crossings
 [[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "scan_out is driven only by the last flops of the scan chains, whose order the clock tree stage sets; it is read only in shift, when those flops run on scan_clk. The entry comes first, because a chain can end on the source register of a listed crossing (such as u_regs.counter_select), whose scheme would otherwise take the path to scan_out"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "pkt_rst_n"]
 to = ["u_reset_control.u_core_reset_sync.stage", "u_reset_control.u_core_reset_pkt_sync.stage", "u_reset_control.u_pkt_reset_sync.stage", "u_reset_control.u_pkt_reset_core_sync.stage"]
@@ -96,11 +102,6 @@ scheme = "static"
 from = ["u_regs.partition_key", "u_regs.template_byte", "u_regs.peer_qp_base", "u_regs.seed", "u_regs.mtu_log2"]
 reason = "packet-domain settings, changed only while no request or response is in flight (interface, Where requests meet)"
 
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-reason = "scan_out is driven only by the last flops of the scan chains, whose order the clock tree stage sets; it is read only in shift, when those flops run on scan_clk"
 
 # outputs and inputs left constant or unread by the interface
 [[allow]]
