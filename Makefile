@@ -127,7 +127,7 @@ fill: route
 # ORFS would make, so the final report and the GDS start from the repaired
 # layout. Its report is eco.txt in the checks folder.
 ECO_SPEF := $(RESULTS)/5_3_fillcell.spef
-ECO_FILES := flow/eco.tcl flow/extract.tcl scripts/read_corner.tcl $(FLOW_SDC_FILES) $(FAST_MACRO_LIB)
+ECO_FILES := flow/eco.tcl flow/extract.tcl flow/clock_leaves.tcl scripts/read_corner.tcl $(FLOW_SDC_FILES) $(FAST_MACRO_LIB)
 eco: fill $(FAST_MACRO_LIB)
 	$(STAGE) eco $(RESULTS)/5_route.odb "$(STAMP_DIR)/fill.sha $(ECO_FILES)" \
 		$(MAKE) --no-print-directory do-eco
@@ -137,9 +137,11 @@ do-eco:
 	rm -f $(RESULTS)/5_route.odb
 	env FLOW_HOME=$(FLOW_HOME) ODB=$(FILLED_ODB) SPEF=$(ECO_SPEF) \
 		$(OPENROAD) flow/extract.tcl 2>&1 | tee $(REPORTS)/eco_extract.log
+	env ODB=$(FILLED_ODB) SPEF=$(ECO_SPEF) REPORT=$(REPORTS)/eco_clock_leaves.txt \
+		$(OPENROAD) flow/clock_leaves.tcl 2>&1 | tee $(REPORTS)/eco_clock_leaves.log
 	env FLOW_HOME=$(FLOW_HOME) FAST_MACRO_LIB=$(FAST_MACRO_LIB) DONT_USE_CELLS='$(DONT_USE)' \
 		ECO_IN=$(FILLED_ODB) ECO_OUT=$(RESULTS)/5_route.odb SPEF=$(ECO_SPEF) REPORT_DIR=$(REPORTS) \
-		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(REPORTS)/eco.log
+		CLOCK_LEAVES=$(REPORTS)/eco_clock_leaves.txt $(OPENROAD) flow/eco.tcl 2>&1 | tee $(REPORTS)/eco.log
 	$(ORFS_BACK) do-5_route.sdc
 
 # Final report and database

@@ -74,6 +74,22 @@ set hold_margin 8.0
 note "ECO of $::env(ECO_IN)"
 note "flow constraints, extracted parasitics, setup at SS, hold at FF; repairs to slew and capacitance margins of $slew_margin% and $cap_margin% and a hold margin of $hold_margin ps"
 set violated [report_state before]
+
+# Read the clock leaves over the slew target at TT (flow/clock_leaves.tcl)
+set clock_leaves {}
+set fp [open $::env(CLOCK_LEAVES) r]
+foreach line [split [read $fp] \n] {
+  if {[string trim $line] eq ""} continue
+  if {![regexp {^(\S+) (\S+) ([0-9.]+)$} $line -> name master slew]} {
+    error "eco: unreadable line in $::env(CLOCK_LEAVES): $line"
+  }
+  lappend clock_leaves $name
+  note "clock leaf $name ($master) reaches $slew ps at TT"
+}
+close $fp
+if {[llength $clock_leaves]} {
+  set violated 1
+}
 if {!$violated && [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
   note "hold is met but within the $hold_margin ps margin"
   set violated 1
@@ -104,6 +120,11 @@ foreach inst [$block getInsts] {
 
 # Repair slew, capacitance and fanout, then any setup and hold left
 global_route -start_incremental
+
+# Swap the listed leaf buffers for the strongest clock buffer
+foreach name $clock_leaves {
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -verbose
