@@ -61,7 +61,8 @@ that corner. An input's ``-max`` delay gains the late arrival and its ``-min`` d
 delays lose them likewise. An output reached only from registers of another clock (``scan_out`` in functional and
 capture mode) is timed by its crossing bound, which ignores the reference, so its delay stays as written. The files
 then source nothing and name no reference register. Re-timed on the routed database, every port path of each mode at
-SS and of ``func`` at FF had the same slack with the plain file as with the project's constraints, within 0.01 ps.
+SS and of ``func`` at FF had the same slack with the plain file as with the project's constraints, within 0.01 ps
+(layout of the second full run).
 
 There is one set for each corner, and each carries its own corner's arrivals, because the arrival at SS is 80 to
 100 ps later than at FF. One set at SS would hide hold misses at the inputs at FF, and one at FF would break the
@@ -70,7 +71,7 @@ outputs' setup budget at SS. The head of each file lists the arrivals that it ca
 .. code-block:: text
 
    # Clock arrival at the reference registers, in the port delays
-   #   arrival pkt_clk early 250.3 late 289.7 ps
+   #   arrival pkt_clk early 250.2 late 289.5 ps
 
 The files keep two kinds of line that name objects inside the partition: case analysis on the OCCs' clock gate
 enables, and the 10% derate of the SRAM. They apply as they stand when you time ``rsp.v``. When you time the
@@ -132,9 +133,9 @@ adds to the partition's own. Keep your grid's drop at the partition's straps wit
 ==================================== ====================================================================
 Item                                 Value
 ==================================== ====================================================================
-partition's drop, fed at every       0.57% (estimate, each SRAM taken as 2.5 mW)
+partition's drop, fed at every       0.46% (estimate, each SRAM taken as 2.5 mW)
 M7 strap
-left for the top's grid              2.43% at the partition's M7 straps
+left for the top's grid              2.54% at the partition's M7 straps
 ==================================== ====================================================================
 
 Clocks
@@ -143,7 +144,7 @@ Clocks
 ``core_clk`` and ``pkt_clk`` are 800 MHz from the core PLL and the port PLL, asynchronous to each other.
 ``scan_clk`` is 100 MHz from a test pin and is used for shift only. Each PLL clock passes its own OCC inside the
 partition. The targets for the insertion delay from the clock pin through the OCC to every flop and macro clock pin
-are 350 ps or less, with skew of 80 ps or less, in every mode at SS.
+are 350 ps or less, with skew of 80 ps or less, in every mode at every corner.
 
 The port budgets count from the mean clock arrival at the partition's registers, so clock the neighbouring slices'
 port registers at that arrival. Each constraint file lists the arrival that its port delays assume, and each Liberty
@@ -153,19 +154,19 @@ view gives the range as its clock pins' clock tree paths. The measured arrivals,
 Corner  Mode     core_clk domain, earliest to   Skew     pkt_clk domain, earliest to    Skew
                  latest (ps)                    (ps)     latest (ps)                    (ps)
 ======= ======== ============================== ======== ============================== ========
-SS      func     278.9 to 379.1                 100.3    259.2 to 286.7                 27.5
-SS      capture  278.9 to 379.1                 100.3    259.2 to 286.7                 27.5
-SS      shift    272.2 to 372.4                 100.3    261.3 to 288.8                 27.5
-TT      func     214.3 to 304.9                 90.5     202.8 to 225.3                 22.5
-TT      capture  214.3 to 304.9                 90.5     202.8 to 225.3                 22.5
-TT      shift    209.3 to 299.9                 90.5     205.0 to 227.5                 22.5
-FF      func     179.8 to 265.9                 86.1     172.1 to 192.6                 20.5
-FF      capture  179.8 to 265.9                 86.1     172.1 to 192.6                 20.5
-FF      shift    175.7 to 261.8                 86.1     174.6 to 195.1                 20.5
+SS      func     243.4 to 270.7                 27.2     262.1 to 285.4                 23.3
+SS      capture  243.4 to 270.7                 27.2     262.1 to 285.4                 23.3
+SS      shift    255.8 to 283.0                 27.2     268.1 to 291.4                 23.3
+TT      func     187.1 to 207.9                 20.7     204.3 to 224.1                 19.8
+TT      capture  187.1 to 207.9                 20.7     204.3 to 224.1                 19.8
+TT      shift    198.7 to 219.4                 20.7     208.9 to 228.7                 19.8
+FF      func     156.5 to 174.7                 18.2     173.6 to 191.8                 18.2
+FF      capture  156.5 to 174.7                 18.2     173.6 to 191.8                 18.2
+FF      shift    167.8 to 186.0                 18.2     177.4 to 195.6                 18.2
 ======= ======== ============================== ======== ============================== ========
 
-In shift both domains are clocked by ``scan_clk``. The ``core_clk`` domain misses both targets at SS in this layout,
-so balance your tree to the arrivals in the files rather than to the 350 ps target.
+In shift both domains are clocked by ``scan_clk``. Both domains meet both targets in every mode and corner of the
+release layout. Balance your tree to the arrivals in the constraint files rather than to the 350 ps target.
 
 Resets
 ------
@@ -183,7 +184,7 @@ connect ``scan_in[15:0]`` and ``scan_out[15:0]`` to the chip's scan router:
 Chains       Clock      Flops a chain
 ============ ========== ================
 0 to 10      pkt_clk    857 or 858
-11 to 15     core_clk   642
+11 to 15     core_clk   638 or 639
 ============ ========== ================
 
 The chains invert, because the ASAP7 scan flop has only an inverted output. ``scan_en`` drives the scan enable of
@@ -248,22 +249,23 @@ allowed.
 
 The read-back was seen to fail on a LEF with a changed SIZE, a constraint file with a misspelt command, a
 constraint file without the input delay of ``rx_tlast``, and a folder without one SPEF. Every step passed on the
-layout of the second full run. The block's slack with the hand-off files equals the
-sign-off figures of that run:
+release layout. With the hand-off files, the block's setup slack at SS is within 1 ps of sign-off's, and its hold
+in shift at FF is 4.2 ps under sign-off's, because sign-off extracts the layout itself and the views carry the
+flow's SPEF:
 
 ======= ======== ================================== ==================================
 Corner  Mode     Wrapper registers, worst setup /   ``rsp.v``, setup / hold WNS (ps)
                  hold slack (ps)
 ======= ======== ================================== ==================================
-SS      func     451.2 / 110.7                      5.2 / 34.3
-SS      shift    9,398.8 / 116.3                    910.5 / 18.3
-SS      capture  451.2 / 110.7                      5.2 / 34.3
-TT      func     629.8 / 74.5                       not timed
-TT      shift    9,492.2 / 92.4                     not timed
-TT      capture  629.8 / 74.5                       not timed
-FF      func     731.3 / 51.7                       270.9 / -7.5
-FF      shift    9,534.3 / 76.0                     1,069.2 / -7.5
-FF      capture  731.3 / 51.7                       270.9 / -7.5
+SS      func     394.6 / 138.9                      4.5 / 33.6
+SS      shift    9,394.2 / 111.0                    911.8 / 13.9
+SS      capture  394.6 / 138.9                      4.5 / 33.6
+TT      func     603.3 / 83.2                       not timed
+TT      shift    9,469.3 / 84.8                     not timed
+TT      capture  603.3 / 83.2                       not timed
+FF      func     718.5 / 53.4                       273.4 / 8.1
+FF      shift    9,500.8 / 60.6                     1,071.0 / 0.4
+FF      capture  718.5 / 53.4                       273.4 / 8.1
 ======= ======== ================================== ==================================
 
 The read-back does not run DRC or LVS on the GDS, route to the abstract, time the chip flat, or compare the views'

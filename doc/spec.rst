@@ -443,8 +443,9 @@ die, with 2.16 um for the pins on each side      287.928 x 133.650 um (38,481.6 
 ================================================ ===================
 
 The descriptor credit change added 7,153 cells after the freeze. In the frozen outline the starting utilization is
-55.2% (floorplan of the synthesis after the change), against the 53% that the outline was sized for. The miss stays
-open, since a larger die would change the pin order.
+55.2% (floorplan of the synthesis after the change), and 55.0% in the release run, whose synthesis keeps register
+names and FSM encodings, against the 53% that the outline was sized for. The miss stays open, since a larger die
+would change the pin order.
 
 The macros form one row along the north edge in five pairs, from west to east: bank 0, bank 1, shadow 0 and 1,
 bank 2, bank 3. Each pair is placed R180 (west) and MX (east), so that both pin edges face the pair's channel and the

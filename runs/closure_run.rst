@@ -7,8 +7,6 @@ entries, the one-hot cycle 2 select, register names kept in synthesis, the chain
 the ECO stage), on a ``build/`` that held only the previous run. The synthesis still let Yosys recode
 ``psn_source4``; the fix came after this run (commit fb343ff) and is not in it.
 
-.. image:: rsp_final.png
-
 Stages
 ------
 

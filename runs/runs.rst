@@ -19,6 +19,8 @@ second full run    GDS           +5.2       0          -7.5       0             
 FSM encoding kept  global route  +5.5       0          +12.0      0                n/r     n/r        rtl_comparison.rst
 leaves 20 / 40 um  global route  +3.4       0          +36.7      0                n/r     n/r        clock_leaves.rst
 leaves 16 / 30 um  global route  -0.0       -0.0       +35.9      0                n/r     n/r        clock_leaves.rst
+third full run     GDS           +3.4       0          +4.7       0                0       13,454     release_run.rst
+release run        GDS           +3.5       0          +4.6       0                0       13,454     release_run.rst
 ================== ============= ========== ========== ========== ================ ======= ========== ============================
 
 n/r: not recorded. Hold at global route is the flow's estimate at FF with its 12 ps margin met, except in the two
