@@ -123,3 +123,18 @@ In the same clone, ``make handoff NUM_CORES=4`` kept every stage and wrote the v
 ``rsp.v`` timed at +4.5 ps of setup at SS in func and capture, +911.8 ps in shift, and +8.1 ps (func, capture) and
 +0.4 ps (shift) of hold at FF. The hold figure of shift is 4.2 ps under sign-off's, because sign-off extracts the
 layout itself and the hand-off carries the flow's SPEF; both are positive.
+
+Release verdict
+---------------
+
+``signoff run signoff/rsp.toml -D variant=base --release -j 6`` on the same build took 2,075 s:
+
+.. code-block:: text
+
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS rsp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+           note: paths that touch fakeram_256x64 are estimates: the timing views are typical only
+           note: not a full proof: 128 of 46885 compare points rest on 20000 random cycles
+
+The project's own key ``starting_utilization`` (55.0% against 53%) stays in ``signoff/pending``; the command does
+not judge it.

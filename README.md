@@ -52,7 +52,11 @@ mode and corner, SLVT share, the final floorplan and pin order, the OCC pulse co
 the scan flush through all 16 chains, the four-state reset run and the FIFO bypass test. The hand-off views were
 built with `make handoff` from the same clone and read back with `make handoff-readback`, which passed.
 
-`signoff run signoff/rsp.toml --release` runs on the same build; its verdict goes into the release run record.
+Release 1.0 is the commit tagged `v1.0`. `signoff run signoff/rsp.toml --release` on the release build ended
+`SIGNOFF PASS rsp: 28 passed` (lock, frozen, antenna, rebuilt, levels and faults not applicable), so the partition is
+signed off. One of the customer's targets, the starting utilization, stays open and is listed below. Its notes say
+that paths through the SRAM are estimates and that 128 of the 46,885 compare points of the RTL comparison rest on
+20,000 random cycles rather than a proof.
 
 Open, in `signoff/pending`:
 
