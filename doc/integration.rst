@@ -60,9 +60,11 @@ extracted parasitics, writes them back with ``write_sdc``, and replaces each ref
 that corner. An input's ``-max`` delay gains the late arrival and its ``-min`` delay the early one, and an output's
 delays lose them likewise. An output reached only from registers of another clock (``scan_out`` in functional and
 capture mode) is timed by its crossing bound, which ignores the reference, so its delay stays as written. The files
-then source nothing and name no reference register. Re-timed on the routed database, every port path of each mode at
-SS and of ``func`` at FF had the same slack with the plain file as with the project's constraints, within 0.01 ps
-(layout of the second full run).
+then source nothing and name no reference register. ``make handoff-constraints`` compares the plain files with the
+project's constraints on the routed database and its SPEF, in every mode at SS, TT and FF. It reads the project's
+constraints as ``flow/handoff_timing.tcl`` does and the plain file from the same ``HANDOFF``, each in an OpenROAD
+session of its own, and takes the worst setup and hold slack from every input and to every output. It fails where a
+slack differs by more than 0.01 ps or where a port has a path under only one of the two.
 
 There is one set for each corner, and each carries its own corner's arrivals, because the arrival at SS is 80 to
 100 ps later than at FF. One set at SS would hide hold misses at the inputs at FF, and one at FF would break the
@@ -207,8 +209,12 @@ A launch-off-capture pattern runs as follows, in the sequence that the OCC pulse
 
 The descriptor FIFO's storage array (2,512 flops on ``core_clk``) is not on the chains. It holds its contents while
 ``scan_en`` is high, and in test mode the FIFO's output register bypasses it, so no pattern sees an unknown from it.
-The scan patterns do not cover the array, its decode and its read multiplexer (about 8% of the cells). Cover them in
-the chip's functional test, by traffic through the port whose responses are checked.
+The scan patterns do not cover the array, its word gates, its decode and its read multiplexer (about 10% of the
+cells). Cover them in the chip's functional test, by traffic through the port whose responses are checked.
+
+Each request FIFO word is clocked through a gate whose test enable is ``scan_en``, so that shift pulses pass. In your
+shift-mode constraints leave ``scan_en`` free, as the hand-off constraints do. Held at 1 by case analysis, it stops
+the clock at those gates in OpenSTA and leaves 1,344 chain flops untimed.
 
 Transmit scheduler
 ------------------

@@ -9,8 +9,11 @@ source scripts/read_corner.tcl
 read_corner [string tolower $corner]
 read_db $::env(HANDOFF_SOURCE)/6_final.odb
 
-# Read the mode as sign-off does, after the tree, holding back its drivers
-# write_timing_model would count a driving cell's delay into every arc.
+# Read the mode as sign-off does, on the extracted layout, holding back its drivers
+# The reference registers of the port budgets are chosen as the file is read, so
+# the parasitics come first. write_timing_model would count a driving cell's
+# delay into every arc.
+read_spef $::env(HANDOFF_SOURCE)/6_final.spef
 set ::clock_tree_built 1
 set drives {}
 rename set_driving_cell sdc_set_driving_cell

@@ -96,6 +96,12 @@ foreach {port pattern} {core_clk *u_pll_gate* pkt_clk *u_pll_gate* scan_clk *u_s
   puts "post_cts: $port trunk drives [llength $gates] gates, [llength [dict keys $chain]] tree buffers removed"
 }
 
+# Hang the FIFO word gates on the register trees
+source [file join [file dirname [info script]] word_gates.tcl]
+foreach domain {core pkt} {
+  hang_word_gates $domain [lindex [occ_parts $domain] 1]
+}
+
 # Collect the flop clock pins below a clock net, through the tree's buffers
 # The tree builder's dummy loads are buffers with no output net.
 proc tree_sinks {net} {
@@ -214,10 +220,6 @@ proc chain_flops {block chain} {
   return $flops
 }
 
-proc is_synchronizer {inst} {
-  return [string match *_sync*stage* [$inst getName]]
-}
-
 proc leaf_crossings {flops} {
   set count 0
   foreach launch [lrange $flops 0 end-1] capture [lrange $flops 1 end] {
@@ -227,6 +229,10 @@ proc leaf_crossings {flops} {
   }
   return $count
 }
+
+# Read the rule for chain ends, as at stitching
+source [file join [file dirname [info script]] chain_ends.tcl]
+read_chain_end_rule $block
 
 # Read the domain of each chain from the stitching table
 set table_file $::env(CHAIN_TABLE)
@@ -290,14 +296,8 @@ for {set chain 0} {[dict exists $chain_domain $chain]} {incr chain} {
     }
   }
 
-  # Keep synchronizer flops off the chain end, as at stitching
-  if {[is_synchronizer [lindex $ordered end]]} {
-    for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
-      if {![is_synchronizer [lindex $ordered $index]]} break
-    }
-    set tail [lindex $ordered $index]
-    set ordered [concat [lreplace $ordered $index $index] [list $tail]]
-  }
+  # Keep synchronizer stages and crossing sources off the chain end
+  set ordered [clear_chain_end $ordered "post_cts: scan chain $chain"]
 
   # Connect each scan input to the new previous output
   set previous [chain_start $block $chain]
@@ -353,3 +353,6 @@ detailed_placement
 
 # Join the clock and repair buffers to the supplies
 global_connect
+
+# Check the chain ends again after the repair
+check_chain_ends $block

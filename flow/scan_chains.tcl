@@ -20,6 +20,8 @@ proc clocked_flops {net} {
       lappend flops $inst
     } elseif {[regexp {^(BUF|HB)} $master]} {
       lappend flops {*}[clocked_flops [[$inst findITerm Y] getNet]]
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend flops {*}[clocked_flops [[$inst findITerm GCLK] getNet]]
     }
   }
   return $flops
@@ -93,28 +95,6 @@ foreach {domain count} $chains_per_domain {
   }
 }
 
-# Keep synchronizer flops off the chain ends
-# A chain that ends on a synchronizer stage would give it a second load, the
-# scan output, which the crossing rules forbid. The last flop that is no
-# synchronizer stage is moved to the end instead.
-proc is_synchronizer {inst} {
-  return [string match *_sync*stage* [$inst getName]]
-}
-set fixed {}
-foreach entry $chains {
-  lassign $entry domain flops
-  if {[is_synchronizer [lindex $flops end]]} {
-    for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
-      if {![is_synchronizer [lindex $flops $index]]} break
-    }
-    set tail [lindex $flops $index]
-    set flops [concat [lreplace $flops $index $index] [list $tail]]
-    puts "scan_chains: moved [$tail getName] to the end of a $domain chain"
-  }
-  lappend fixed [list $domain $flops]
-}
-set chains $fixed
-
 # Number the chains west to east, packet domain first
 set numbered {}
 foreach entry $chains {
@@ -126,6 +106,16 @@ foreach entry $chains {
   lappend numbered [list [expr {$domain eq "pkt" ? 0 : 1}] [expr {$sum / [llength $flops]}] $entry]
 }
 set chains [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $numbered]] {lindex $entry 2}]
+
+# Keep synchronizer stages and crossing sources off the chain ends
+source [file join [file dirname [info script]] chain_ends.tcl]
+read_chain_end_rule $block
+set fixed {}
+foreach entry $chains {
+  lassign $entry domain flops
+  lappend fixed [list $domain [clear_chain_end $flops "scan_chains: chain [llength $fixed]"]]
+}
+set chains $fixed
 
 # A point inside the core next to a port's pin
 proc pin_point {bterm} {
@@ -220,5 +210,8 @@ foreach line [concat [list $header] $summary] {
   puts $fp $line
 }
 close $fp
+
+# Check the chain ends again on the stitched netlist
+check_chain_ends $block
 write_db $::env(PLACED_OUT)
 puts "scan_chains: [llength $chains] chains stitched, written to $::env(PLACED_OUT)"

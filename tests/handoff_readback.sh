@@ -66,8 +66,8 @@ for corner in $corners; do
   done
 done
 
-# Time the netlist with its parasitics and constraints at the slow and fast corners
-for corner in SS FF; do
+# Time the netlist with its parasitics and constraints at every corner
+for corner in $corners; do
   for mode in $modes; do
     log=$work/netlist_${mode}_$corner.log
     status=0
