@@ -39,11 +39,11 @@ MODES := func shift capture
 RTL_FILES = $(shell DESIGN_JSON=$(DESIGN_JSON) python3 flow/design_files.py files)
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_SDC_FILES := flow/rsp_flow.sdc constraints/rsp_clocks.sdc constraints/rsp_environment.sdc constraints/rsp_at_speed.sdc
-FLOOR_SCRIPTS := flow/pins.tcl flow/pin_order.py flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
+FLOOR_SCRIPTS := flow/pins.tcl flow/pin_order.py flow/scan_swap.tcl flow/macros.tcl flow/fifo_region.tcl flow/taps.tcl flow/pdn.tcl
 
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci synth floorplan picture picture-final global-place place scan place-timing ci-flow ci-check floorplan-check early \
+.PHONY: ci area-table synth floorplan picture picture-final global-place place scan place-timing ci-flow ci-check floorplan-check early \
 	model bench $(addprefix place-timing-,$(MODES)) cts grt route fill eco final gds grt-timing $(addprefix grt-timing-,$(MODES)) final-timing $(FINAL_TIMING)
 
 # Fast-corner copy of the macro view under its own library name
@@ -64,6 +64,15 @@ synth: $(FAST_MACRO_LIB)
 do-synth:
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+
+# Area by module, from a synthesis that keeps the hierarchy
+# The flat synthesis leaves no module name on its gates, so the table comes from
+# a run of the same RTL and settings with every module kept.
+AREA_VARIANT := hierarchy
+area-table:
+	$(MAKE) --no-print-directory synth VARIANT=$(AREA_VARIANT) SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0
+	python3 scripts/area_table.py $(BUILD)/results/asap7/rsp/$(AREA_VARIANT)/1_2_yosys.v --out $(REPORTS)/area_table.txt
+	cat $(REPORTS)/area_table.txt
 
 # Floorplan, macros, pins, taps and power grid
 floorplan: synth
@@ -91,7 +100,7 @@ place: global-place
 # The stitched database is also the flow's hand-off to the clock tree.
 SCAN_ODB := $(RESULTS)/3_6_scan.odb
 scan: place
-	$(STAGE) scan $(SCAN_ODB) "$(STAMP_DIR)/place.sha flow/scan_chains.tcl" \
+	$(STAGE) scan $(SCAN_ODB) "$(STAMP_DIR)/place.sha flow/scan_chains.tcl flow/chain_ends.tcl" \
 		env PLACED_IN=$(RESULTS)/3_5_place_dp.odb PLACED_OUT=$(SCAN_ODB) \
 		CHAIN_TABLE=$(REPORTS)/scan_chains.csv CHAIN_SUMMARY=$(REPORTS)/scan_chains.txt \
 		$(OPENROAD) flow/scan_chains.tcl
@@ -102,7 +111,7 @@ scan: place
 # The hook reorders the chains by leaf buffer and writes their table again.
 cts: scan
 	$(STAGE) cts $(RESULTS)/4_cts.odb \
-		"$(STAMP_DIR)/scan.sha $(BACK_SETTINGS) flow/clock_prepare.tcl flow/post_cts.tcl $(FLOW_SDC_FILES)" \
+		"$(STAMP_DIR)/scan.sha $(BACK_SETTINGS) flow/clock_prepare.tcl flow/post_cts.tcl flow/word_gates.tcl flow/chain_ends.tcl $(FLOW_SDC_FILES)" \
 		$(ORFS_BACK) CHAIN_TABLE=$(CURDIR)/$(REPORTS)/scan_chains.csv CHAIN_SUMMARY=$(CURDIR)/$(REPORTS)/scan_chains.txt \
 		do-4_1_cts do-4_cts
 
@@ -285,7 +294,7 @@ CORNER_NAMES := ss tt ff
 CLOCK_TREE_CHECKS := $(foreach mode,$(MODES),$(addprefix clock-tree-$(mode)-,$(CORNER_NAMES)))
 OPENROAD_ONE := openroad -no_splash -threads 1 -exit
 
-.PHONY: signoff own-checks floorplan-final clock-tree cell-count slvt-share occ-pulses-rtl $(CLOCK_TREE_CHECKS)
+.PHONY: signoff own-checks floorplan-start floorplan-final clock-tree cell-count slvt-share occ-pulses-rtl $(CLOCK_TREE_CHECKS)
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
@@ -295,7 +304,7 @@ signoff: gds
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: cell-count floorplan-final clock-tree slvt-share occ-pulses-rtl occ-pulses scan-flush reset-xcheck fifo-bypass
+own-checks: cell-count floorplan-start floorplan-final clock-tree slvt-share occ-pulses-rtl occ-pulses scan-flush reset-xcheck fifo-bypass
 
 # Cell count against the planned size (reported only), and the SLVT share
 cell-count:
@@ -303,6 +312,11 @@ cell-count:
 
 slvt-share:
 	CHECK=slvt ODB=$(FINAL_ODB) REPORT=$(REPORTS)/slvt_share.txt $(OPENROAD_ONE) scripts/cell_mix.tcl
+
+# Starting utilization, outline, pins and macros of the floorplan
+floorplan-start:
+	CHECK_STAGE=floorplan ODB=$(RESULTS)/2_floorplan.odb CONFIG=flow/config.mk \
+		$(OPENROAD_ONE) flow/floorplan_check.tcl 2>&1 | tee $(REPORTS)/floorplan_check_floorplan.log
 
 # Utilization, aspect, pins, macros, keep-outs, chains and layers of the final layout
 floorplan-final:
@@ -364,3 +378,16 @@ do-handoff:
 # Timing and layout views read back by a new user, outside the build
 handoff-readback:
 	NUM_CORES=$(NUM_CORES) tests/handoff_readback.sh $(HANDOFF)
+
+# Port slack of the hand-off constraints against the project's, each mode and corner
+# It needs a routed database, so CI leaves it out.
+HANDOFF_CHECK_LOGS ?= $(REPORTS)/handoff_constraints
+HANDOFF_CONSTRAINT_CHECKS := $(foreach mode,$(MODES),$(addprefix handoff-constraints-$(mode)-,$(HANDOFF_CORNERS)))
+.PHONY: handoff-constraints $(HANDOFF_CONSTRAINT_CHECKS)
+
+handoff-constraints: $(HANDOFF_CONSTRAINT_CHECKS)
+	cat $(foreach check,$(HANDOFF_CONSTRAINT_CHECKS),$(HANDOFF_CHECK_LOGS)/$(subst -,_,$(check)).txt)
+
+$(HANDOFF_CONSTRAINT_CHECKS): handoff-constraints-%:
+	ODB=$(FINAL_ODB) SPEF=$(RESULTS)/6_final.spef HANDOFF=$(HANDOFF) NUM_CORES=$(NUM_CORES) \
+		tests/handoff_constraints.sh $(word 1,$(subst -, ,$*)) $(word 2,$(subst -, ,$*)) $(HANDOFF_CHECK_LOGS)

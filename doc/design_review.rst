@@ -205,3 +205,70 @@ the resets, the crossing bound of the wider read multiplexer and the chain count
        acknowledgement of its QP that still waits in the ACK generator, which breaks the per-QP order. The
        interface states that read responses wait for gaps in such a stream.
      - none (stated in the interface)
+
+Review of the area recovery
+---------------------------
+
+Release 1.1 brings the starting utilization in the frozen outline back to 53%. Two changes were proposed: a clock
+gate for each storage word of the crossing FIFOs, so that the storage flops need no hold multiplexer, and one
+waiting response in each read engine in place of two. The proposal went with the requirements, the specification
+and the interface document to two reviewers who had no part in it, before any layout was built. The first saw both
+changes with the gates on the descriptor FIFO alone, and the second saw the gates on both FIFOs, after the engine
+change had been withdrawn. Both worked the cases through simulations of their own and through timing estimates on
+small netlists, and both ran the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - With one waiting response, a long read followed by two more descriptors of its QP stalls the dispatcher until
+       the read has been sent: 60 requests of other QPs took 1,095 ``pkt_clk`` cycles against 250, and
+       ``rx_tready`` stayed low about 850 cycles longer. The interface states two waiting responses.
+     - major
+     - The engine change was withdrawn, so the engines keep their queue of two and the interface is unchanged.
+     - ``+test=workload`` (R4 cases, unchanged figures)
+   * - A2
+     - The tree builder puts the word gates' clock pins on a tree of their own beside the registers, behind a split
+       buffer and delay buffers. At the clock tree stage ``pkt_clk`` insertion rose from 287.1 to 366.5 ps at SS and
+       ``core_clk`` from 271.5 to 346.5 ps (estimates), against 350 ps.
+     - major
+     - ``flow/word_gates.tcl`` removes the gates' tree, the split buffer and the delay buffers, takes the middle
+       level out of each word's tree, and clocks each FIFO's gates from a buffer of their own on the register tree
+       net that brings the words closest to the registers' mean arrival.
+     - ``make clock-tree`` (every mode and corner)
+   * - A3
+     - Left free, each descriptor word spreads along the macro row (x 58 to 254 um), so its gated net needs three
+       levels of buffers and its leaves reach 93 ps of clock pin slew at TT against 60 ps.
+     - major
+     - ``flow/fifo_region.tcl`` keeps the descriptor FIFO's words, gates and output register in a region of the
+       middle band, between the descriptor write and the dispatcher (specification, Floorplan).
+     - ``make clock-tree``; ``make floorplan-check``
+   * - A4
+     - The project's clock tree check took each gate's clock pin as a sink, and the scan stitching and the chain
+       trace followed clock nets only through buffers, so the flow stopped and the gated flops went unmeasured.
+     - major
+     - ``scripts/clock_tree.tcl``, ``flow/scan_chains.tcl`` and ``tests/netlist_trace.py`` descend through the word
+       gates. The clock tree check fails unless every register is reached below the OCCs.
+     - ``make clock-tree``; ``make scan-flush``
+   * - A5
+     - The write data into the gated words loses the hold multiplexer's delay, and a gated word that lands after
+       its neighbours needs hold buffers at FF.
+     - minor
+     - The gates are balanced to the registers' mean arrival (A2). Hold is repaired by the flow and judged by the
+       sign-off at FF.
+     - ``signoff`` slack (hold at FF, every mode)
+   * - A6
+     - The specification's statements of no functional clock gates, the hold multiplexers in the untested cell count,
+       the insertion budget and the crossing margin of a FIFO word become wrong. In shift, holding ``scan_en`` at 1
+       by case analysis stops the clock at the request FIFO's gates in OpenSTA, so a shift constraint written from
+       the mode table would leave 1,344 chain flops untimed.
+     - minor
+     - The specification (Clock tree, Crossings, Test) and the integration notes are updated. The project's shift
+       constraints leave ``scan_en`` free, as before.
+     - the hand-off read-back (shift mode)

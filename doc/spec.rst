@@ -109,7 +109,8 @@ Unit                Domain Function
 rsp_rx_align        pkt    edge register and skid buffer, first-beat tracking, BTH, RETH and AtomicETH extraction from
                            any offset in the first two beats by a two-stage log shifter
 rsp_rx_decode       pkt    opcode classes, drop of ICRC-bad and unsupported packets, payload byte count, request entry
-rsp_async_fifo      both   request FIFO (pkt to core, 8 entries) and descriptor FIFO (core to pkt, 16 entries), Gray pointers
+rsp_async_fifo      both   request FIFO (pkt to core, 8 entries) and descriptor FIFO (core to pkt, 16 entries), Gray
+                           pointers, a clock gate for each word
 rsp_ctx_pipe        core   bank scheduler, context read-modify-write on four banks, posted writes, forwarding, PSN
                            check, NAK state, ACK coalescing, MSN, descriptor credit, halt and drain
 rsp_atomic          core   64-bit fetch-add and compare-swap on the shadow macros, replay from the saved original
@@ -372,7 +373,9 @@ Crossings
 Gray pointers, synchronizer inputs and FIFO words between ``core_clk`` and ``pkt_clk`` are bounded by
 ``set_max_delay -ignore_clock_latency`` of one period (1.25 ns), with ``set_false_path -hold``. A Gray pointer then
 changes at most one bit within a period of the reading clock, and a FIFO word is stable for at least two reading
-cycles before the synchronized pointer that qualifies it arrives.
+cycles before the synchronized pointer that qualifies it arrives. A word is written through its own clock gate, whose
+flops the clock tree stage brings to the registers' mean arrival, so the word may land up to the tree's skew after its
+pointer changes. That leaves over 1 ns of the bound.
 
 Clock tree
 ~~~~~~~~~~
@@ -391,7 +394,13 @@ total                                                       350
 =========================================================== ========
 
 An LVT tree of this size gives about 300 ps, which with the OCC and trunk exceeds the cap (finding R8), so the clock
-script names SLVT cells for the clock buffers and the OCC. The flow's Vt order is LVT, RVT, SLVT, so flops and hold
+script names SLVT cells for the clock buffers and the OCC.
+
+The tree builder would put the FIFO word gates on a tree of their own beside the registers' tree, behind a split
+buffer and delay buffers, which added about 75 ps to every register's insertion delay. ``flow/word_gates.tcl``
+removes that tree and the split, takes the middle level out of each word's own tree, and clocks each FIFO's gates
+from a buffer of their own, hung on the register tree at the net whose arrival brings the words' flops closest to the
+registers' mean arrival. The gates therefore add no stage to the insertion delay above. The flow's Vt order is LVT, RVT, SLVT, so flops and hold
 buffers are LVT, and SLVT stays well below the 32% limit.
 
 Sizing
@@ -414,6 +423,7 @@ Synthesis            Cells     Area (um2)    core_clk scan     pkt_clk scan     
 4 engines            87,618    11,407        4,454             9,397             synthesis at 4 engines (planned)
 4 engines, 16-entry  94,771    12,296        3,203             9,401             synthesis after the descriptor
 descriptor FIFO                                                                  credit change
+gated FIFO words     86,043    11,506        3,194             9,432             synthesis of release 1.1
 ==================== ========= ============= ================= ================= ==================================
 
 Each read engine costs about 2,800 cells and 456 flops, mostly its two waiting descriptors. At 8 engines the
@@ -442,10 +452,18 @@ core, rounded to rows and sites                  283.608 x 129.330 um
 die, with 2.16 um for the pins on each side      287.928 x 133.650 um (38,481.6 um2)
 ================================================ ===================
 
-The descriptor credit change added 7,153 cells after the freeze. In the frozen outline the starting utilization is
-55.2% (floorplan of the synthesis after the change), and 55.0% in the release run, whose synthesis keeps register
-names and FSM encodings, against the 53% that the outline was sized for. The miss stays open, since a larger die
-would change the pin order.
+The descriptor credit change added 7,153 cells after the freeze, and the starting utilization in the frozen outline
+rose to 55.0% (release 1.0) against the 53% that the outline was sized for. A table of the area by module
+(``make area-table``, from a synthesis that keeps the hierarchy) showed the descriptor FIFO at 1,824 um2, 13% of the
+standard-cell area and more than any unit but the ingress and the packet builder, and about a third of it in the
+hold multiplexers of its storage flops. With a clock gate on every word of both crossing FIFOs the flops need no hold
+multiplexer, and the floorplan starts at 52.9%.
+
+The descriptor FIFO's words, their gates and its output register are placed in a region of the middle band
+(x 150 to 210 um, y 58 to 86 um, ``flow/fifo_region.tcl``), between the context pipeline's descriptor write above
+and the dispatcher below. Left free, the placer spread each word along the macro row after the context pipeline's
+bits (x 58 to 254 um), which made every word's gated clock net span the block and carried the 157-bit read data far
+to its readers.
 
 The macros form one row along the north edge in five pairs, from west to east: bank 0, bank 1, shadow 0 and 1,
 bank 2, bank 3. Each pair is placed R180 (west) and MX (east), so that both pin edges face the pair's channel and the
@@ -472,30 +490,38 @@ Every functional flop except the descriptor FIFO's storage array is a scan flop.
 (DFFHQx4, which has no scan twin, is barred), and ``flow/scan_swap.tcl`` swaps each for SDFH by odb, with ``scan_en``
 on every SE pin. The 16 chains (11 on
 ``pkt_clk``, 5 on ``core_clk``, at most 900 flops each) are stitched by location in the project's own odb script,
-because the flow's scan insertion adds no lockup latches. SDFH has only QN, so the chains invert. No chain ends on the
-first stage of a synchronizer. The OCC control flops run on the raw PLL clocks and stay off the chains.
+because the flow's scan insertion adds no lockup latches. SDFH has only QN, so the chains invert. No chain ends on a
+synchronizer stage or on a source register of a crossing listed in the sign-off configuration, since the scan output
+would add a load to the stage or a path that the crossing check judges under that crossing's scheme. Crossings whose
+destinations leave out ``scan_out`` are exempt. Both the stitching and the reorder after the clock tree move the
+nearest allowed flop to the end, and either stage fails if a chain still ends on such a register. The OCC control
+flops run on the raw PLL clocks and stay off the chains.
 
-The descriptor FIFO's storage array (16 entries of 157 bits, 2,512 flops on ``core_clk``) stays plain DFFHQN. The
+The descriptor FIFO's storage array (16 entries of 157 bits, 2,512 flops on ``core_clk``) stays plain DFFHQN, each
+word behind its own clock gate with the test enable tied low. The
 chains hold at most 14,400 flops, and the scan flops already numbered 13,851 with the plan's 8 entries, of which the
 array took 1,256. With the whole array off the chains, ``core_clk`` has 3,198 scan flops and ``pkt_clk`` 9,397.
 
-Two rules keep the array from spoiling the patterns. The array is not written while ``scan_en`` is high, so shift
-leaves its contents alone and does not toggle it. In test mode the FIFO's output register loads the write-side word
+Two rules keep the array from spoiling the patterns. The array is not written while ``scan_en`` is high, so the
+word gates stay closed in shift, which leaves the contents alone and does not toggle them. In test mode the FIFO's output register loads the write-side word
 (the descriptor that C6 presents) in place of the array's word. Without this bypass, a ``pkt_clk`` capture that loads
 the output register would take an unknown word, and the first pulse would carry X into the dispatcher's decode and
 every engine queue behind it. The write-side word comes from ``core_clk`` scan flops, which stay still in a
 ``pkt_clk`` capture because the two OCCs never pulse in one pattern. The crossing timing of the bypass is the
 functional bound of one period.
 
-The scan patterns therefore do not cover the array, its write-enable decode, its 16-to-1 read multiplexer, or the
-descriptor bits whose only load is the array. With about 7,400 cells (2,512 flops, their hold multiplexers and the
-read multiplexer) that is about 8% of the cells. Descriptors of every kind pass through the array in normal
+The scan patterns therefore do not cover the array, its word gates, its write-enable decode, its 16-to-1 read
+multiplexer, or the descriptor bits whose only load is the array. The FIFO holds 8,927 cells in the synthesis that
+keeps the hierarchy, about 10% of its 91,392 cells, and nearly all of them are in that gap. Descriptors of every kind pass through the array in normal
 operation, so the chip's own traffic tests exercise it, but those tests are not graded for fault coverage. The gap is
 listed in the README.
 
-The design has no functional clock gates. The wide registers load only on a handshake, and a gate per group would
-add skew and delay inside the 80 ps and 350 ps clock targets. The only clock gates are the four in the OCCs, each an
-ICG cell behind ``rsp_clock_gate``.
+The only functional clock gates are the word gates of the two crossing FIFOs (8 on ``pkt_clk``, 16 on ``core_clk``).
+A request FIFO word is on the chains, so its gate's test enable is ``scan_en`` and every shift pulse passes. Note that
+holding ``scan_en`` at 1 by case analysis stops the clock at those gates in OpenSTA, so the shift constraints leave
+``scan_en`` free. The other wide registers load only on a handshake without a gate, since a gate per group would add
+skew and delay inside the 80 ps and 350 ps clock targets. The OCCs hold four more clock gates. Every gate is an ICG
+cell behind ``rsp_clock_gate``.
 
 Verification
 ------------
@@ -551,7 +577,7 @@ pulse count, the four-state reset run and the scan flush pass on it, and the ben
 99.1% of its branches. A later RTL change needs a reason from a report, a review finding or a failing test, written
 in its commit message.
 
-The RTL has changed three times since the freeze, each for a reason from a report or a review:
+The RTL has changed four times since the freeze, each for a reason from a report or a review:
 
 * The descriptor FIFO has 16 entries with its storage array off the chains (review finding S5 and the review of
   that change), because the acknowledged message stream reached only 727 requests per 1,000 cycles.
@@ -560,3 +586,6 @@ The RTL has changed three times since the freeze, each for a reason from a repor
 * The opcode bit that is set in every register operation, and the two low bits of the ICRC's last-beat count,
   which are the same for every packet, are no longer stored. Synthesis replaced those registers by constants, and
   the comparison of the netlist with the RTL could not pair them.
+* Every storage word of both crossing FIFOs is clocked through its own gate, and its flops have no hold
+  multiplexer, because the floorplan check reported a starting utilization of 55.0% against 53% and the area table
+  by module showed the descriptor FIFO at 1,824 um2 (review of the area recovery, findings A1 to A6).

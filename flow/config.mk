@@ -44,6 +44,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_MACRO_LIB)
 export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/pins.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/fifo_region.tcl
 export TAPCELL_TCL         = $(PROJECT_DIR)/flow/taps.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
 export MACRO_ROWS_HALO_X   = 1.0

@@ -55,9 +55,11 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 puts [format "utilization: %.1f%% (%s; target %.0f%% at the floorplan)" $utilization $stage $target_utilization]
-if {$stage eq "floorplan" && abs($utilization - $target_utilization) > $utilization_tolerance} {
-  open_item starting_utilization [format "starting utilization %.1f%% is not within %.1f points of %.0f%%" \
-    $utilization $utilization_tolerance $target_utilization]
+# The outline was sized at the target, so the start may lie below it but not above
+set rounded [expr {round($utilization * 10) / 10.0}]
+if {$stage eq "floorplan" && ($rounded > $target_utilization || $rounded < $target_utilization - $utilization_tolerance)} {
+  open_item starting_utilization [format "starting utilization %.1f%% is not between %.1f%% and %.1f%%" \
+    $utilization [expr {$target_utilization - $utilization_tolerance}] $target_utilization]
 }
 
 # Outline frozen at RTL freeze
@@ -235,7 +237,7 @@ foreach inst [$block getInsts] {
       incr stitched
     }
   } elseif {[string match DFF* $master] && ![string match u_occ_* [$inst getName]]
-             && ![string match {u_descriptor_fifo/storage\[*} [string map {\\ {}} [$inst getName]]]} {
+             && ![string match {u_descriptor_fifo/g_word\[*\].word_data*} [string map {\\ {}} [$inst getName]]]} {
     lappend plain [$inst getName]
   }
 }

@@ -15,11 +15,10 @@ module rsp_async_fifo #(
   output logic read_valid,
   output logic [WIDTH-1:0] read_data,
   input  logic read_ready,
-  // used only by a storage array off the chains
-  /* verilator lint_off UNUSEDSIGNAL */
+  /* verilator lint_off UNUSEDSIGNAL */  // test mode is used only by a storage array off the chains
   input  logic test_mode,
-  input  logic scan_enable
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic scan_enable
 );
 
   localparam int ADDRESS_BITS = $clog2(DEPTH);
@@ -86,10 +85,24 @@ module rsp_async_fifo #(
     assign storage_write = write_enable & ~scan_enable;
   end
 
-  always_ff @(posedge write_clk) begin
-    if (storage_write) begin
-      storage[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
+  // Clock each word through its own gate, so that its flops need no hold multiplexer. A word on
+  // the chains takes every shift pulse through the gate's test enable.
+  for (genvar word = 0; word < DEPTH; word++) begin : g_word
+    logic word_clk;
+    logic [WIDTH-1:0] word_data;
+
+    rsp_clock_gate u_word_gate (
+      .clk(write_clk),
+      .enable(storage_write && write_pointer[ADDRESS_BITS-1:0] == ADDRESS_BITS'(word)),
+      .test_enable(SCAN_STORAGE ? scan_enable : 1'b0),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_data <= write_data;
     end
+
+    assign storage[word] = word_data;
   end
 
   // read side

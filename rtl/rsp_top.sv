@@ -204,7 +204,7 @@ module rsp_top
     .read_data(core_request),
     .read_ready(core_request_ready),
     .test_mode(1'b0),
-    .scan_enable(1'b0)
+    .scan_enable(scan_en)
   );
 
   // context pipeline

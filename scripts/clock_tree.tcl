@@ -37,7 +37,9 @@ proc tree_sinks {net} {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     set pin [[$iterm getMTerm] getName]
-    if {([$master isSequential] && $pin eq "CLK") || ([$master isBlock] && $pin eq "clk")} {
+    if {[string match ICG* [$master getName]] && $pin eq "CLK"} {
+      lappend sinks {*}[tree_sinks [[$inst findITerm GCLK] getNet]]
+    } elseif {([$master isSequential] && $pin eq "CLK") || ([$master isBlock] && $pin eq "clk")} {
       lappend sinks $iterm
     } elseif {[string match BUF* [$master getName]]} {
       lappend sinks {*}[tree_sinks [[$inst findITerm Y] getNet]]
@@ -55,6 +57,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set timer_pin [sta::sta_to_db_pin $pin] $pin
 }
 set failures 0
+set reached 0
 set lines {}
 foreach {domain clock_name} {core core_clk pkt pkt_clk} {
   set gate [$block findInst [string map {/ \\/} "u_occ_$domain/u_pll_gate/u_icg"]]
@@ -101,6 +104,7 @@ foreach {domain clock_name} {core core_clk pkt pkt_clk} {
       incr flops
     }
   }
+  incr reached [expr {$flops + $macros}]
   set arrivals [lsort -real -index 0 $arrivals]
   lassign [lindex $arrivals 0] earliest earliest_pin
   lassign [lindex $arrivals end] latest latest_pin
@@ -113,6 +117,21 @@ foreach {domain clock_name} {core core_clk pkt pkt_clk} {
   lappend lines [format "%-4s %-8s %-8s clock %-9s sinks %5d flops %2d macros  skew %6.1f ps  insertion %6.1f ps  (min %6.1f)  clock pin slew %5.1f ps  %s" \
     $corner $mode $clock_name [join [dict keys $clocks] ,] $flops $macros $skew $latest $earliest $worst_slew $verdict]
   lappend lines "     earliest $earliest_pin, latest $latest_pin"
+}
+
+# Check that every register was reached below the OCCs
+# The OCC control flops run on the raw PLL clocks, outside the trees.
+set occ_registers 0
+set registers 0
+foreach cell [all_registers -edge_triggered -cells] {
+  incr registers
+  if {[string match u_occ_* [get_full_name $cell]]} {
+    incr occ_registers
+  }
+}
+if {$reached + $occ_registers != $registers} {
+  lappend lines [format "FAIL: %d of %d registers reached below the OCCs, %d inside them" $reached $registers $occ_registers]
+  incr failures
 }
 
 # Write the result

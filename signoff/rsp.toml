@@ -50,7 +50,7 @@ plusargs = ["+seed=1"]
 scheme = "other"
 from = ["*"]
 to = ["scan_out"]
-reason = "scan_out is driven only by the last flops of the scan chains, whose order the clock tree stage sets; it is read only in shift, when those flops run on scan_clk. The entry comes first, because a chain can end on the source register of a listed crossing (such as u_regs.counter_select), whose scheme would otherwise take the path to scan_out"
+reason = "scan_out is driven only by the last flops of the scan chains, whose order the clock tree stage sets; it is read only in shift, when those flops run on scan_clk. The scan stage and the clock tree stage keep the source registers of the crossings below that reach scan_out off the chain ends, and fail if one ends a chain"
 
 [[crossing]]
 scheme = "reset"
@@ -81,7 +81,7 @@ reason = "static capture enables from test pins, synchronized by each OCC"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_request_fifo.storage", "u_descriptor_fifo.storage"]
+from = ["u_request_fifo.g_word*", "u_descriptor_fifo.g_word*"]
 to = ["u_request_fifo.read_data", "u_descriptor_fifo.read_data"]
 reason = "FIFO words, read under the synchronized write pointer"
 

@@ -15,12 +15,14 @@ progress() {
 command -v iverilog > /dev/null && command -v vvp > /dev/null || fail "iverilog or vvp not found"
 mkdir -p "$out" || fail "cannot create $out"
 [ -f rtl/rsp_async_fifo.sv ] || fail "rtl/rsp_async_fifo.sv is missing"
+kit_model="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+[ -f "$kit_model" ] || fail "missing kit cell model $kit_model for the word clock gates"
 
 # Run the test on a FIFO source: name, file; prints the verdict line
 run() {
   local name=$1 source=$2
   rm -f "$out/$name" "$out/$name.log"
-  iverilog -g2012 -o "$out/$name" -s fifo_bypass tests/fifo_bypass.sv rtl/rsp_sync.sv "$source" > "$out/$name.compile.log" 2>&1 \
+  iverilog -g2012 -o "$out/$name" -s fifo_bypass tests/fifo_bypass.sv rtl/rsp_sync.sv rtl/rsp_clock_gate.sv "$kit_model" "$source" > "$out/$name.compile.log" 2>&1 \
     || { cat "$out/$name.compile.log"; fail "iverilog could not compile $source"; }
   timeout 60 vvp -n "$out/$name" > "$out/$name.log" 2>&1
   grep -E "^FIFO_BYPASS (PASS|FAIL)" "$out/$name.log" | tail -1

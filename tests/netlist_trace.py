@@ -189,7 +189,16 @@ def clock_source(netlist, net, memo):
         cell = netlist.cell(instance)
         if cell.startswith("ICG"):
             occ = re.match(r"(u_occ_\w+)/", instance)
-            sources.add(occ.group(1) if occ else "gate " + instance)
+            if occ:
+                sources.add(occ.group(1))
+                continue
+            # A FIFO word's gate passes its clock on: trace its clock pin alone
+            clock = netlist.pin(instance, "CLK")
+            if clock is None:
+                sources.add("gate " + instance)
+            elif clock not in seen:
+                seen.add(clock)
+                queue.append(clock)
             continue
         if is_sequential(cell):
             sources.add("flop " + instance)
@@ -291,7 +300,7 @@ def command_chains(netlist, arguments):
         fail("no scan flops in the netlist")
     plain = [name for name, (cell, _) in netlist.instances.items()
              if is_sequential(cell) and not is_scan_flop(cell) and not name.startswith("u_occ_")
-             and not name.startswith("u_descriptor_fifo/storage[")]
+             and not re.match(r"u_descriptor_fifo/g_word\[\d+\]\.word_data", name)]
     if plain:
         fail(f"{len(plain)} flops outside the OCCs and the descriptor FIFO's storage are not scan flops, "
              f"e.g. {plain[0]}")
