@@ -398,8 +398,8 @@ script names SLVT cells for the clock buffers and the OCC.
 
 The tree builder would put the FIFO word gates on a tree of their own beside the registers' tree, behind a split
 buffer and delay buffers, which added about 75 ps to every register's insertion delay. ``flow/word_gates.tcl``
-removes that tree and the split, takes the middle level out of each word's own tree, and clocks each FIFO's gates
-from a buffer of their own, hung on the register tree at the net whose arrival brings the words' flops closest to the
+removes that tree and the split, takes the middle level out of each word's own tree, gives the gates the OCC gates'
+cell (ICGx2, SLVT), and clocks each FIFO's gates from a buffer of their own, hung on the register tree at the net whose arrival brings the words' flops closest to the
 registers' mean arrival. The gates therefore add no stage to the insertion delay above. The flow's Vt order is LVT, RVT, SLVT, so flops and hold
 buffers are LVT, and SLVT stays well below the 32% limit.
 

@@ -167,6 +167,13 @@ proc hang_word_gates {domain merge} {
   }
   puts "word_gates: $removed_levels middle buffers taken out of the words' trees below [$merge getName]"
 
+  # Give the gates the OCC gates' cell
+  # ICGx1 in RVT took 73 ps into its word's tree, which left the words late
+  # enough to move the registers' mean arrival that the port budgets count from.
+  foreach gate $gates {
+    $gate swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+  }
+
   # Measure each gate's own latency, from its clock pin to its flops
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -262,7 +269,7 @@ proc hang_word_gates {domain merge} {
   set centre_x [expr {$sum_x / [llength $gates]}]
   set centre_y [expr {$sum_y / [llength $gates]}]
   set word_latency [expr {$word_latency / [llength $gates]}]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] word_gate_clock_buffer_$domain]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] word_gate_clock_buffer_$domain]
   $buffer setLocation [expr {round($centre_x)}] [expr {round($centre_y)}]
   $buffer setPlacementStatus PLACED
   set gate_net [odb::dbNet_create $block word_gate_clock_$domain]
