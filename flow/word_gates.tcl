@@ -128,6 +128,10 @@ proc flatten_word_tree {gate} {
     }
   }
   $top swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+
+  # Take the tree's non-default rule off the widened net
+  # With it, global routing stopped on the net with a heap underflow (GRT-0183).
+  $top_net setNonDefaultRule NULL
   return [llength $inner]
 }
 
