@@ -210,18 +210,25 @@ note "[dict size $dirty] nets rerouted"
 # Route the changed nets
 global_route -end_incremental
 set route_args [list -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-  # A pin without an access point can stop the router on a net that was not
-  # changed. Its wire is removed and the route run once more.
-  if {![regexp {No access point for (\S+)/([^/\s]+)} $message -> inst_name pin_name]} {
+# A pin without an access point can stop the router on a net that was not
+# changed (DRT-1231). That net's wire is removed and the route run again, up to
+# four times.
+set attempt 0
+while {[catch {detailed_route {*}$route_args} message]} {
+  incr attempt
+  if {$attempt > 4 || ![regexp {(?:No access point for |Pin )(\S+)/([^/\s]+?)(?: does not have access point|$|\s)} \
+      $message -> inst_name pin_name]} {
     error $message
   }
-  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+    error "no net at $inst_name/$pin_name: $message"
+  }
+  set net [[$inst findITerm $pin_name] getNet]
   note "router stopped at $inst_name/$pin_name, rerouting [$net getName] too"
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  detailed_route {*}$route_args
 }
 set markers 0
 if {[file exists $report_dir/eco_route_drc.rpt]} {

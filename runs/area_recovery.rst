@@ -61,8 +61,28 @@ build, before the release run. Figures at the clock tree stage rest on the flow'
     for each FIFO's gates                                 24.6 / 303.6 ps, slew 28.7 ps at TT; global route: overflow 0,
                                                           setup -0.8 ps, hold +19.3 ps, 3,310 + 306 hold buffers
 5   4, middle level out of each word's tree 52.9%         tree stage core_clk 54.2 / 293.0 ps, pkt_clk 35.2 / 303.5 ps;
-                                                          3,323 hold buffers at the tree stage; the release run
+                                                          3,323 hold buffers; first release run, stopped at routing:
+                                                          setup -36.0 ps (TNS -892 ps) at global route
+6   5, word gates ICGx2 SLVT, BUFx16f gate  52.9%         tree stage core_clk 70.9 / 290.9 ps, pkt_clk 37.2 / 297.0 ps;
+    buffer, no non-default rule on a word's               global route: overflow 0, setup +14.4 ps, hold +36.3 ps (func)
+    widened net                                           and +7.9 ps (shift), 3,229 + 245 hold buffers; the release run
 === ======================================= ============= =================================================================
+
+The first release run of attempt 5 missed setup at global route on ``reg_wdata`` to ``u_regs/reg_rdata``. The port
+budgets count from the registers' mean clock arrival, and a descriptor word, still about 40 ps late behind an ICGx1
+RVT gate (73 ps), had become the reference register of every ``core_clk`` port delay:
+
+.. code-block:: text
+
+   word_gate_clock_buffer_core/Y (BUFx12)                     60.0  167.4
+   u_descriptor_fifo/g_word[10].u_word_gate/u_icg/GCLK (ICGx1) 72.6  240.0
+   ...  u_descriptor_fifo/g_word[10].word_data[0]/CLK                 343.4
+   input external delay                                     500.0   843.4
+
+With ICGx2 SLVT gates and a BUFx16f gate buffer the words land 6 ps (``core_clk``) and 10 ps (``pkt_clk``) before the
+mean. The variant build of attempt 6 then stopped at global route with GRT-0183 (heap underflow) on the widened top
+net of a word's tree, which still carried the tree root's double-spacing rule. Taken off, global routing ended
+without overflow.
 
 In attempt 2 the tree builder put the 24 gates on trees of their own beside the registers', behind a split buffer
 (``clkbuf_regs_3_pkt_clk``) and two delay buffers, and the merge gate of each OCC ended up to 66 um from its PLL gate.
@@ -82,8 +102,8 @@ between the context pipeline's descriptor write and the dispatcher, and attempt 
 tree. The gated words then land 38 ps (``core_clk``) and 1 ps (``pkt_clk``) from the mean.
 
 The hold buffers at the tree stage rose from 2,519 in release 1.0 to about 3,300, since ``core_clk`` skew is larger
-(54 ps against 30 ps on estimates). They take back about a tenth of the area that the gates saved, after the
-floorplan.
+(54 to 71 ps against 30 ps on estimates). They take back about a tenth of the area that the gates saved, after
+the floorplan.
 
 Not done
 --------

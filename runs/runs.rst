@@ -23,6 +23,8 @@ third full run     GDS           +3.4       0          +4.7       0             
 release run        GDS           +3.5       0          +4.6       0                0       13,454     release_run.rst
 gated FIFO words   placement     +63.9      0          +32.8      n/r              n/r     n/r        area_recovery.rst
 FIFO region        global route  -0.8       -2.0       +19.3      0                n/r     n/r        area_recovery.rst
+first 1.1 release  global route  -36.0      -891.7     +28.7      0                n/r     n/r        area_recovery.rst
+SLVT word gates    global route  +14.4      0          +7.9       0                n/r     n/r        area_recovery.rst
 ================== ============= ========== ========== ========== ================ ======= ========== ============================
 
 n/r: not recorded. Hold at global route is the flow's estimate at FF with its 12 ps margin met, except in the two
