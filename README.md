@@ -14,7 +14,7 @@ in the modes func, shift and capture.
 | Release | Commit | Verdict | Run that gave its figures |
 |---|---|---|---|
 | 1.0 | 51d9747 | SIGNOFF PASS (`--release`, 28 passed) | a clean build of 6459b64, then the ECO, final report, GDS and sign-off again at e966946 (`runs/release_run.rst`) |
-| 1.1 | @COMMIT@ | @VERDICT@ | one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` in a fresh clone of @COMMIT@ with an empty `build/` and the locked limits beside it (`runs/release_1_1.rst`) |
+| 1.1 | 0c1b128 | not yet judged | `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` in a fresh clone of 88f8b86 with an empty `build/` and the locked limits beside it, through fill; its ECO stopped on a router message, and the ECO, final report, GDS and sign-off run again in the same clone at 0c1b128, which changes only the ECO's retry (`runs/release_1_1.rst`) |
 
 Commits after a release's commit change only documents and the run record.
 
@@ -23,11 +23,34 @@ Commits after a release's commit change only documents and the run record.
 The figures are those of release 1.1, from the run named above. Figures that rest on the SRAM's typical-only model
 (its timing at SS and FF, its 2.5 mW) are estimates.
 
-@TABLE@
+| Target | Specification | Measured |
+|---|---|---|
+| starting utilization | 53% | 52.9% (55.0% in release 1.0) |
+| cells | planned 87,618 (trial synthesis), locked ceiling 100,000 | 86,043 synthesized (94,415 in release 1.0) |
+| standard-cell area at synthesis | no target | 11,505.6 um2 (12,293.9 in release 1.0) |
+| die, aspect | at most 38,500 um2, about 2.2 to 1 | 38,481.6 um2 (287.928 x 133.650 um), 2.15 |
+| global route | no overflow | overflow 0; setup +14.4 ps, hold +36.3 ps (func, SS, estimates) |
+| requests, acknowledged requests per 1,000 core cycles | 990 | 1,000, 1,000 |
+| egress beats per 1,000 pkt cycles | 990 | 1,000 |
+| coverage, lines / branches | 90% / 90% | 99.8% / 99.2% |
+| mutants caught, all / control | 85% / 70% | 29 of 30 / 19 of 20 |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 771 s (13 min) on commit 17f4e79, with the release run beside it |
+
+The rest of the table follows from the release run, which was still running when this commit was written.
 
 ## What is closed and what is open
 
-@CLOSED@
+Release 1.0 (51d9747) stays the signed-off release until release 1.1's run ends. Release 1.1 brings the starting
+utilization to 52.9% (specification, Floorplan; `runs/area_recovery.rst`), with the function, the pin order and the
+outline of 1.0.
+
+Other open items: the descriptor FIFO's storage array, its word gates and its multiplexers (about 10% of the cells) are
+not covered by the scan patterns (specification, Test); two mutants survive (bit 23 of RX_PACKETS, which no short test
+reaches, and an equivalent term in the ingress shift); the SRAM of the kit has no layout, so `rsp.gds` holds ten empty
+SRAM cells that the chip's DRC and LVS need replaced (integration notes, Estimates). There is one level, `rsp`, so no
+flat timing across levels is needed.
+
+The RTL has changed since the freeze for the reasons listed in the specification (RTL freeze).
 
 ## Using the repository
 
