@@ -150,7 +150,7 @@ do-eco:
 		$(OPENROAD) flow/clock_leaves.tcl 2>&1 | tee $(REPORTS)/eco_clock_leaves.log
 	env FLOW_HOME=$(FLOW_HOME) FAST_MACRO_LIB=$(FAST_MACRO_LIB) DONT_USE_CELLS='$(DONT_USE)' \
 		ECO_IN=$(FILLED_ODB) ECO_OUT=$(RESULTS)/5_route.odb SPEF=$(ECO_SPEF) REPORT_DIR=$(REPORTS) \
-		CLOCK_LEAVES=$(REPORTS)/eco_clock_leaves.txt $(OPENROAD) flow/eco.tcl 2>&1 | tee $(REPORTS)/eco.log
+		CLOCK_LEAVES=$(REPORTS)/eco_clock_leaves.txt ECO_LOG=$(REPORTS)/eco.log $(OPENROAD) flow/eco.tcl 2>&1 | tee $(REPORTS)/eco.log
 	$(ORFS_BACK) do-5_route.sdc
 
 # Final report and database

@@ -211,15 +211,36 @@ note "[dict size $dirty] nets rerouted"
 global_route -end_incremental
 set route_args [list -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 # A pin without an access point can stop the router on a net that was not
-# changed (DRT-1231). That net's wire is removed and the route run again, up to
-# four times.
+# changed (DRT-1231). The error that reaches Tcl holds only its code, so the pin
+# is read from the stage's log. That net's wire is removed and the route run
+# again, up to four times.
+proc failed_pin {log} {
+  if {$log eq "" || ![file readable $log]} {
+    return {}
+  }
+  after 2000
+  set fp [open $log r]
+  set lines [split [read $fp] \n]
+  close $fp
+  set found {}
+  foreach line $lines {
+    if {[regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $line -> inst_name pin_name]} {
+      set found [list $inst_name $pin_name]
+    }
+  }
+  return $found
+}
+set log [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : ""}]
 set attempt 0
+set retried {}
 while {[catch {detailed_route {*}$route_args} message]} {
   incr attempt
-  if {$attempt > 4 || ![regexp {(?:No access point for |Pin )(\S+)/([^/\s]+?)(?: does not have access point|$|\s)} \
-      $message -> inst_name pin_name]} {
-    error $message
+  set pin [failed_pin $log]
+  if {$attempt > 4 || ![string match *DRT-1231* $message] || ![llength $pin] || [dict exists $retried $pin]} {
+    error "detailed routing failed: $message"
   }
+  dict set retried $pin 1
+  lassign $pin inst_name pin_name
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
     error "no net at $inst_name/$pin_name: $message"
