@@ -2,10 +2,11 @@ Release 1.1 run
 ===============
 
 ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` ran in a fresh clone of commit 88f8b86 with an empty ``build/``,
-in a folder beside the locked limits so that the lock check applies. Its ECO stopped in detailed routing on a router
-message that the ECO's retry did not recognize (below). Commit 0c1b128 changes only that retry, and
-``make signoff`` ran again in the same clone at that commit: every stage up to fill kept its database, because its
-inputs' content was unchanged, and the ECO, final report, GDS, sign-off and the project's own checks ran again.
+in a folder beside the locked limits so that the lock check applies. Its ECO stopped in detailed routing on a pin
+without an access point (DRT-1231), which the ECO's retry did not handle. Commits 0c1b128 and 81a68d9 change only
+that retry, and ``make signoff`` ran again in the same clone at each of them: every stage up to fill kept its
+database, because its inputs' content was unchanged, and the ECO, final report, GDS, sign-off and the project's own
+checks ran again. The figures below come from the last of those runs, at 81a68d9.
 
 .. image:: rsp_final.png
 
@@ -36,8 +37,9 @@ routing:
    Error: eco.tcl, 225 DRT-1231
 
 The pin's net, a branch of the scan enable, had not been touched. The ECO's retry matched only the router's older
-wording ("No access point for"), so the stage failed instead of removing that net's wire and routing again. It now
-takes both wordings and tries up to four more times.
+wording ("No access point for"). With both wordings (0c1b128) the ECO stopped at the same pin again, because the
+error that reaches Tcl holds only the code ``DRT-1231``. Since 81a68d9 the retry reads the pin from the stage's log,
+removes the wire of its net and routes again, at most four times.
 
 The forwarding compare (``qpn2`` to ``prepared_read3``), whose +3.5 ps in release 1.0 came from the ECO, was not the
 worst path before this ECO, which started at +19.7 ps, so its register duplication was not needed.

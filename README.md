@@ -14,7 +14,7 @@ in the modes func, shift and capture.
 | Release | Commit | Verdict | Run that gave its figures |
 |---|---|---|---|
 | 1.0 | 51d9747 | SIGNOFF PASS (`--release`, 28 passed) | a clean build of 6459b64, then the ECO, final report, GDS and sign-off again at e966946 (`runs/release_run.rst`) |
-| 1.1 | 0c1b128 | not yet judged | `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` in a fresh clone of 88f8b86 with an empty `build/` and the locked limits beside it, through fill; its ECO stopped on a router message, and the ECO, final report, GDS and sign-off run again in the same clone at 0c1b128, which changes only the ECO's retry (`runs/release_1_1.rst`) |
+| 1.1 | 81a68d9 | not yet judged | `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` in a fresh clone of 88f8b86 with an empty `build/` and the locked limits beside it, through fill; its ECO stopped on a pin without an access point, and the ECO, final report, GDS and sign-off run again in the same clone at 81a68d9, whose changes after 88f8b86 are the ECO's retry and documents (`runs/release_1_1.rst`) |
 
 Commits after a release's commit change only documents and the run record.
 
