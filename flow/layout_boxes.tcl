@@ -13,7 +13,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set name [string map {\\ {}} [$inst getName]]
   set unit [expr {[$master isBlock] ? "macro" : [lindex [split $name /] 0]}]
-  if {$unit eq $name} {
+  # Tree buffers named after a gated net are no unit of their own
+  if {$unit eq $name || ![string match u_* $unit]} {
     set unit top
   }
   puts $fp "$unit $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]"

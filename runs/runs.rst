@@ -25,9 +25,10 @@ gated FIFO words   placement     +63.9      0          +32.8      n/r           
 FIFO region        global route  -0.8       -2.0       +19.3      0                n/r     n/r        area_recovery.rst
 first 1.1 release  global route  -36.0      -891.7     +28.7      0                n/r     n/r        area_recovery.rst
 SLVT word gates    global route  +14.4      0          +7.9       0                n/r     n/r        area_recovery.rst
+release 1.1 run    GDS           -30.6      -30.6      +4.7       0                322     12,805     release_1_1.rst
 ================== ============= ========== ========== ========== ================ ======= ========== ============================
 
-n/r: not recorded. Hold at global route is the flow's estimate at FF with its 12 ps margin met, except in the two
+n/r: not recorded. The DRC count of the release 1.1 run is the router's after its ECO; sign-off's DRC passed on that layout. Hold at global route is the flow's estimate at FF with its 12 ps margin met, except in the two
 leaf runs, which give it at SS. The run with the FSM
 encoding kept was stopped after global route, because its detailed route could not share the machine's memory with
 the second full run's sign-off. The 8-engine run was placed once and dropped for its flop count. The 4-engine placement passed

@@ -14,35 +14,66 @@ in the modes func, shift and capture.
 | Release | Commit | Verdict | Run that gave its figures |
 |---|---|---|---|
 | 1.0 | 51d9747 | SIGNOFF PASS (`--release`, 28 passed) | a clean build of 6459b64, then the ECO, final report, GDS and sign-off again at e966946 (`runs/release_run.rst`) |
-| 1.1 | 81a68d9 | not yet judged | `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` in a fresh clone of 88f8b86 with an empty `build/` and the locked limits beside it, through fill; its ECO stopped on a pin without an access point, and the ECO, final report, GDS and sign-off run again in the same clone at 81a68d9, whose changes after 88f8b86 are the ECO's retry and documents (`runs/release_1_1.rst`) |
+| 1.1 (candidate) | 81a68d9 | SIGNOFF FAIL, 27 passed, failed: slack | `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` in a fresh clone of 88f8b86 with an empty `build/` and the locked limits beside it, through fill; its ECO stopped on a pin without an access point, and the ECO, final report, GDS, sign-off and own checks ran again in the same clone at 81a68d9, whose changes after 88f8b86 are the ECO's retry and documents (`runs/release_1_1.rst`) |
 
-Commits after a release's commit change only documents and the run record.
+Release 1.0 stays the signed-off release. The candidate for 1.1 meets the starting utilization and every target but
+setup, which one SRAM address path misses by 30.6 ps after the ECO. Commits after a release's commit change only
+documents and the run record.
 
 ## Targets and results
 
-The figures are those of release 1.1, from the run named above. Figures that rest on the SRAM's typical-only model
-(its timing at SS and FF, its 2.5 mW) are estimates.
+The figures are those of the release 1.1 candidate, from the run named above, with release 1.0's in brackets where
+they moved. Figures that rest on the SRAM's typical-only model (its timing at SS and FF, its 2.5 mW) are estimates.
 
 | Target | Specification | Measured |
 |---|---|---|
-| starting utilization | 53% | 52.9% (55.0% in release 1.0) |
-| cells | planned 87,618 (trial synthesis), locked ceiling 100,000 | 86,043 synthesized (94,415 in release 1.0) |
-| standard-cell area at synthesis | no target | 11,505.6 um2 (12,293.9 in release 1.0) |
+| sign-off | SIGNOFF PASS | **SIGNOFF FAIL** rsp: 27 passed (lock included), failed: slack; N/A: frozen, antenna, rebuilt, levels, faults, record |
+| starting utilization | 53% | **52.9%** (55.0%); 54.4% in the final layout (56.1%) |
+| cells | planned 87,618 (trial synthesis), locked ceiling 100,000 | 86,043 synthesized, 88,378 routed (94,415 and 94,971) |
+| standard-cell area | no target | 11,505.6 um2 synthesized, 12,804.8 um2 routed (12,293.9 and 13,454) |
+| scan flops, pkt_clk / core_clk | 9,900 / 4,500 | 9,432 / 3,194, plus 2,512 plain storage flops |
+| scan chains | 16, at most 900 flops | 11 x 857-858 (pkt_clk), 5 x 638-639 (core_clk), flushed |
 | die, aspect | at most 38,500 um2, about 2.2 to 1 | 38,481.6 um2 (287.928 x 133.650 um), 2.15 |
-| global route | no overflow | overflow 0; setup +14.4 ps, hold +36.3 ps (func, SS, estimates) |
+| setup WNS func / capture (SS) | 0 | **-30.6 ps** on one endpoint, an SRAM address pin (+3.5); +19.7 ps before the ECO |
+| hold WNS (FF) | 0 | +4.7 ps (+4.6) |
+| hold buffers | no target | 3,502 (tree 3,229, global route 245, ECO 28) (2,655) |
+| slew, capacitance, fanout | Liberty and 0.32 ns | no pin over |
+| core_clk skew, insertion, every mode and corner | 80 ps, 350 ps | 78.4 ps, 337.2 ps (27.2, 283.0), both at SS |
+| pkt_clk skew, insertion, every mode and corner | 80 ps, 350 ps | 48.3 ps, 316.9 ps (23.3, 291.4), both at SS |
+| clock pin slew (TT) | 60 ps | 44.4 ps |
+| SLVT share | 32% | 7.0% |
+| DRC, LVS | clean | pass, pass (sign-off's deck on 82 of 406 windows); the ECO's router left 322 violations |
+| IR drop, power | 3% | pass, 75.4 mW (81.0) (estimates) |
 | requests, acknowledged requests per 1,000 core cycles | 990 | 1,000, 1,000 |
 | egress beats per 1,000 pkt cycles | 990 | 1,000 |
 | coverage, lines / branches | 90% / 90% | 99.8% / 99.2% |
 | mutants caught, all / control | 85% / 70% | 29 of 30 / 19 of 20 |
+| OCC pulses, four-state reset, scan flush, FIFO bypass | counts as specified, no X, every chain | pass on the final netlist, as do the cell count, SLVT share, floorplan checks and the clock tree check in every mode and corner |
 | CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 771 s (13 min) on commit 17f4e79, with the release run beside it |
-
-The rest of the table follows from the release run, which was still running when this commit was written.
 
 ## What is closed and what is open
 
-Release 1.0 (51d9747) stays the signed-off release until release 1.1's run ends. Release 1.1 brings the starting
-utilization to 52.9% (specification, Floorplan; `runs/area_recovery.rst`), with the function, the pin order and the
-outline of 1.0.
+Closed in release 1.1: the starting utilization (52.9% against 53%, `runs/area_recovery.rst`). Every storage word of
+the two crossing FIFOs is clocked through its own gate, so its flops need no hold multiplexer, and the descriptor
+FIFO sits in a region of the middle band between its writer and its readers (specification, Floorplan). The function,
+the pin order, the outline and the macros are those of 1.0, and the locked testbench passes unchanged with the same
+figures.
+
+Open, in `signoff/pending`:
+
+- `slack`: setup misses by 30.6 ps at SS, on one endpoint (`u_regs/operation_valid` to the address pin of
+  `ctx_ram_b3_m1`). Before the ECO the run had +19.7 ps. The ECO's detailed route, retried after the router stopped on
+  a pin without an access point, ended with 322 router violations around its 46 new cells and slowed this path. The
+  next step is to remove the wires of every net in the router's violations and route again inside the ECO stage.
+- `eco_route` (own key): those 322 router violations. Sign-off's DRC, which samples 82 of the die's 406 windows, and
+  its LVS passed, and the two results have not been reconciled.
+
+Not done for 1.1: the figures do not come from one uninterrupted `make signoff` in a fresh clone of the release
+commit, as intended, because the ECO stopped twice and its retry had to change. The hand-off views were not rebuilt
+from this layout, so `make handoff-readback` and `make handoff-constraints` have not run on it. `make
+handoff-constraints` passed in every mode at SS, TT and FF on release 1.0's layout, and in func at SS once the
+hand-off script read the SPEF first. The `core_clk` skew (78.4 ps) and insertion (337.2 ps) now lie close to their
+limits, because the descriptor words sit behind their gates.
 
 Other open items: the descriptor FIFO's storage array, its word gates and its multiplexers (about 10% of the cells) are
 not covered by the scan patterns (specification, Test); two mutants survive (bit 23 of RX_PACKETS, which no short test
