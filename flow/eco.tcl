@@ -25,10 +25,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Annotate the extracted layout
 # The platform has one set of extraction rules, so both corners read the same
-# SPEF. Wires of new nets are estimated from the platform's layer values.
+# SPEF. The repairs estimate the wires of the nets that they change from
+# placement and the platform's layer values, which needs an estimate to exist:
+# without one they time those nets with no wire at all (EST-0027). So every
+# net is estimated first, and the SPEF is read again over the estimates.
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
 read_spef -corner ss $::env(SPEF)
 read_spef -corner ff $::env(SPEF)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # Summarize setup at SS, hold at FF and the electrical checks
 # Count the violations from the check report, because
@@ -67,9 +71,15 @@ proc report_state {label} {
 # The repairs estimate the wires of new nets from placement, and routing them
 # moves slew and hold a little, so the ECO repairs to a margin: slew and
 # capacitance to 10% under their limits, and hold to 8 ps.
+# Hold repair leaves setup slack of at least 60 ps by its own estimate, since
+# an ECO's routed slack can differ from the estimate by tens of ps. In the
+# release 1.1 run, with no wire estimate, repair_design split a 110 um SRAM
+# address net, the split net then looked wireless and so short of hold, and
+# four hold buffers went on the path; routed, its setup slack was -30.6 ps.
 set slew_margin 10
 set cap_margin 10
 set hold_margin 8.0
+set hold_setup_margin 60.0
 
 note "ECO of $::env(ECO_IN)"
 note "flow constraints, extracted parasitics, setup at SS, hold at FF; repairs to slew and capacitance margins of $slew_margin% and $cap_margin% and a hold margin of $hold_margin ps"
@@ -130,7 +140,7 @@ if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -verbose
 }
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -verbose
 }
 
 # List what the repairs changed
@@ -155,6 +165,7 @@ foreach name [dict keys $masters] {
   }
 }
 note "[llength $added] cells added, [llength $resized] resized, [llength $removed] removed"
+note "setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps and hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps by the repairs' estimate"
 
 # Keep the database as it is when the repairs found nothing to change
 if {![llength $added] && ![llength $resized] && ![llength $removed]} {
@@ -231,29 +242,113 @@ proc failed_pin {log} {
   return $found
 }
 set log [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : ""}]
-set attempt 0
-set retried {}
-while {[catch {detailed_route {*}$route_args} message]} {
-  incr attempt
-  set pin [failed_pin $log]
-  if {$attempt > 4 || ![string match *DRT-1231* $message] || ![llength $pin] || [dict exists $retried $pin]} {
-    error "detailed routing failed: $message"
-  }
-  dict set retried $pin 1
-  lassign $pin inst_name pin_name
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
-    error "no net at $inst_name/$pin_name: $message"
-  }
-  set net [[$inst findITerm $pin_name] getNet]
-  note "router stopped at $inst_name/$pin_name, rerouting [$net getName] too"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+proc route_once {route_args log} {
+  set block [ord::get_db_block]
+  set attempt 0
+  set retried {}
+  while {[catch {detailed_route {*}$route_args} message]} {
+    incr attempt
+    set pin [failed_pin $log]
+    if {$attempt > 4 || ![string match *DRT-1231* $message] || ![llength $pin] || [dict exists $retried $pin]} {
+      error "detailed routing failed: $message"
+    }
+    dict set retried $pin 1
+    lassign $pin inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+      error "no net at $inst_name/$pin_name: $message"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    note "router stopped at $inst_name/$pin_name, rerouting [$net getName] too"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
-set markers 0
-if {[file exists $report_dir/eco_route_drc.rpt]} {
-  set markers [llength [regexp -all -inline -line {^violation type} [exec cat $report_dir/eco_route_drc.rpt]]]
+
+# Count the router's violations and name the signal nets in them
+# Every marker in the report is one "violation type" line followed by its
+# "srcs:" line; a report that does not parse so stops the ECO.
+proc read_markers {rpt} {
+  if {![file exists $rpt]} {
+    error "eco: the router wrote no violation report $rpt"
+  }
+  set fp [open $rpt r]
+  set lines [split [read $fp] \n]
+  close $fp
+  set count 0
+  set nets {}
+  set expect_srcs 0
+  foreach line $lines {
+    if {[regexp {^violation type} $line]} {
+      incr count
+      set expect_srcs 1
+    } elseif {$expect_srcs} {
+      if {![regexp {^\s*srcs:(.*)$} $line -> srcs]} {
+        error "eco: unreadable marker in $rpt: $line"
+      }
+      foreach src [regexp -all -inline {net:\S+} $srcs] {
+        dict set nets [string range $src 4 end] 1
+      }
+      set expect_srcs 0
+    }
+  }
+  return [list $count [dict keys $nets]]
+}
+
+# Route every signal net again from the global routing guides
+# An incremental route of the changed nets alone did not converge on this
+# layout: in the release 1.1 run it left 322 violations, unchanged from the
+# 4th to the 64th iteration, and a trial on the same filled database left 293,
+# nearly all shorts of rerouted nets running on the same M6 track as an
+# untouched neighbour; a round that removed the wires of every net named in
+# them and routed again left the same 293. So the ECO removes the wires of
+# every data net, keeps the guides, and routes them all again, as the flow's
+# route stage does. The clock nets keep their wires, so the tree's skew and
+# insertion stay as the route stage made them. If violations remain, up to two
+# rounds remove the wires of every signal net named in them and route again.
+set cleared 0
+set kept 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[$net getSigType] eq "CLOCK"} {
+    incr kept
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+note "removed the wires of $cleared routed data nets; $kept clock nets keep theirs"
+if {$kept == 0} {
+  error "eco: no net is marked as a clock net, so the clock tree would be routed again"
+}
+set drc_report $report_dir/eco_route_drc.rpt
+file delete -force $drc_report
+route_once $route_args $log
+lassign [read_markers $drc_report] markers marker_nets
+note "router violations $markers after the full route"
+for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
+  set cleared 0
+  foreach net_name $marker_nets {
+    # The report escapes names as the database holds them; try it plain too.
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $net_name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: no net $net_name, named in $drc_report"
+    }
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  note "round $round: removed the wires of $cleared nets named in the violations"
+  file rename -force $drc_report $report_dir/eco_route_drc_[expr {$round - 1}].rpt
+  route_once $route_args $log
+  lassign [read_markers $drc_report] markers marker_nets
+  note "router violations $markers after round $round"
 }
 note "router violations $markers"
 check_antennas -report_file $report_dir/eco_antennas.txt
