@@ -44,7 +44,7 @@ FLOOR_SCRIPTS := flow/pins.tcl flow/pin_order.py flow/scan_swap.tcl flow/macros.
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci area-table synth floorplan picture picture-final global-place place scan place-timing ci-flow ci-check floorplan-check early \
-	model bench $(addprefix place-timing-,$(MODES)) cts grt route fill eco final gds grt-timing $(addprefix grt-timing-,$(MODES)) final-timing $(FINAL_TIMING)
+	model bench $(addprefix place-timing-,$(MODES)) cts grt route fill eco eco-fixup final gds grt-timing $(addprefix grt-timing-,$(MODES)) final-timing $(FINAL_TIMING)
 
 # Fast-corner copy of the macro view under its own library name
 FAST_MACRO_LIB := $(BUILD)/views/fakeram_256x64_fast.lib
@@ -143,7 +143,7 @@ eco: fill $(FAST_MACRO_LIB)
 
 .PHONY: do-eco
 do-eco:
-	rm -f $(RESULTS)/5_route.odb
+	rm -f $(RESULTS)/5_route.odb $(ECO_ODB)
 	env FLOW_HOME=$(FLOW_HOME) ODB=$(FILLED_ODB) SPEF=$(ECO_SPEF) \
 		$(OPENROAD) flow/extract.tcl 2>&1 | tee $(REPORTS)/eco_extract.log
 	env ODB=$(FILLED_ODB) SPEF=$(ECO_SPEF) REPORT=$(REPORTS)/eco_clock_leaves.txt \
@@ -153,9 +153,32 @@ do-eco:
 		CLOCK_LEAVES=$(REPORTS)/eco_clock_leaves.txt ECO_LOG=$(REPORTS)/eco.log $(OPENROAD) flow/eco.tcl 2>&1 | tee $(REPORTS)/eco.log
 	$(ORFS_BACK) do-5_route.sdc
 
+# Post-route fix-up on the ECO's extracted layout
+# The ECO's output is kept as 5_3_eco.odb (copied on the first fix-up after an
+# ECO), and the fix-up reads that copy and writes 5_route.odb again, so a rerun
+# of the fix-up alone starts from the ECO's layout. Its report is eco_fixup.txt
+# in the checks folder.
+ECO_ODB := $(RESULTS)/5_3_eco.odb
+ECO_FIXUP_SPEF := $(RESULTS)/5_3_eco.spef
+ECO_FIXUP_FILES := flow/eco_fixup.tcl flow/eco.tcl flow/extract.tcl scripts/read_corner.tcl $(FLOW_SDC_FILES) $(FAST_MACRO_LIB)
+eco-fixup: eco
+	$(STAGE) eco-fixup $(RESULTS)/5_4_fixup.odb "$(STAMP_DIR)/eco.sha $(ECO_FIXUP_FILES)" \
+		$(MAKE) --no-print-directory do-eco-fixup
+
+.PHONY: do-eco-fixup
+do-eco-fixup:
+	test -f $(ECO_ODB) || cp $(RESULTS)/5_route.odb $(ECO_ODB)
+	rm -f $(RESULTS)/5_4_fixup.odb
+	env FLOW_HOME=$(FLOW_HOME) ODB=$(ECO_ODB) SPEF=$(ECO_FIXUP_SPEF) \
+		$(OPENROAD) flow/extract.tcl 2>&1 | tee $(REPORTS)/eco_fixup_extract.log
+	env FLOW_HOME=$(FLOW_HOME) FAST_MACRO_LIB=$(FAST_MACRO_LIB) DONT_USE_CELLS='$(DONT_USE)' \
+		ECO_IN=$(ECO_ODB) ECO_OUT=$(RESULTS)/5_route.odb SPEF=$(ECO_FIXUP_SPEF) REPORT_DIR=$(REPORTS) \
+		ECO_LOG=$(REPORTS)/eco_fixup.log $(OPENROAD) flow/eco_fixup.tcl 2>&1 | tee $(REPORTS)/eco_fixup.log
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_fixup.odb
+
 # Final report and database
-final: eco
-	$(STAGE) final $(FINAL_ODB) "$(STAMP_DIR)/eco.sha $(BACK_SETTINGS)" \
+final: eco-fixup
+	$(STAGE) final $(FINAL_ODB) "$(STAMP_DIR)/eco-fixup.sha $(BACK_SETTINGS)" \
 		$(ORFS_BACK) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 # GDS
