@@ -41,6 +41,10 @@ read_corner ss -corner ss
 read_corner ff -corner ff
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
+# Take out the fillers before any estimate: the ECO connected their supply
+# pins, and removing them later leaves the estimator with changed supply nets
+# that repair_design refuses (EST-0104)
+remove_fillers
 set ::clock_tree_built 1
 read_sdc flow/rsp_flow.sdc
 set_propagated_clock [all_clocks]
@@ -73,7 +77,6 @@ if {!$violated} {
 }
 
 # Record the netlist before the repairs
-remove_fillers
 set masters {}
 set nets_of {}
 foreach inst [$block getInsts] {
@@ -165,8 +168,9 @@ foreach net_name [dict keys $dirty] {
 note "[dict size $dirty] nets rerouted"
 
 # Route the changed nets alone
-# If violations remain, up to two rounds remove the wires of every signal net
-# named in them and route again.
+# The router's violations are counted and left to sign-off's DRC: on the
+# ECO's trial, rounds that removed the wires of the nets named in them and
+# routed again brought back the same count (flow/eco.tcl).
 global_route -end_incremental
 set drc_report $report_dir/eco_fixup_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
@@ -174,29 +178,6 @@ set log [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : ""}]
 file delete -force $drc_report
 route_once $route_args $log
 lassign [read_markers $drc_report] markers marker_nets
-note "router violations $markers after the incremental route"
-for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
-  set cleared 0
-  foreach net_name $marker_nets {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $net_name]]
-    }
-    if {$net eq "NULL"} {
-      error "eco_fixup: no net $net_name, named in $drc_report"
-    }
-    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  note "round $round: removed the wires of $cleared data nets named in the violations"
-  file rename -force $drc_report $report_dir/eco_fixup_drc_[expr {$round - 1}].rpt
-  route_once $route_args $log
-  lassign [read_markers $drc_report] markers marker_nets
-  note "router violations $markers after round $round"
-}
 note "router violations $markers"
 check_antennas -report_file $report_dir/eco_fixup_antennas.txt
 
