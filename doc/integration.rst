@@ -242,7 +242,7 @@ unclocked endpoint. It runs these steps:
    instantiates ``rsp_top`` with a register on each of four port pairs (``rx_tready`` to ``rx_tvalid``,
    ``tx_tvalid`` to ``tx_tready``, ``reg_ack`` to ``reg_req``, and chain 0 from ``scan_out[0]`` to ``scan_in[0]``),
    so every clock has one. Negative slack on a path through those registers fails it.
-#. It times ``rsp.v`` with ``rsp_<corner>.spef`` and each mode's constraints at SS and FF. Every driver with a load
+#. It times ``rsp.v`` with ``rsp_<corner>.spef`` and each mode's constraints at SS, TT and FF. Every driver with a load
    must be annotated, and the block's worst setup and hold slack are reported, not judged.
 
 The wrapper keeps the partition's port names, so each constraint file applies to it as you would adapt it to your
@@ -255,24 +255,28 @@ allowed.
 
 The read-back was seen to fail on a LEF with a changed SIZE, a constraint file with a misspelt command, a
 constraint file without the input delay of ``rx_tlast``, and a folder without one SPEF. Every step passed on the
-release layout. With the hand-off files, the block's setup slack at SS is within 1 ps of sign-off's, and its hold
-in shift at FF is 4.2 ps under sign-off's, because sign-off extracts the layout itself and the views carry the
-flow's SPEF:
+release 1.1 layout (``make handoff-readback`` in the release run's clone, ``runs/release_1_1.rst``). With the
+hand-off files, the block's worst setup slack at SS (+10.8 ps) and hold slack at FF (+2.9 ps) match sign-off's to
+0.1 ps:
 
 ======= ======== ================================== ==================================
 Corner  Mode     Wrapper registers, worst setup /   ``rsp.v``, setup / hold WNS (ps)
                  hold slack (ps)
 ======= ======== ================================== ==================================
-SS      func     394.6 / 138.9                      4.5 / 33.6
-SS      shift    9,394.2 / 111.0                    911.8 / 13.9
-SS      capture  394.6 / 138.9                      4.5 / 33.6
-TT      func     603.3 / 83.2                       not timed
-TT      shift    9,469.3 / 84.8                     not timed
-TT      capture  603.3 / 83.2                       not timed
-FF      func     718.5 / 53.4                       273.4 / 8.1
-FF      shift    9,500.8 / 60.6                     1,071.0 / 0.4
-FF      capture  718.5 / 53.4                       273.4 / 8.1
+SS      func     485.7 / 115.8                      10.8 / 33.8
+SS      shift    9,336.5 / 182.0                    909.3 / 33.8
+SS      capture  485.7 / 115.8                      10.8 / 33.8
+TT      func     680.0 / 78.7                       218.2 / 17.7
+TT      shift    9,404.0 / 120.0                    1,013.0 / 17.7
+TT      capture  680.0 / 78.7                       218.2 / 17.7
+FF      func     779.4 / 55.4                       306.5 / 2.9
+FF      shift    9,443.3 / 81.8                     1,070.4 / 2.9
+FF      capture  779.4 / 55.4                       306.5 / 2.9
 ======= ======== ================================== ==================================
+
+The block's hold margin at FF is small. The sign-off command's notes on closing (ASAP7 at 20,000 cells and more) give
+flat timing at a top as reading hold inside a block 4 to 6 ps worse than the block alone, so time hold flat across
+the partition before tape-out.
 
 The read-back does not run DRC or LVS on the GDS, route to the abstract, time the chip flat, or compare the views'
 hold with flat timing. Top-level DRC and LVS need the real SRAM layout first.

@@ -401,8 +401,8 @@ buffer and delay buffers, which added about 75 ps to every register's insertion 
 removes that tree and the split, takes the middle level out of each word's own tree, gives the gates the OCC gates'
 cell (ICGx2, SLVT), and clocks each FIFO's gates from a buffer of their own, hung on the register tree at the net whose arrival brings the words' flops closest to the
 registers' mean arrival. The gates' branch still spreads the ``core_clk`` arrivals: in the release 1.1 run its skew
-was 78.4 ps and its insertion delay 337.2 ps at SS, against 27.2 and 283.0 ps in release 1.0, so the margin under the
-table above is now about 13 ps. The flow's Vt order is LVT, RVT, SLVT, so flops and hold
+was 77.0 ps and its insertion delay 335.6 ps at SS, against 27.2 and 283.0 ps in release 1.0, so the margin under the
+table above is now about 14 ps. The flow's Vt order is LVT, RVT, SLVT, so flops and hold
 buffers are LVT, and SLVT stays well below the 32% limit.
 
 Sizing

@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow on this machine at 8 threads. Timing is at SS: ideal clocks and placement
+Each row is one run of the flow on this machine, at 8 threads up to the release 1.0 run and at 12 threads from the
+release 1.1 candidates on. Timing is at SS: ideal clocks and placement
 parasitics up to placement, propagated clocks and global-route estimates at global route, and extracted parasitics
 after detailed routing. WNS and TNS are the worst over the func and capture modes (shift has over 500 ps of slack in
 every run). Hold is the worst hold slack of the three modes, at FF where the run reached it. Overflow is that of the
@@ -25,10 +26,12 @@ gated FIFO words   placement     +63.9      0          +32.8      n/r           
 FIFO region        global route  -0.8       -2.0       +19.3      0                n/r     n/r        area_recovery.rst
 first 1.1 release  global route  -36.0      -891.7     +28.7      0                n/r     n/r        area_recovery.rst
 SLVT word gates    global route  +14.4      0          +7.9       0                n/r     n/r        area_recovery.rst
-release 1.1 run    GDS           -30.6      -30.6      +4.7       0                322     12,805     release_1_1.rst
+first 1.1 cand.    GDS           -30.6      -30.6      +4.7       0                322     12,805     release_1_1.rst
+second 1.1 cand.   GDS           +10.7      0          -3.1       0                0       12,806     release_1_1.rst
+release 1.1 run    GDS           +10.8      0          +2.9       0                0       12,807     release_1_1.rst
 ================== ============= ========== ========== ========== ================ ======= ========== ============================
 
-n/r: not recorded. The DRC count of the release 1.1 run is the router's after its ECO; sign-off's DRC passed on that layout. Hold at global route is the flow's estimate at FF with its 12 ps margin met, except in the two
+n/r: not recorded. The DRC counts of the release 1.1 runs are the router's after the ECO (and the fix-up in the release run); sign-off's DRC passed on all three layouts. Their WNS and hold are sign-off's. Hold at global route is the flow's estimate at FF with its 12 ps margin met, except in the two
 leaf runs, which give it at SS. The run with the FSM
 encoding kept was stopped after global route, because its detailed route could not share the machine's memory with
 the second full run's sign-off. The 8-engine run was placed once and dropped for its flop count. The 4-engine placement passed

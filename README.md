@@ -14,42 +14,42 @@ in the modes func, shift and capture.
 | Release | Commit | Verdict | Run that gave its figures |
 |---|---|---|---|
 | 1.0 | 51d9747 | SIGNOFF PASS (`--release`, 28 passed) | a clean build of 6459b64, then the ECO, final report, GDS and sign-off again at e966946 (`runs/release_run.rst`) |
-| 1.1 (candidate) | 81a68d9 | SIGNOFF FAIL, 27 passed, failed: slack | `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` in a fresh clone of 88f8b86 with an empty `build/` and the locked limits beside it, through fill; its ECO stopped on a pin without an access point, and the ECO, final report, GDS, sign-off and own checks ran again in the same clone at 81a68d9, whose changes after 88f8b86 are the ECO's retry and documents (`runs/release_1_1.rst`) |
+| 1.1 | 652ef99 | SIGNOFF PASS (28 passed, lock included; `--release`, 29 passed) | `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` in a fresh clone of 4857710 with an empty `build/` and the locked limits beside it (SIGNOFF FAIL on one net's slew and one hold pin), then again in the same clone at 652ef99, which adds the post-route fix-up: every stage up to the ECO kept its database, and the fix-up, final report, GDS, sign-off and own checks ran (`runs/release_1_1.rst`) |
 
-Release 1.0 stays the signed-off release. The candidate for 1.1 meets the starting utilization and every target but
-setup, which one SRAM address path misses by 30.6 ps after the ECO. Commits after a release's commit change only
-documents and the run record.
+Release 1.1 is the newest signed-off release. Its figures do not come from one uninterrupted `make signoff` in a fresh
+clone of its own commit, as intended: the stages up to the ECO ran in the fresh clone of 4857710, whose later changes
+are the fix-up stage and documents. Commits after a release's commit change only documents and the run record.
 
 ## Targets and results
 
-The figures are those of the release 1.1 candidate, from the run named above, with release 1.0's in brackets where
-they moved. Figures that rest on the SRAM's typical-only model (its timing at SS and FF, its 2.5 mW) are estimates.
+The figures are those of release 1.1, from the run named above, with release 1.0's in brackets where they moved.
+Figures that rest on the SRAM's typical-only model (its timing at SS and FF, its 2.5 mW) are estimates.
 
 | Target | Specification | Measured |
 |---|---|---|
-| sign-off | SIGNOFF PASS | **SIGNOFF FAIL** rsp: 27 passed (lock included), failed: slack; N/A: frozen, antenna, rebuilt, levels, faults, record |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** rsp: 28 passed (lock included); N/A: frozen, antenna, rebuilt, levels, faults, record |
 | starting utilization | 53% | **52.9%** (55.0%); 54.4% in the final layout (56.1%) |
-| cells | planned 87,618 (trial synthesis), locked ceiling 100,000 | 86,043 synthesized, 88,378 routed (94,415 and 94,971) |
-| standard-cell area | no target | 11,505.6 um2 synthesized, 12,804.8 um2 routed (12,293.9 and 13,454) |
+| cells | planned 87,618 (trial synthesis), locked ceiling 100,000 | 86,043 synthesized, 88,367 routed (94,415 and 94,971) |
+| standard-cell area | no target | 11,505.6 um2 synthesized, 12,807 um2 routed (12,293.9 and 13,454) |
 | scan flops, pkt_clk / core_clk | 9,900 / 4,500 | 9,432 / 3,194, plus 2,512 plain storage flops |
 | scan chains | 16, at most 900 flops | 11 x 857-858 (pkt_clk), 5 x 638-639 (core_clk), flushed |
 | die, aspect | at most 38,500 um2, about 2.2 to 1 | 38,481.6 um2 (287.928 x 133.650 um), 2.15 |
-| setup WNS func / capture (SS) | 0 | **-30.6 ps** on one endpoint, an SRAM address pin (+3.5); +19.7 ps before the ECO |
-| hold WNS (FF) | 0 | +4.7 ps (+4.6) |
-| hold buffers | no target | 3,502 (tree 3,229, global route 245, ECO 28) (2,655) |
+| setup WNS func / capture (SS) | 0 | +10.8 ps (+3.5) |
+| hold WNS (FF) | 0 | +2.9 ps (+4.6) |
+| hold buffers | no target | 3,488 (tree 3,229, global route 245, ECO 11, fix-up 3) (2,655) |
 | slew, capacitance, fanout | Liberty and 0.32 ns | no pin over |
-| core_clk skew, insertion, every mode and corner | 80 ps, 350 ps | 78.4 ps, 337.2 ps (27.2, 283.0), both at SS |
-| pkt_clk skew, insertion, every mode and corner | 80 ps, 350 ps | 48.3 ps, 316.9 ps (23.3, 291.4), both at SS |
-| clock pin slew (TT) | 60 ps | 44.4 ps |
+| core_clk skew, insertion, every mode and corner | 80 ps, 350 ps | 77.0 ps, 335.6 ps (27.2, 283.0), both at SS |
+| pkt_clk skew, insertion, every mode and corner | 80 ps, 350 ps | 49.0 ps, 317.2 ps (23.3, 291.4), both at SS |
+| clock pin slew (TT) | 60 ps | 44.7 ps |
 | SLVT share | 32% | 7.0% |
-| DRC, LVS | clean | pass, pass (sign-off's deck on 82 of 406 windows); the ECO's router left 322 violations |
+| DRC, LVS | clean | pass, pass (sign-off's deck on 82 of 406 windows); the ECO's and the fix-up's routes ended with no router violation |
 | IR drop, power | 3% | pass, 75.4 mW (81.0) (estimates) |
 | requests, acknowledged requests per 1,000 core cycles | 990 | 1,000, 1,000 |
 | egress beats per 1,000 pkt cycles | 990 | 1,000 |
 | coverage, lines / branches | 90% / 90% | 99.8% / 99.2% |
 | mutants caught, all / control | 85% / 70% | 29 of 30 / 19 of 20 |
 | OCC pulses, four-state reset, scan flush, FIFO bypass | counts as specified, no X, every chain | pass on the final netlist, as do the cell count, SLVT share, floorplan checks and the clock tree check in every mode and corner |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 771 s (13 min) on commit 17f4e79, with the release run beside it |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 771 s (13 min) on commit 17f4e79, with the release run beside it; CI does not run the ECO or the fix-up |
 
 ## What is closed and what is open
 
@@ -57,25 +57,24 @@ Closed in release 1.1: the starting utilization (52.9% against 53%, `runs/area_r
 the two crossing FIFOs is clocked through its own gate, so its flops need no hold multiplexer, and the descriptor
 FIFO sits in a region of the middle band between its writer and its readers (specification, Floorplan). The function,
 the pin order, the outline and the macros are those of 1.0, and the locked testbench passes unchanged with the same
-figures.
+figures. `signoff/pending` is empty.
 
-Open, in `signoff/pending`:
+The post-route repair is now two stages (`runs/release_1_1.rst`):
 
-- `slack`: setup misses by 30.6 ps at SS, on one endpoint (`u_regs/operation_valid` to the address pin of
-  `ctx_ram_b3_m1`). Before the ECO the run had +19.7 ps. The ECO's detailed route, retried after the router stopped on
-  a pin without an access point, ended with 322 router violations around its 46 new cells and slowed this path. The
-  next step is to remove the wires of every net in the router's violations and route again inside the ECO stage.
-- `eco_route` (own key): those 322 router violations. Sign-off's DRC, which samples 82 of the die's 406 windows, and
-  its LVS passed, and the two results have not been reconciled.
+- `flow/eco.tcl` gives the nets that its repairs change an estimated wire (before, they were timed with none, which
+  put four hold buffers on an SRAM address path and missed setup by 30.6 ps), keeps 60 ps of estimated setup slack in
+  hold repair, and routes every data net again from the global routing guides, with the clock nets' wires kept. An
+  incremental route of its 60 changed nets left 293 violations that further rounds did not clear; why was not found.
+- `flow/eco_fixup.tcl` repairs what that route leaves (in this run one 113-pin net at 342 ps of slew and one SRAM
+  write-data pin at -3.1 ps of hold) and routes only its changed nets (12 here, which routed clean).
 
-Not done for 1.1: the figures do not come from one uninterrupted `make signoff` in a fresh clone of the release
-commit, as intended, because the ECO stopped twice and its retry had to change. The hand-off views were not rebuilt
-from this layout, so `make handoff-readback` and `make handoff-constraints` have not run on it. `make
-handoff-constraints` passed in every mode at SS, TT and FF on release 1.0's layout, and in func at SS once the
-hand-off script read the SPEF first. The `core_clk` skew (78.4 ps) and insertion (337.2 ps) now lie close to their
-limits, because the descriptor words sit behind their gates.
+The hand-off views were rebuilt from the 1.1 layout in the release run's clone. `make handoff-readback` passed and
+timed `rsp.v` at SS, TT and FF (setup +10.8 ps at SS, hold +2.9 ps at FF, as sign-off), and `make
+handoff-constraints` passed in every mode at SS, TT and FF, with every port path's slack within 0.001 ps of the
+project's constraints (`runs/release_1_1.rst`, integration notes).
 
-Other open items: the descriptor FIFO's storage array, its word gates and its multiplexers (about 10% of the cells) are
+Other open items: the `core_clk` skew (77.0 ps) and insertion (335.6 ps) lie close to their limits, because the
+descriptor words sit behind their gates; hold at FF (+2.9 ps) has little margin, less than the 4 to 6 ps by which, in the sign-off command's notes on closing, flat timing at a top read hold inside a block worse than the block alone (integration notes); `signoff/rsp.toml` is not an input of the scan stage, so a new crossing entry reaches the chain-end check only on a clean rebuild; `flow/eco_fixup.tcl` repeats about 45 lines of `flow/eco.tcl` (repair listing, locked legalization, wire removal), to be factored when the ECO next changes, since a change to `flow/eco.tcl` reruns the ECO; the descriptor FIFO's storage array, its word gates and its multiplexers (about 10% of the cells) are
 not covered by the scan patterns (specification, Test); two mutants survive (bit 23 of RX_PACKETS, which no short test
 reaches, and an equivalent term in the ingress shift); the SRAM of the kit has no layout, so `rsp.gds` holds ten empty
 SRAM cells that the chip's DRC and LVS need replaced (integration notes, Estimates). There is one level, `rsp`, so no
@@ -92,9 +91,10 @@ command `signoff`, which is the project's sign-off: only its verdict SIGNOFF PAS
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, in two halves side by side: `signoff run --only lock,design,bench,coverage,mutants` with the FIFO bypass test, and the flow through global placement with its checks, detailed placement, the floorplan and scan check, and `signoff run --early` on the placed database |
-| `make signoff` | the whole flow to GDS from a clean `build/` (synthesis, floorplan, placement, scan, clock tree, routing, fill, ECO, final report, GDS), then every check of `signoff run signoff/rsp.toml` and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole flow to GDS from a clean `build/` (synthesis, floorplan, placement, scan, clock tree, routing, fill, ECO, fix-up, final report, GDS), then every check of `signoff run signoff/rsp.toml` and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make place place-timing` | synthesis, floorplan, placement, scan chains and placed timing per mode at SS |
 | `make eco` | the post-route ECO on the filled layout; its report is `build/flow/checks/base/eco.txt` |
+| `make eco-fixup` | the post-route fix-up on the ECO's layout, routing only the nets that it changes; its report is `build/flow/checks/base/eco_fixup.txt` |
 | `make handoff` | the hand-off views of the routed partition in `build/handoff/`: GDS, abstract LEF, netlist, one SPEF a corner, a Liberty view and standalone constraints for each mode and corner (each written in an OpenROAD session of its own) and the pin order |
 | `make handoff-readback` | the hand-off views read back as a new user would: a wrapper timed in every mode and corner, the netlist with its SPEF at SS, TT and FF, and the GDS against the LEF |
 | `make handoff-constraints` | every port path of the routed block timed with the hand-off constraints and with the project's, in every mode at SS, TT and FF; fails on a difference above 0.01 ps |
