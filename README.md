@@ -49,7 +49,7 @@ Figures that rest on the SRAM's typical-only model (its timing at SS and FF, its
 | coverage, lines / branches | 90% / 90% | 99.8% / 99.2% |
 | mutants caught, all / control | 85% / 70% | 29 of 30 / 19 of 20 |
 | OCC pulses, four-state reset, scan flush, FIFO bypass | counts as specified, no X, every chain | pass on the final netlist, as do the cell count, SLVT share, floorplan checks and the clock tree check in every mode and corner |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 771 s (13 min) on commit 17f4e79, with the release run beside it; CI does not run the ECO or the fix-up |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 866 s (14 min) on commit c859fb1; CI does not run the ECO or the fix-up |
 
 ## What is closed and what is open
 
