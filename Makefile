@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 VARIANT ?= base
 DESIGN_JSON ?= design.json
 FLOORPLAN_SIZE ?= flow/floorplan_size.mk
