@@ -97,10 +97,13 @@ place: global-place
 		$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
 
 # Scan chains, stitched on the placed design
-# The stitched database is also the flow's hand-off to the clock tree.
+# The stitched database is also the flow's hand-off to the clock tree. The
+# chain-end check reads the crossing list of the sign-off configuration, so
+# the scan and clock tree stages take that file as an input.
+CHAIN_END_CONFIG := signoff/rsp.toml
 SCAN_ODB := $(RESULTS)/3_6_scan.odb
 scan: place
-	$(STAGE) scan $(SCAN_ODB) "$(STAMP_DIR)/place.sha flow/scan_chains.tcl flow/chain_ends.tcl" \
+	$(STAGE) scan $(SCAN_ODB) "$(STAMP_DIR)/place.sha flow/scan_chains.tcl flow/chain_ends.tcl $(CHAIN_END_CONFIG)" \
 		env PLACED_IN=$(RESULTS)/3_5_place_dp.odb PLACED_OUT=$(SCAN_ODB) \
 		CHAIN_TABLE=$(REPORTS)/scan_chains.csv CHAIN_SUMMARY=$(REPORTS)/scan_chains.txt \
 		$(OPENROAD) flow/scan_chains.tcl
@@ -111,7 +114,7 @@ scan: place
 # The hook reorders the chains by leaf buffer and writes their table again.
 cts: scan
 	$(STAGE) cts $(RESULTS)/4_cts.odb \
-		"$(STAMP_DIR)/scan.sha $(BACK_SETTINGS) flow/clock_prepare.tcl flow/post_cts.tcl flow/word_gates.tcl flow/chain_ends.tcl $(FLOW_SDC_FILES)" \
+		"$(STAMP_DIR)/scan.sha $(BACK_SETTINGS) flow/clock_prepare.tcl flow/post_cts.tcl flow/word_gates.tcl flow/chain_ends.tcl $(CHAIN_END_CONFIG) $(FLOW_SDC_FILES)" \
 		$(ORFS_BACK) CHAIN_TABLE=$(CURDIR)/$(REPORTS)/scan_chains.csv CHAIN_SUMMARY=$(CURDIR)/$(REPORTS)/scan_chains.txt \
 		do-4_1_cts do-4_cts
 
@@ -185,6 +188,77 @@ final: eco-fixup
 gds: final
 	$(STAGE) gds $(FINAL_GDS) "$(STAMP_DIR)/final.sha $(BACK_SETTINGS)" \
 		$(ORFS_BACK) do-gds
+
+# Release 1.2: COUNTER_CLEAR as an ECO on the release 1.1 layout
+# The frozen RTL, scripts and constraints build the base layout above. The
+# patches in eco/ are applied to a copy of the RTL and the bench in build/eco,
+# whose synthesis is the reference of the ECO's equivalence check. The ECO
+# edits the base's final database (eco/counter_clear.tcl), the release's
+# fix-up repairs what its route leaves, and the flow's final report and GDS
+# run on the result as the variant counter_clear.
+ECO_VARIANT := counter_clear
+ECO_SOURCE := build/eco
+ECO_DESIGN_JSON := $(ECO_SOURCE)/design.json
+ECO_RESULTS := $(BUILD)/results/asap7/rsp/$(ECO_VARIANT)
+ECO_REPORTS := $(BUILD)/checks/$(ECO_VARIANT)
+ECO_ORFS := $(subst FLOW_VARIANT=$(VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS_BACK))
+ECO_STAGE := STAMP_DIR=$(BUILD)/stamps/$(ECO_VARIANT) STAMP_SETTINGS="$(ECO_VARIANT) $(DONT_USE)" flow/stage.sh
+ECO_BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
+ECO_CLEAR_FILES := eco/counter_clear.tcl flow/eco.tcl scripts/read_corner.tcl $(FLOW_SDC_FILES) $(FAST_MACRO_LIB)
+
+.PHONY: eco-source eco-synth eco-clear do-eco-clear eco-clear-fixup do-eco-clear-fixup eco-final eco-gds \
+	signoff-eco eco-own-checks eco-bench
+
+# Patched RTL and bench
+eco-source:
+	$(ECO_STAGE) eco-source $(ECO_DESIGN_JSON) "eco/source.sh eco/rtl.patch eco/tb.patch $(DESIGN_JSON) $(RTL_FILES) $(ECO_BENCH_FILES)" \
+		eco/source.sh $(ECO_SOURCE)
+
+# Synthesis of the patched RTL, the reference of the ECO's equivalence check
+eco-synth: eco-source
+	$(MAKE) --no-print-directory synth VARIANT=$(ECO_VARIANT) DESIGN_JSON=$(ECO_DESIGN_JSON)
+
+# The functional ECO on the base's final database
+eco-clear: gds
+	$(ECO_STAGE) eco-clear $(ECO_RESULTS)/5_3_clear.odb "$(STAMP_DIR)/gds.sha $(ECO_CLEAR_FILES)" \
+		$(MAKE) --no-print-directory do-eco-clear
+
+do-eco-clear:
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	rm -f $(ECO_RESULTS)/5_3_clear.odb
+	env FLOW_HOME=$(FLOW_HOME) FAST_MACRO_LIB=$(FAST_MACRO_LIB) DONT_USE_CELLS='$(DONT_USE)' \
+		ECO_IN=$(FINAL_ODB) SPEF=$(FINAL_SPEF) ECO_OUT=$(ECO_RESULTS)/5_3_clear.odb ECO_SPEF=$(ECO_RESULTS)/5_3_clear.spef \
+		REPORT_DIR=$(ECO_REPORTS) ECO_LOG=$(ECO_REPORTS)/counter_clear.log \
+		$(OPENROAD) eco/counter_clear.tcl 2>&1 | tee $(ECO_REPORTS)/counter_clear.log
+	cp $(REPORTS)/scan_chains.csv $(REPORTS)/scan_chains.txt $(ECO_REPORTS)/
+
+# The release's post-route fix-up on the ECO's extracted layout
+eco-clear-fixup: eco-clear
+	$(ECO_STAGE) eco-clear-fixup $(ECO_RESULTS)/5_route.odb "$(BUILD)/stamps/$(ECO_VARIANT)/eco-clear.sha $(ECO_FIXUP_FILES)" \
+		$(MAKE) --no-print-directory do-eco-clear-fixup
+
+do-eco-clear-fixup:
+	rm -f $(ECO_RESULTS)/5_route.odb
+	env FLOW_HOME=$(FLOW_HOME) ODB=$(ECO_RESULTS)/5_3_clear.odb SPEF=$(ECO_RESULTS)/5_3_clear.spef \
+		$(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_REPORTS)/eco_fixup_extract.log
+	env FLOW_HOME=$(FLOW_HOME) FAST_MACRO_LIB=$(FAST_MACRO_LIB) DONT_USE_CELLS='$(DONT_USE)' \
+		ECO_IN=$(ECO_RESULTS)/5_3_clear.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb SPEF=$(ECO_RESULTS)/5_3_clear.spef \
+		REPORT_DIR=$(ECO_REPORTS) ECO_LOG=$(ECO_REPORTS)/eco_fixup.log \
+		$(OPENROAD) flow/eco_fixup.tcl 2>&1 | tee $(ECO_REPORTS)/eco_fixup.log
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+
+# Final report and GDS of the ECO layout
+eco-final: eco-clear-fixup
+	$(ECO_STAGE) eco-final $(ECO_RESULTS)/6_final.odb "$(BUILD)/stamps/$(ECO_VARIANT)/eco-clear-fixup.sha $(BACK_SETTINGS)" \
+		$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+eco-gds: eco-final
+	$(ECO_STAGE) eco-gds $(ECO_RESULTS)/6_final.gds "$(BUILD)/stamps/$(ECO_VARIANT)/eco-final.sha $(BACK_SETTINGS)" \
+		$(ECO_ORFS) do-gds
+
+# The patched bench alone under signoff
+eco-bench: eco-source
+	signoff run signoff/rsp_eco.toml $(ECO_SIGNOFF_VARS) --only design,bench --out build/signoff-eco-bench -j $(NUM_CORES)
 
 # Placed timing at SS, one session a mode
 place-timing: $(addprefix place-timing-,$(MODES))
@@ -280,6 +354,9 @@ ci:
 ci-bench:
 	signoff run signoff/rsp.toml --only $(CI_BENCH_CHECKS) --out build/signoff-ci-bench -j $(NUM_CORES)
 	$(MAKE) --no-print-directory fifo-bypass
+	$(MAKE) --no-print-directory formal
+	$(MAKE) --no-print-directory eco-bench
+	$(MAKE) --no-print-directory eco-formal-counter-carry
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow
@@ -309,6 +386,22 @@ scan-flush:
 fifo-bypass:
 	tests/fifo_bypass.sh
 
+# Proofs for the two mutants that the bench cannot catch: the packet
+# counters' carry from a free start state, seen to fail with bit 23 of the
+# packet count stuck at 0, and the equivalence of the ingress shift term's
+# mutant at the decoder's outputs, seen to fail on a mutant that is not
+.PHONY: formal formal-counter-carry formal-rx-align-shift eco-formal-counter-carry
+formal: formal-counter-carry formal-rx-align-shift
+
+formal-counter-carry:
+	tests/formal_counter_carry.sh rtl/rsp_pkt_counters.sv build/formal/counter_carry
+
+formal-rx-align-shift:
+	tests/formal_rx_align_shift.sh rtl/rsp_rx_align.sv build/formal/rx_align_shift
+
+eco-formal-counter-carry: eco-source
+	tests/formal_counter_carry.sh $(ECO_SOURCE)/rtl/rsp_pkt_counters.sv build/formal/counter_carry_eco
+
 # Sign-off
 # The command judges the final layout, and the project's own checks cover the
 # targets that it does not measure. Every check runs, and any failure fails.
@@ -320,14 +413,31 @@ OPENROAD_ONE := openroad -no_splash -threads 1 -exit
 .PHONY: signoff own-checks floorplan-start floorplan-final clock-tree cell-count slvt-share occ-pulses-rtl $(CLOCK_TREE_CHECKS)
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
+# The base layout is judged first, then the ECO layout of release 1.2 under its
+# own configuration, each with the project's own checks.
 SIGNOFF_ARGS ?=
+ECO_SIGNOFF_VARS := -D variant=$(ECO_VARIANT) -D design=$(ECO_DESIGN_JSON)
 signoff: gds
 	status=0; \
 	signoff run signoff/rsp.toml -D variant=$(VARIANT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
-own-checks: cell-count floorplan-start floorplan-final clock-tree slvt-share occ-pulses-rtl occ-pulses scan-flush reset-xcheck fifo-bypass
+# Sign-off and own checks of the ECO layout
+signoff-eco: eco-gds eco-synth
+	status=0; \
+	signoff run signoff/rsp_eco.toml $(ECO_SIGNOFF_VARS) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
+	exit $$status
+
+# The base's starting utilization and the RTL-level OCC and FIFO tests stand
+# for the ECO, which changes neither the floorplan nor those modules.
+eco-own-checks:
+	$(MAKE) --no-print-directory -k VARIANT=$(ECO_VARIANT) CHECK_NETLIST=final \
+		cell-count floorplan-final clock-tree slvt-share occ-pulses scan-flush reset-xcheck eco-formal-counter-carry
+
+own-checks: cell-count floorplan-start floorplan-final clock-tree slvt-share occ-pulses-rtl occ-pulses scan-flush reset-xcheck fifo-bypass formal
 
 # Cell count against the planned size (reported only), and the SLVT share
 cell-count:
@@ -367,13 +477,13 @@ occ-pulses-rtl:
 # OpenROAD session of their own. ASAP7's extraction rules hold one RC corner,
 # so the flow's SPEF of the final database serves every corner.
 HANDOFF ?= build/handoff
-HANDOFF_SOURCE ?= $(RESULTS)
+HANDOFF_SOURCE ?= $(ECO_RESULTS)
 HANDOFF_LOGS ?= $(HANDOFF)-logs
 HANDOFF_CORNERS := SS TT FF
 
 .PHONY: handoff do-handoff handoff-readback
 
-handoff: gds
+handoff: eco-gds
 	$(MAKE) --no-print-directory do-handoff
 
 do-handoff:
@@ -412,5 +522,5 @@ handoff-constraints: $(HANDOFF_CONSTRAINT_CHECKS)
 	cat $(foreach check,$(HANDOFF_CONSTRAINT_CHECKS),$(HANDOFF_CHECK_LOGS)/$(subst -,_,$(check)).txt)
 
 $(HANDOFF_CONSTRAINT_CHECKS): handoff-constraints-%:
-	ODB=$(FINAL_ODB) SPEF=$(RESULTS)/6_final.spef HANDOFF=$(HANDOFF) NUM_CORES=$(NUM_CORES) \
+	ODB=$(HANDOFF_SOURCE)/6_final.odb SPEF=$(HANDOFF_SOURCE)/6_final.spef HANDOFF=$(HANDOFF) NUM_CORES=$(NUM_CORES) \
 		tests/handoff_constraints.sh $(word 1,$(subst -, ,$*)) $(word 2,$(subst -, ,$*)) $(HANDOFF_CHECK_LOGS)

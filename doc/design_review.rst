@@ -272,3 +272,75 @@ small netlists, and both ran the bench.
      - The specification (Clock tree, Crossings, Test) and the integration notes are updated. The project's shift
        constraints leave ``scan_en`` free, as before.
      - the hand-off read-back (shift mode)
+
+Review of the counter clear
+---------------------------
+
+Release 1.2 adds COUNTER_CLEAR as an ECO on the release 1.1 layout (specification, Counter clear). Its plan, the
+interface text and the gate-level plan of the ECO were given with the requirements to a reviewer who had no part in
+them, before the RTL patch was written. The reviewer traced the plan on the release netlist and ran a zero-delay
+simulation of the patched register block and packet counters, with a core or packet reset swept across a clear at
+every 50 ps offset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - One core counter bit (``core_counter[1][8]``) takes its reset active high through a NOR gate. Moved to the
+       new active-low branch with the others, it would stay at 0, and ACKS would read 0 after 256 responses.
+     - major
+     - ``eco/counter_clear.tcl`` finds each counter bit's reset input as the input whose buffer tree most counter bits
+       share. Bits whose reset enters another way (two core bits, four packet bits) take the clear as a gate on D.
+     - ``equiv`` of the ECO layout against the patched RTL; ``+test=registers`` (all twelve counters counted, then
+       cleared)
+   * - C2
+     - The packet counters' 192 reset inputs are spread over six nets (70, 60, 31, 28, 2 and 1), and the shared
+       nets also reset egress and ingress registers (``tx_tlast``, ``rx_tready``, the held request). A branch gate
+       at the tree's first buffer would reset those on every clear, and a buffer left on the old net would leave
+       28 bits uncleared.
+     - major
+     - Each net is split by what it feeds: a net that feeds counter bits alone moves by its buffer's input, counter
+       pins on a shared net move to a new buffer among them, and every other load stays on the packet reset.
+     - ``equiv``; ``+test=registers`` (clears in mid-traffic with both buses moving)
+   * - C3
+     - The packet clear was not held by the crossing reset. A core reset drops the acknowledge while the request is
+       still high in the synchronizer, so the counters were cleared again after ``reg_ack`` had risen (38 of 401
+       swept cases with ``core_clk`` at half the packet clock's rate).
+     - major
+     - The clear also needs ``pkt_crossing_reset`` low (RTL patch and ECO).
+     - ``+test=reset_core`` (a core reset at each cycle of a clear and at its acknowledge; the packet counters are
+       all cleared or all kept, and never cleared after the acknowledge)
+   * - C4
+     - The interface said that a core reset ends a clear without ``reg_ack``. ``reg_ack`` can rise for a cycle before
+       the reset passes its synchronizer, and a ``reg_req`` still high after the reset is served again.
+     - minor
+     - The interface's case table states both.
+     - ``+test=reset_core``
+   * - C5
+     - The order of accesses asked of software rests on a packet reset that software cannot see: a clear written
+       2 ns before ``pkt_rst_n`` falls waits for the whole reset, and with ``pkt_clk`` stopped it waits without
+       limit.
+     - minor
+     - No change to the logic: an acknowledge that does not wait for the packet domain needs a flop, which the ECO
+       does not add. The interface states the order, that the wait ends when the reset ends or the clock runs, and
+       that a core reset ends it.
+     - ``+test=reset_pkt`` (a clear and a packet counter read issued during a held packet reset complete after it;
+       a monitor in every run fails on an acknowledge during a long packet reset)
+   * - C6
+     - Two rows of the case table were wrong: a clear whose handshake the packet domain had already taken is
+       acknowledged during a packet reset and not repeated, and a stopped clock is waited out, not a reset.
+     - minor
+     - The rows are reworded.
+     - ``+test=reset_pkt`` (a packet reset at each cycle of a clear and at its acknowledge)
+
+The bench has these known gaps for the clear. A core-side clear that lands a few cycles after ``reg_ack`` is not
+seen at the ports, since no bound on the latency from an ingress packet to the core counters is specified. The
+upper bound on the packet counters in traffic assumes that a packet is counted within 24 ``pkt_clk`` cycles. A
+missing packet-side clear after a held packet reset is not seen, since the reset has already cleared the counters.
+The run ``+test=reset_both`` has no clear.

@@ -407,12 +407,29 @@ Address Name              Type  Reset   Function
 0x28C   RX_PAYLOAD_BYTES  RO    0       write and send payload bytes
 0x290   TX_PACKETS        RO    0       egress packets completed
 0x294   TX_BEATS          RO    0       egress beats
+0x2F0   COUNTER_CLEAR     WO            bit 0: 1 clears all twelve counters; 0 is acknowledged and does nothing
 ======= ================= ===== ======= ============================================================================
 
 The counters are 32 bits wide and wrap. The counters at 0x200 to 0x214 are in the core domain and count when the
 context pipeline produces the response (including responses later discarded by a reset). The counters at 0x280 to
 0x294 are in the packet domain and are read through a handshake between the domains. Counter values are reset by the
 reset of their own domain only.
+
+A write of 1 in bit 0 of COUNTER_CLEAR clears the twelve counters without resetting anything else. The core counters
+are cleared in the second ``core_clk`` cycle of the access. The packet counters are cleared in the ``pkt_clk`` cycle in
+which the packet domain takes the request of the counter handshake, the same handshake that carries a packet counter
+read, and ``reg_ack`` rises after the handshake's acknowledge has crossed back. So every counter is cleared at one
+cycle of its own domain between the rise of ``reg_req`` and the rise of ``reg_ack``, and a read after the write's
+acknowledge returns the count of the events after that cycle. An event in the cycle in which its counter is cleared is
+not counted.
+
+A COUNTER_CLEAR write of 1 and a packet counter read need the packet domain, so make them only while ``pkt_rst_n`` is
+high and ``pkt_clk`` runs. An access made while the packet domain is in reset waits with ``reg_ack`` low until the
+reset has ended and is then completed, and one made with ``pkt_clk`` stopped waits until the clock runs again. A core
+reset also ends the wait, without an acknowledge. No other register access can be made during the wait. So while a
+packet reset is held, load the core registers first, and clear or read the packet counters after the reset. Assert
+``pkt_rst_n`` only while no such access is outstanding if the register port must not wait. A packet reset leaves the
+packet counters at 0 in any case.
 
 A write of CONTEXT_COMMAND or SHADOW_COMMAND is acknowledged when the operation has passed the context pipeline, so
 a read of CONTEXT_LO or SHADOW_LO after it returns the result. A command value not listed is acknowledged and ignored.
@@ -437,14 +454,27 @@ two QPs given one shadow index                both act on one target word and on
                                               the index, whichever QP it came from
 a counter read while it counts                returns the value at one cycle between the rise of ``reg_req`` and the
                                               rise of ``reg_ack``
-a read engine and the ACK generator on one QP a QP's acknowledgements go to the engine that holds the QP, behind its
-                                              read responses; the ACK generator sends only acknowledgements of QPs
-                                              that no engine holds. Either way the QP's responses leave in PSN order
-a per-port setting changed under traffic      core domain settings (ACK_COALESCE, and MTU for the PSN count) take
-                                              effect at one point in the request sequence. Packet domain settings
-                                              (MTU for segmentation, SEED, PARTITION_KEY, PEER_QP_BASE, TEMPLATE) are
-                                              static: change them only while no request or response is in flight,
-                                              because packets in flight may otherwise mix old and new values
+a counter clear while the counter counts      the counter is cleared at one cycle of its own domain between the rise
+                                              of ``reg_req`` and the rise of ``reg_ack``. An event in that cycle is not
+                                              counted, and every later event is
+a counter read and a counter clear            never overlap, since the register port takes one access at a time. A
+                                              read after the clear's acknowledge returns only the events after the
+                                              clear's cycle in the counter's domain
+a counter clear or a packet counter read      waits with ``reg_ack`` low until the packet reset has ended, then
+during a packet reset                         completes. A clear then takes effect after the reset's end, and the
+                                              core counters were cleared at its start (see Registers)
+a counter clear or a packet counter read      waits with ``reg_ack`` low until ``pkt_clk`` runs again, or until a
+with ``pkt_clk`` stopped                      core reset ends the access
+a packet reset during a counter clear         if the packet domain has taken the clear before the reset reaches the
+                                              handshake, the access is acknowledged, possibly while the packet reset
+                                              is still asserted, and the reset leaves the packet counters at 0.
+                                              Otherwise the access waits until the reset has ended and repeats the
+                                              handshake, which clears them once more
+a core reset during a counter clear           ends the access. ``reg_ack`` can rise for one cycle before the reset
+                                              takes effect. The core counters are reset. The packet counters are
+                                              cleared if the packet domain took the request before the reset reached
+                                              the handshake, and never after that. A ``reg_req`` still high after the
+                                              reset is served as a new access and clears again
 a reset in mid-transfer                       see `Clocks and resets`_: the FIFOs are emptied, responses in flight are
                                               lost, the ingress resynchronizes on the first-beat bit, and a cut egress
                                               packet has no ``tx_tlast``

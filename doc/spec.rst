@@ -211,6 +211,43 @@ Context and shadow loads and reads from the register port enter C1 as operations
 on the same QP or shadow index is pipeline order. A context load replaces the context in C3. A shadow load enters the
 shadow posted-write register in C6. Reads return the forwarded value.
 
+Counter clear
+~~~~~~~~~~~~~
+
+COUNTER_CLEAR (release 1.2) is built as an ECO on the release 1.1 layout, so it adds gates and no flop, and uses the
+counter handshake that already crosses to the packet domain. The counter select has eight codes, of which reads use
+0 to 5, and code 7 asks the packet domain to clear its counters.
+
+============= ========================================================================================================
+Cycle         Action
+============= ========================================================================================================
+core, IDLE    the address 0x2F0 is decoded into the register number REG_COUNTER_CLEAR (20)
+core, ACCESS  for a write with bit 0 set: the six core counters are cleared, the select is loaded with 7, ``reg_rdata``
+              with 0, and the access moves to the COUNTER state instead of acknowledging; a write with bit 0 clear is
+              acknowledged at once
+core, COUNTER the request of the handshake is raised, as for a packet counter read
+pkt           in the cycle in which the synchronized request is first seen with the acknowledge low and the
+              handshake out of reset, code 7 clears the six packet counters, and the acknowledge rises in the next
+              cycle with a value of 0
+core, COUNTER the synchronized acknowledge completes the access with ``reg_rdata`` 0 and raises ``reg_ack``
+============= ========================================================================================================
+
+The clear takes the counters' synchronous reset term (``reset | clear``), so the layout changes only the reset nets of
+the counters, not their 384 data inputs. The select is a qualified crossing as before: it is loaded in the core
+domain one cycle before the request rises and stays steady until the acknowledge has been seen, and the packet
+domain reads it only under the synchronized request. Its new path into the packet counters' reset term is bounded by
+the same maximum delay as its path into the value register.
+
+The packet clear also needs ``pkt_crossing_reset`` low. A core reset drops the acknowledge through that reset while
+the request can still be high in the synchronizer, and without the term the counters would be cleared again after
+the access had been acknowledged.
+
+No flop is added, so the scan chains, the clock trees and the scan flush are those of release 1.1. In shift mode the
+new gates sit between scan flops and are not seen. In capture mode the clear is ordinary logic between scan flops of
+one domain, or a crossing that is not pulsed in the same pattern, as every other crossing. Resets follow the counter
+handshake: a core reset ends the clear, and a packet reset holds both sides of the handshake, after which the core
+raises the request again and the clear is repeated (interface, Where requests meet).
+
 Descriptors and latency
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,13 +1,15 @@
 # Hartland-RSP responder partition sign-off
 include = "signoff/rsp.limits.toml"
-design = "design.json"
+design = "$design"
 
 # 87,600 cells and ten macros take the tools several times a small block's time
 patience = 3
 
-# the flow variant whose layout is judged (make VARIANT=...)
+# the flow variant whose layout is judged (make VARIANT=...), and its design
+# description (the ECO's patched copy for signoff/rsp_eco.toml)
 [vars]
 variant = "base"
+design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/rsp/$variant/1_synth.v"

@@ -1,0 +1,52 @@
+#!/bin/bash
+# Packet counter increment proof
+set -uo pipefail
+source=$(realpath -e "${1:-rtl/rsp_pkt_counters.sv}" 2> /dev/null) || { echo "formal_counter_carry: FAIL: no counter source ${1:-}"; exit 1; }
+cd "$(dirname "$0")/.."
+out=${2:-build/formal/counter_carry}
+
+fail() {
+  echo "formal_counter_carry: FAIL: $*"
+  exit 1
+}
+progress() {
+  echo "formal_counter_carry: $*"
+}
+
+for tool in sby yosys yosys-smtbmc z3 timeout; do
+  command -v "$tool" > /dev/null || fail "$tool not found"
+done
+mkdir -p "$out" || fail "cannot create $out"
+out=$(realpath "$out")
+
+# Run the proof on a counter source: name, file; sets rc and prints the last sby line
+run() {
+  local name=$1 file=$2
+  rm -rf "${out:?}/$name"
+  COUNTER_SOURCE=$file timeout 150 sby -f -d "$out/$name" tests/formal/pkt_counter_carry.sby > "$out/$name.log" 2>&1
+  rc=$?
+  grep -E "summary: +failed assertion|DONE \(" "$out/$name.log"
+}
+
+# Prove the counters of the source
+progress "proving the counter steps of $source"
+start=$SECONDS
+run source "$source"
+progress "sby returned $rc after $((SECONDS - start)) s"
+[ "$rc" -eq 0 ] && grep -q "DONE (PASS, rc=0)" "$out/source.log" \
+  || fail "the proof did not pass on $source (see $out/source.log)"
+
+# Check that the proof catches bit 23 of the packet count stuck at 0
+progress "proving a copy with bit 23 of the packet count stuck at 0, which must fail"
+sed "s/rx_packets <= rx_packets + 32'd1;/rx_packets <= (rx_packets + 32'd1) \& ~32'h0080_0000;/" "$source" > "$out/stuck_bit23.sv"
+cmp -s "$source" "$out/stuck_bit23.sv" && fail "the packet count increment was not found in $source"
+start=$SECONDS
+run stuck_bit23 "$out/stuck_bit23.sv"
+progress "sby returned $rc after $((SECONDS - start)) s"
+[ "$rc" -eq 2 ] && grep -q "DONE (FAIL, rc=2)" "$out/stuck_bit23.log" \
+  || fail "the copy with the stuck bit was not caught (see $out/stuck_bit23.log)"
+grep -q "summary: *failed assertion .*rx_packets_step" "$out/stuck_bit23.log" \
+  || fail "the copy with the stuck bit failed on another property (see $out/stuck_bit23.log)"
+progress "the copy with the stuck bit fails, as it must"
+
+echo "formal_counter_carry: PASS"
