@@ -206,7 +206,7 @@ ECO_STAGE := STAMP_DIR=$(BUILD)/stamps/$(ECO_VARIANT) STAMP_SETTINGS="$(ECO_VARI
 ECO_BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
 ECO_CLEAR_FILES := eco/counter_clear.tcl flow/eco.tcl scripts/read_corner.tcl $(FLOW_SDC_FILES) $(FAST_MACRO_LIB)
 
-.PHONY: eco-source eco-synth eco-clear do-eco-clear eco-clear-fixup do-eco-clear-fixup eco-final eco-gds \
+.PHONY: eco-source eco-synth eco-reference eco-clear do-eco-clear eco-clear-fixup do-eco-clear-fixup eco-final eco-gds \
 	signoff-eco eco-own-checks eco-bench
 
 # Patched RTL and bench
@@ -214,9 +214,20 @@ eco-source:
 	$(ECO_STAGE) eco-source $(ECO_DESIGN_JSON) "eco/source.sh eco/rtl.patch eco/tb.patch $(DESIGN_JSON) $(RTL_FILES) $(ECO_BENCH_FILES)" \
 		eco/source.sh $(ECO_SOURCE)
 
-# Synthesis of the patched RTL, the reference of the ECO's equivalence check
+# Synthesis of the patched RTL, and the reference of the ECO's equivalence
+# check: the base synthesis with the D logic of the two changed modules'
+# registers taken from it (eco/reference.py says why)
+ECO_RTL_VARIANT := counter_clear_rtl
+ECO_REFERENCE_PREFIXES := u_regs/ u_pkt_counters/
 eco-synth: eco-source
-	$(MAKE) --no-print-directory synth VARIANT=$(ECO_VARIANT) DESIGN_JSON=$(ECO_DESIGN_JSON)
+	$(MAKE) --no-print-directory synth VARIANT=$(ECO_RTL_VARIANT) DESIGN_JSON=$(ECO_DESIGN_JSON)
+
+eco-reference: synth eco-synth
+	mkdir -p $(ECO_RESULTS)
+	$(ECO_STAGE) eco-reference $(ECO_RESULTS)/1_synth.v \
+		"$(STAMP_DIR)/synth.sha $(BUILD)/stamps/$(ECO_RTL_VARIANT)/synth.sha eco/reference.py" \
+		sh -c 'python3 eco/reference.py $(RESULTS)/1_synth.v $(BUILD)/results/asap7/rsp/$(ECO_RTL_VARIANT)/1_synth.v \
+			$(ECO_REFERENCE_PREFIXES) > $(ECO_RESULTS)/1_synth.v.tmp && mv $(ECO_RESULTS)/1_synth.v.tmp $(ECO_RESULTS)/1_synth.v'
 
 # The functional ECO on the base's final database
 eco-clear: gds
@@ -250,11 +261,29 @@ do-eco-clear-fixup:
 # Final report and GDS of the ECO layout
 eco-final: eco-clear-fixup
 	$(ECO_STAGE) eco-final $(ECO_RESULTS)/6_final.odb "$(BUILD)/stamps/$(ECO_VARIANT)/eco-clear-fixup.sha $(BACK_SETTINGS)" \
-		$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+		$(MAKE) --no-print-directory do-eco-final
 
 eco-gds: eco-final
 	$(ECO_STAGE) eco-gds $(ECO_RESULTS)/6_final.gds "$(BUILD)/stamps/$(ECO_VARIANT)/eco-final.sha $(BACK_SETTINGS)" \
-		$(ECO_ORFS) do-gds
+		$(MAKE) --no-print-directory do-eco-gds
+
+.PHONY: do-eco-final do-eco-gds
+do-eco-final:
+	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+do-eco-gds:
+	$(ECO_ORFS) do-gds
+
+# Layout picture of the ECO layout, with the cells that the ECO and its
+# fix-up added drawn as black squares of 4 um
+ECO_PICTURE := $(BUILD)/rsp_final_$(ECO_VARIANT).png
+.PHONY: eco-picture
+eco-picture:
+	test -f $(ECO_RESULTS)/6_final.odb
+	ODB=$(ECO_RESULTS)/6_final.odb BOXES=$(ECO_REPORTS)/outlines_final.txt $(OPENROAD) flow/layout_boxes.tcl
+	python3 eco/mark_cells.py $(ECO_REPORTS)/outlines_final.txt $(ECO_REPORTS)/counter_clear.txt $(ECO_REPORTS)/eco_fixup.txt \
+		> $(ECO_REPORTS)/outlines_marked.txt
+	klayout -zz -r flow/layout_picture.py -rd outlines=$(ECO_REPORTS)/outlines_marked.txt -rd png=$(ECO_PICTURE)
 
 # The patched bench alone under signoff
 eco-bench: eco-source
@@ -425,7 +454,7 @@ signoff: gds
 	exit $$status
 
 # Sign-off and own checks of the ECO layout
-signoff-eco: eco-gds eco-synth
+signoff-eco: eco-gds eco-reference
 	status=0; \
 	signoff run signoff/rsp_eco.toml $(ECO_SIGNOFF_VARS) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \

@@ -6,13 +6,24 @@ copies, one beside each port's parser and deparser slices. What the partition do
 Hartland-RSP interface. These notes give what you need to place, power, clock, time and test it from its hand-off
 views.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the register COUNTER_CLEAR at 0x2F0, which clears the twelve counters (interface, Registers). It is
+an ECO on the release 1.1 layout: the pins, their order, the outline, the macros, the power grid and the clock trees
+are unchanged, and the ECO's sign-off configuration checks the placement, pins, pin order, outline and clock trees
+against the release 1.1 database. The views are rebuilt from the ECO layout. Their timing differs from release 1.1
+only on the paths through the new gates and the hold buffers that the ECO added (see Reading the views). Software that
+reads the packet counters or writes COUNTER_CLEAR keeps the order of accesses given in the interface around a packet
+reset.
+
 Views
 -----
 
-``make handoff`` builds the final layout and writes the views into ``build/handoff/``. ``make do-handoff`` writes
-them from any routed database: it reads ``6_final.odb``, ``6_final.gds`` and ``6_final.spef`` from
-``HANDOFF_SOURCE`` (the flow's results folder by default) and writes into ``HANDOFF``. Corner names are SS, TT and FF
-in every file name.
+``make handoff`` builds the ECO layout of the current release and writes the views into ``build/handoff/``. ``make
+do-handoff`` writes them from any routed database: it reads ``6_final.odb``, ``6_final.gds`` and ``6_final.spef`` from
+``HANDOFF_SOURCE`` (by default the ECO layout's results folder, ``build/flow/results/asap7/rsp/counter_clear``) and
+writes into ``HANDOFF``. Corner names are SS, TT and FF in every file name.
 
 ============================ ============================================= ======================================
 View                         Contents                                      Left out

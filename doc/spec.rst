@@ -233,7 +233,10 @@ core, COUNTER the synchronized acknowledge completes the access with ``reg_rdata
 ============= ========================================================================================================
 
 The clear takes the counters' synchronous reset term (``reset | clear``), so the layout changes only the reset nets of
-the counters, not their 384 data inputs. The select is a qualified crossing as before: it is loaded in the core
+the counters, not their 384 data inputs. The RTL writes that term active low, as the reset itself, and loads code 7
+into the select as the word bits ORed with the write flag rather than as a constant. Synthesis then gives those
+registers the same register types as in release 1.1, and so the same names, by which the equivalence check pairs
+them with the layout's registers. The select is a qualified crossing as before: it is loaded in the core
 domain one cycle before the request rises and stays steady until the acknowledge has been seen, and the packet
 domain reads it only under the synchronized request. Its new path into the packet counters' reset term is bounded by
 the same maximum delay as its path into the value register.

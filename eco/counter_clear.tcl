@@ -162,7 +162,7 @@ proc add_gate {name master inputs {output_net ""}} {
     touch $net
   }
   if {$output_net eq ""} {
-    set output_net [odb::dbNet_create $::block eco_clear_$name]
+    set output_net [odb::dbNet_create $::block eco_clear_${name}_y]
   }
   [$inst findITerm Y] connect $output_net
   touch $output_net
@@ -566,22 +566,15 @@ report_state edited
 # of estimated setup slack, as the release's ECO does.
 set hold_margin 10.0
 set hold_setup_margin 60.0
-# The start cells are marked do-not-touch for the repairs, so none is resized
-# and moved by the legalization after them.
 set masters {}
-set marked {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [master_name $inst]
-  if {[lsearch -exact $added $inst] < 0 && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend marked $inst
-  }
 }
 repair_design -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -verbose
-foreach inst $marked {
-  $inst setDoNotTouch 0
-}
+
+# List the repairs. A start cell that they resized gets its master back, so
+# that no start cell is moved by the legalization; a new cell keeps its size.
 set repaired {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -589,8 +582,13 @@ foreach inst [$block getInsts] {
     lappend repaired $inst
     note [format "repair   %-36s %s" $name [master_name $inst]]
   } elseif {[dict get $masters $name] ne [master_name $inst]} {
-    lappend repaired $inst
-    note [format "resized  %-36s %s -> %s" $name [dict get $masters $name] [master_name $inst]]
+    if {[lsearch -exact $added $inst] < 0} {
+      note [format "restored %-36s %s (the repair chose %s)" $name [dict get $masters $name] [master_name $inst]]
+      $inst swapMaster [$db findMaster [dict get $masters $name]]
+    } else {
+      lappend repaired $inst
+      note [format "resized  %-36s %s -> %s" $name [dict get $masters $name] [master_name $inst]]
+    }
   }
 }
 note "[llength $repaired] cells added or resized by the repairs"

@@ -20,20 +20,25 @@
    // egress packet requests
 --- a/rtl/rsp_pkt_counters.sv
 +++ b/rtl/rsp_pkt_counters.sv
-@@ -26,10 +26,15 @@
+@@ -26,10 +26,20 @@
    logic [31:0] tx_beats;
    logic [31:0] selected;
    logic request_synced;
 +  logic clear;
++  logic keep;
 +
 +  // Clear once, in the cycle that takes a clear request. The crossing reset keeps a request that is still
 +  // in the synchronizer from clearing again after a core reset has dropped the acknowledge.
 +  assign clear = request_synced & ~counter_acknowledge & ~crossing_reset & (counter_select == PKT_COUNT_CLEAR);
++
++  // The counters keep counting while neither the reset nor a clear is asserted. The term is written active low, as the
++  // reset's own, so that the counters keep their register type and with it their names in the layout.
++  assign keep = ~reset & ~clear;
  
    // count events
    always_ff @(posedge clk) begin
 -    if (reset) begin
-+    if (reset | clear) begin
++    if (~keep) begin
        rx_packets <= '0;
        rx_icrc_drops <= '0;
        rx_unsupported_drops <= '0;
@@ -76,12 +81,17 @@
            end else begin
              reg_rdata <= access_write ? 32'd0 : read_value;
              reg_ack <= 1'b1;
-@@ -276,6 +283,8 @@
+@@ -273,9 +280,11 @@
+     end
+   end
+ 
++  // A clear loads code 7 as the word bits ORed with the write flag, not as a constant, so that the select keeps its
++  // register type and with it its names in the layout.
    always_ff @(posedge clk) begin
-     if ((state == STATE_ACCESS) & ~access_write & (register_number == REG_PKT_COUNTER)) begin
-       counter_select <= pkt_counter_t'(access_word[2:0]);
-+    end else if (counter_clear) begin
-+      counter_select <= PKT_COUNT_CLEAR;
+-    if ((state == STATE_ACCESS) & ~access_write & (register_number == REG_PKT_COUNTER)) begin
+-      counter_select <= pkt_counter_t'(access_word[2:0]);
++    if (((state == STATE_ACCESS) & ~access_write & (register_number == REG_PKT_COUNTER)) | counter_clear) begin
++      counter_select <= pkt_counter_t'(access_word[2:0] | {3{access_write}});
      end
    end
  
