@@ -19,11 +19,15 @@ done
 mkdir -p "$out" || fail "cannot create $out"
 out=$(realpath "$out")
 
+# The package beside the counter source, as a patched copy has its own
+package=$(dirname "$source")/rsp_pkg.sv
+[ -f "$package" ] || fail "no rsp_pkg.sv beside $source"
+
 # Run the proof on a counter source: name, file; sets rc and prints the last sby line
 run() {
   local name=$1 file=$2
   rm -rf "${out:?}/$name"
-  COUNTER_SOURCE=$file timeout 150 sby -f -d "$out/$name" tests/formal/pkt_counter_carry.sby > "$out/$name.log" 2>&1
+  PACKAGE_SOURCE=$package COUNTER_SOURCE=$file timeout 150 sby -f -d "$out/$name" tests/formal/pkt_counter_carry.sby > "$out/$name.log" 2>&1
   rc=$?
   grep -E "summary: +failed assertion|DONE \(" "$out/$name.log"
 }

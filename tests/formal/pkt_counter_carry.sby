@@ -11,7 +11,7 @@ read_slang rsp_pkg.sv rsp_sync.sv rsp_pkt_counters.sv pkt_counter_carry.sv --top
 prep -top rsp_pkt_counters
 
 [files]
-rtl/rsp_pkg.sv
+rsp_pkg.sv ${PACKAGE_SOURCE}
 rtl/rsp_sync.sv
 rsp_pkt_counters.sv ${COUNTER_SOURCE}
 tests/formal/pkt_counter_carry.sv
