@@ -12,10 +12,12 @@ Release 1.2
 Release 1.2 adds the register COUNTER_CLEAR at 0x2F0, which clears the twelve counters (interface, Registers). It is
 an ECO on the release 1.1 layout: the pins, their order, the outline, the macros, the power grid and the clock trees
 are unchanged, and the ECO's sign-off configuration checks the placement, pins, pin order, outline and clock trees
-against the release 1.1 database. The views are rebuilt from the ECO layout. Their timing differs from release 1.1
-only on the paths through the new gates and the hold buffers that the ECO added (see Reading the views). Software that
-reads the packet counters or writes COUNTER_CLEAR keeps the order of accesses given in the interface around a packet
-reset.
+against the release 1.1 database. The views of release 1.2 come from the ECO layout (``make handoff``). Their timing
+differs from release 1.1 only on the paths through the new gates and the hold buffers that the ECO adds: in the ECO's
+trial, setup at SS stayed +10.8 ps and hold at FF rose to +9.4 ps in func and capture and +4.7 ps in shift. The
+read-back figures under Reading the views are release 1.1's, since release 1.2's views have not been built yet.
+Software that reads the packet counters or writes COUNTER_CLEAR keeps the order of accesses given in the interface
+around a packet reset.
 
 Views
 -----

@@ -560,13 +560,14 @@ report_state edited
 
 # Repair slew, capacitance and fanout, then hold to a margin
 # The release closed hold at FF with 2.9 ps, less than the 4 to 6 ps by which
-# a flat top reads hold inside a block worse, so hold is repaired here to leave
-# 6 ps in every mode. These constraints time the functional clocks only, and
-# shift mode at FF reads the input ports' hold about 5 ps lower: on the first
-# trial, repaired to 10 ps, rx_tdata[444] had +9.4 ps in func and +4.7 ps in
-# shift. So the margin is 13 ps. Hold repair keeps 60 ps of estimated setup
-# slack, as the release's ECO does.
-set hold_margin 13.0
+# a flat top reads hold inside a block worse, so hold is repaired here to
+# 10 ps by the estimate. These constraints time the functional clocks only,
+# and shift mode reads the input ports' hold lower: on the rebuilt release
+# database, 10 ps gave +9.4 ps in func and +4.7 ps in shift at FF
+# (rx_tdata[444]), and 13 ps added 539 buffers and 1,156 rerouted nets for
+# +11.6 and +4.4 ps. Hold repair keeps 60 ps of estimated setup slack, as the
+# release's ECO does.
+set hold_margin 10.0
 set hold_setup_margin 60.0
 set masters {}
 foreach inst [$block getInsts] {

@@ -92,3 +92,68 @@ check's leftover miter had not decided them after 15 minutes. The spliced refere
 unchanged logic and takes every register of the two changed modules from the synthesis of the patched RTL. The
 ``rtl`` check compares the layout with the patched RTL itself and passed in 330 s, with 128 ICRC compare points
 resting on random cycles, as for release 1.1.
+
+Trials on the rebuilt database
+------------------------------
+
+Both trials ran ``make do-eco-clear``, ``do-eco-clear-fixup``, ``do-eco-final`` and ``do-eco-gds`` at 12 threads in
+the project's build, on the database of the rebuild above, then ``signoff run signoff/rsp_eco.toml`` and ``make
+eco-own-checks``. The first kept hold repair at 10 ps by the estimate, the second at 13 ps. A first attempt at the
+first trial's route was ended by the kernel when it shared the machine's memory with the rebuild's sign-off (the
+router reached 31.7 GB).
+
+The ECO's route of the touched nets converged in both, with the clock nets' wires and every other wire kept::
+
+    10 ps:  Number of violations = 512, 106, 84, 3, 3, 0      (107 nets, 20 minutes)
+    13 ps:  Number of violations = 916, 184, 158, 0           (1,156 nets)
+
+The incremental route of release 1.1's ECO stalled at 293 violations; here it did not, with the changed nets in the
+register block and the counters, away from the SRAM pins, and no violation was left for the fix-up, which copied the
+database unchanged. Why release 1.1's stalled is still not known.
+
+============================== ================ ================ ================
+Figure (sign-off's)            release 1.1      trial, 10 ps     trial, 13 ps
+============================== ================ ================ ================
+verdict                        PASS             FAIL (record:    PASS (29 passed,
+                                                no row yet)      ``--record``)
+cells added / nets rerouted    n/a              46 / 194         573 / 1,295
+cells moved, removed, resized  n/a              0                0
+setup WNS at SS (ps)           +10.8            +10.8            +9.9
+hold WNS at FF, func (ps)      +2.9             +9.4             +11.6
+hold WNS at FF, shift (ps)     +2.9             +4.7             +4.4
+cells, area (um2)              88,367, 12,807   88,413, 12,812   88,940, 12,850
+final utilization              54.38%           54.39%           54.50%
+power (mW, estimate)           75.41            75.41            75.44
+core_clk skew, insertion (ps)  77.0, 335.6      77.2, 335.7      77.2, 335.7
+pkt_clk skew, insertion (ps)   49.0, 317.2      48.9, 317.2      48.9, 317.2
+coverage, lines / branches     99.84 / 99.25%   99.92 / 99.62%   99.92 / 99.62%
+mutants, all / control         29/30, 19/20     29/30, 19/20     29/30, 19/20
+router and DRC violations      0, 0             0, 0             0, 0
+============================== ================ ================ ================
+
+Every other check passed in both trials, among them ``frozen`` (placement, pins, pin order, outline and clock tree
+unchanged), ``equiv`` against the spliced reference, ``rtl`` against the patched RTL, ``crossings``, ``gatesim`` and
+the bench with the clear's tests. The own checks of the first trial passed (cell count, final floorplan, the clock
+tree in every mode and corner, SLVT, OCC pulses, scan flush through the base's chains, the four-state reset) but for
+the proof of the counter carry on the patched module, which stopped in elaboration on the base's package; the proof
+runner now reads the package beside the module, and passes on both. The skew rose 0.2 ps because the new wires load
+the tree's nets a little; no tree cell changed.
+
+Hold at FF is below the 6 ps asked for in shift mode. Its worst path is an input port into the ingress edge register
+(``rx_tdata[444]``, then ``rx_tdata[433]``), and the ECO's repair times the functional constraints, in which those
+paths read 5 to 7 ps better than in shift. Raising the margin to 13 ps buffered 539 such paths and rerouted 1,156
+nets for nothing in shift (+4.4 ps), so the ECO keeps 10 ps. The best figure is +4.7 ps in shift and +9.4 ps in func
+and capture at FF; a repair that reads the shift constraints at FF is the next attempt. The integration notes keep
+the warning on flat hold.
+
+The goals of ``signoff/rsp_eco.toml`` are set from the first trial: at most 60 cells added and 250 nets rerouted.
+``runs/signoff.csv`` holds the figures of the second trial for ``rsp-counter_clear`` (its ``--record`` run); the
+release run renews them. The layout picture ``runs/rsp_eco_trial.png`` is of the second trial, with its 573 added
+cells drawn as black squares: most are the hold buffers of the ingress edge register along the south edge.
+
+Not done
+--------
+
+The release 1.2 run, an uninterrupted ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of the release commit,
+has not run, so release 1.2 has no figures of its own and the hand-off views have not been rebuilt from its layout.
+CI was run on a clean clone of this work (see the README).

@@ -29,9 +29,14 @@ SLVT word gates    global route  +14.4      0          +7.9       0             
 first 1.1 cand.    GDS           -30.6      -30.6      +4.7       0                322     12,805     release_1_1.rst
 second 1.1 cand.   GDS           +10.7      0          -3.1       0                0       12,806     release_1_1.rst
 release 1.1 run    GDS           +10.8      0          +2.9       0                0       12,807     release_1_1.rst
+1.1 rebuild        GDS           +10.8      0          +2.9       0                0       12,807     release_1_2.rst
+ECO trial, 10 ps   GDS           +10.8      0          +4.7       0                0       12,812     release_1_2.rst
+ECO trial, 13 ps   GDS           +9.9       0          +4.4       0                0       12,850     release_1_2.rst
 ================== ============= ========== ========== ========== ================ ======= ========== ============================
 
-n/r: not recorded. The DRC counts of the release 1.1 runs are the router's after the ECO (and the fix-up in the release run); sign-off's DRC passed on all three layouts. Their WNS and hold are sign-off's. Hold at global route is the flow's estimate at FF with its 12 ps margin met, except in the two
+n/r: not recorded. The 1.1 rebuild is the plain ``make signoff`` of d92b654. The two ECO trials ran
+``eco/counter_clear.tcl`` on its database with hold repaired to 10 and 13 ps, and their DRC counts are the router's
+after the ECO's incremental route. The DRC counts of the release 1.1 runs are the router's after the ECO (and the fix-up in the release run); sign-off's DRC passed on all three layouts. Their WNS and hold are sign-off's. Hold at global route is the flow's estimate at FF with its 12 ps margin met, except in the two
 leaf runs, which give it at SS. The run with the FSM
 encoding kept was stopped after global route, because its detailed route could not share the machine's memory with
 the second full run's sign-off. The 8-engine run was placed once and dropped for its flop count. The 4-engine placement passed

@@ -15,3 +15,15 @@ name = "rsp-$variant"
 start = "build/flow/results/asap7/rsp/base/6_final.odb"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the counter clear is a gate-only ECO on the signed-off release 1.1 layout: start cells stay in place (base timing and routing hold), the pins and their order are the neighbours' and the top's, the outline is the top's floorplan, and no flop is added, so the clock trees stay as built"
+
+# Goals of the ECO's size, from its trial on the rebuilt release 1.1 database
+# (runs/release_1_2.rst): 46 cells added (34 for the clear, 12 hold buffers)
+# and 194 nets rerouted, with about a quarter more allowed for a rebuild whose
+# layout differs slightly
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "nets_rerouted"
+max = 250

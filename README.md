@@ -15,15 +15,19 @@ in the modes func, shift and capture.
 |---|---|---|---|
 | 1.0 | 51d9747 | SIGNOFF PASS (`--release`, 28 passed) | a clean build of 6459b64, then the ECO, final report, GDS and sign-off again at e966946 (`runs/release_run.rst`) |
 | 1.1 | 652ef99 | SIGNOFF PASS (28 passed, lock included; `--release`, 29 passed) | `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` in a fresh clone of 4857710 with an empty `build/` and the locked limits beside it (SIGNOFF FAIL on one net's slew and one hold pin), then again in the same clone at 652ef99, which adds the post-route fix-up: every stage up to the ECO kept its database, and the fix-up, final report, GDS, sign-off and own checks ran (`runs/release_1_1.rst`) |
+| 1.1, rebuilt | d92b654 | SIGNOFF PASS (29 passed, lock and record included); every own check passed | a plain `make signoff` in a fresh clone of d92b654, which pins the thread count to 12 and changes nothing else, with an empty `build/` and the locked limits beside it: 167 minutes, one uninterrupted run, every figure equal to release 1.1's (`runs/release_1_2.rst`) |
 
-Release 1.1 is the newest signed-off release. Its figures do not come from one uninterrupted `make signoff` in a fresh
-clone of its own commit, as intended: the stages up to the ECO ran in the fresh clone of 4857710, whose later changes
-are the fix-up stage and documents. Commits after a release's commit change only documents and the run record.
+Release 1.1 is the newest signed-off release, and the plain `make signoff` of d92b654 rebuilt it exactly. Release 1.2,
+the register COUNTER_CLEAR as an ECO on that layout, is not released yet: its scripts, patches and configuration are
+in this commit, and a trial of the ECO on the rebuilt database ran to sign-off (below), but the one uninterrupted
+`make signoff` of a fresh clone that gives a release its figures has not been run for it, and the hand-off views have
+not been rebuilt from the ECO layout. Commits after a release's commit change only documents and the run record.
 
 ## Targets and results
 
-The figures are those of release 1.1, from the run named above, with release 1.0's in brackets where they moved.
-Figures that rest on the SRAM's typical-only model (its timing at SS and FF, its 2.5 mW) are estimates.
+The figures are those of release 1.1, from the run named above and equal in the rebuild at d92b654, with release
+1.0's in brackets where they moved. Figures that rest on the SRAM's typical-only model (its timing at SS and FF, its
+2.5 mW) are estimates. The figures of the ECO's trial are in the next section.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -47,7 +51,7 @@ Figures that rest on the SRAM's typical-only model (its timing at SS and FF, its
 | requests, acknowledged requests per 1,000 core cycles | 990 | 1,000, 1,000 |
 | egress beats per 1,000 pkt cycles | 990 | 1,000 |
 | coverage, lines / branches | 90% / 90% | 99.8% / 99.2% |
-| mutants caught, all / control | 85% / 70% | 29 of 30 / 19 of 20 |
+| mutants caught, all / control | 85% / 70% | 29 of 30 / 19 of 20; the two survivors have proofs (`make formal`) |
 | OCC pulses, four-state reset, scan flush, FIFO bypass | counts as specified, no X, every chain | pass on the final netlist, as do the cell count, SLVT share, floorplan checks and the clock tree check in every mode and corner |
 | CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 866 s (14 min) on commit c859fb1; CI does not run the ECO or the fix-up |
 
@@ -73,29 +77,77 @@ timed `rsp.v` at SS, TT and FF (setup +10.8 ps at SS, hold +2.9 ps at FF, as sig
 handoff-constraints` passed in every mode at SS, TT and FF, with every port path's slack within 0.001 ps of the
 project's constraints (`runs/release_1_1.rst`, integration notes).
 
-Other open items: the `core_clk` skew (77.0 ps) and insertion (335.6 ps) lie close to their limits, because the
-descriptor words sit behind their gates; hold at FF (+2.9 ps) has little margin, less than the 4 to 6 ps by which, in the sign-off command's notes on closing, flat timing at a top read hold inside a block worse than the block alone (integration notes); `signoff/rsp.toml` is not an input of the scan stage, so a new crossing entry reaches the chain-end check only on a clean rebuild; `flow/eco_fixup.tcl` repeats about 45 lines of `flow/eco.tcl` (repair listing, locked legalization, wire removal), to be factored when the ECO next changes, since a change to `flow/eco.tcl` reruns the ECO; the descriptor FIFO's storage array, its word gates and its multiplexers (about 10% of the cells) are
-not covered by the scan patterns (specification, Test); two mutants survive (bit 23 of RX_PACKETS, which no short test
-reaches, and an equivalent term in the ingress shift); the SRAM of the kit has no layout, so `rsp.gds` holds ten empty
-SRAM cells that the chip's DRC and LVS need replaced (integration notes, Estimates). There is one level, `rsp`, so no
-flat timing across levels is needed.
+### Release 1.2 in progress: the counter clear ECO
+
+COUNTER_CLEAR (0x2F0) is specified in the interface, planned in the specification (Counter clear) and reviewed
+(design review, C1 to C6). The frozen design is untouched: `eco/rtl.patch` and `eco/tb.patch` are applied to a copy,
+`eco/counter_clear.tcl` edits the base's final database by query (gates only, no flop, the counters' reset trees
+split by what each net feeds), routes the touched nets with every other wire kept, and the release's fix-up and the
+flow's final report and GDS follow as the variant `counter_clear`. `signoff/rsp_eco.toml` holds the same locked limits,
+a `[frozen]` table on the release 1.1 database (placement, pins, pin order, outline, clock trees) and goals on the
+cells added and nets rerouted. Its equivalence reference is the base synthesis with the registers of the two changed
+modules taken from the synthesis of the patched RTL (`eco/reference.py`), because a fresh flat synthesis restructures
+the unchanged ICRC and the check leaves its XOR trees undecided (`runs/release_1_2.rst`).
+
+The ECO ran as a trial on the database of the 1.1 rebuild, with its stages called one by one in the project's build
+(`runs/release_1_2.rst`). With hold repaired to 10 ps, it added 46 cells (34 for the clear, 12 hold buffers), moved,
+removed and resized none, and rerouted 194 nets by sign-off's count; the incremental route converged to no violation
+(512, 106, 84, 3, 3, 0). Sign-off passed every check but `record`, which had no row for the new configuration yet:
+
+| Figure (sign-off's, SRAM paths are estimates) | release 1.1 | ECO trial, 10 ps |
+|---|---|---|
+| setup WNS at SS | +10.8 ps | +10.8 ps |
+| hold WNS at FF: func and capture / shift | +2.9 / +2.9 ps | +9.4 / +4.7 ps |
+| cells, area, final utilization | 88,367, 12,807 um2, 54.38% | 88,413, 12,812 um2, 54.39% |
+| `core_clk` skew, insertion (own check, SS) | 77.0, 335.6 ps | 77.2, 335.7 ps |
+| `pkt_clk` skew, insertion (own check, SS) | 49.0, 317.2 ps | 48.9, 317.2 ps |
+| coverage, lines / branches; mutants | 99.84 / 99.25%; 29/30, 19/20 | 99.92 / 99.62%; 29/30, 19/20 |
+| power | 75.41 mW | 75.41 mW |
+
+The starting utilization stays 52.9%, since the floorplan is the base's. Hold at FF misses the 6 ps asked for in
+shift mode: the worst path is an input into the ingress edge register, which the ECO's repair, on the functional
+constraints, sees 5 to 7 ps better. A second trial at 13 ps added 539 buffers and rerouted 1,295 nets for +4.4 ps in
+shift, so the ECO keeps 10 ps; a repair that reads the shift constraints is the next attempt. The goals of the ECO's
+configuration (at most 60 cells added and 250 nets rerouted) come from the first trial.
+
+Closed since release 1.1, in this commit: `signoff/rsp.toml` is an input of the scan and clock tree stages, whose
+chain-end check reads its crossings; the two surviving mutants have proofs (`make formal`): the packet counters' carry
+from a free start state, seen to fail with bit 23 of the packet count stuck at 0, and the ingress shift term's
+mutant, proved equivalent at the decoder's outputs from reset (it is not equivalent at `rsp_rx_align`'s own ports),
+seen to fail on a mutant that is not.
+
+Open: the uninterrupted `make signoff` of a fresh clone of the release 1.2 commit, which gives the release its
+figures, and the hand-off views of the ECO layout with their read-back; the equivalence reference is spliced, as said
+above, and not a plain synthesis of the patched RTL (the `rtl` check compares the layout with the patched RTL
+itself); the bench's gaps for the clear (design review, after C6); the order of accesses around a packet reset is the
+software's to keep (C5); the `core_clk` skew (77.2 ps in the ECO trial) and insertion (335.7 ps) lie close to their
+limits, because the descriptor words sit behind their gates; `flow/eco_fixup.tcl` repeats about 45 lines of
+`flow/eco.tcl` (repair listing, locked legalization, wire removal), and the base scripts are frozen; the descriptor
+FIFO's storage array, its word gates and its multiplexers (about 10% of the cells) are not covered by the scan
+patterns (specification, Test); the SRAM of the kit has no layout, so `rsp.gds` holds ten empty SRAM cells that the
+chip's DRC and LVS need replaced (integration notes, Estimates). There is one level, `rsp`, so no flat timing across
+levels is needed.
 
 The RTL has changed since the freeze for the reasons listed in the specification (RTL freeze).
 
 ## Using the repository
 
 The project needs the machine's installed tools: OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout, rumur (Debian package, for `make model` only) and the sign-off
+`read_slang`, Verilator, Icarus Verilog, KLayout, `patch` (for the ECO's patched sources), rumur (Debian package, for `make model` only) and the sign-off
 command `signoff`, which is the project's sign-off: only its verdict SIGNOFF PASS signs the design off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in two halves side by side: `signoff run --only lock,design,bench,coverage,mutants` with the FIFO bypass test, and the flow through global placement with its checks, detailed placement, the floorplan and scan check, and `signoff run --early` on the placed database |
-| `make signoff` | the whole flow to GDS from a clean `build/` (synthesis, floorplan, placement, scan, clock tree, routing, fill, ECO, fix-up, final report, GDS), then every check of `signoff run signoff/rsp.toml` and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make ci` | the test command, in two halves side by side: `signoff run --only lock,design,bench,coverage,mutants` with the FIFO bypass test, the two proofs, and the patched bench on the patched RTL with the counter proof of the patched module, and the flow through global placement with its checks, detailed placement, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make signoff` | the whole flow to GDS from a clean `build/` (synthesis, floorplan, placement, scan, clock tree, routing, fill, ECO, fix-up, final report, GDS), every check of `signoff run signoff/rsp.toml` and the project's own checks on that base layout, then the counter clear ECO on it (`make signoff-eco`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff-eco` | the release 1.2 ECO on the base layout: the patched RTL and bench (`make eco-source`), their synthesis and the equivalence reference (`make eco-reference`), `eco/counter_clear.tcl` (`make eco-clear`), the release's fix-up, final report and GDS of the variant `counter_clear`, then `signoff run signoff/rsp_eco.toml` and the own checks of the ECO layout |
+| `make eco-bench` | the patched bench on the patched RTL under `signoff` |
+| `make eco-picture` | the ECO layout's picture, with the cells that the ECO added drawn as black squares |
+| `make formal` | the proofs for the two mutants that the bench cannot catch: the packet counters' carry from a free start, and the equivalence of the ingress shift term's mutant at the decoder's outputs |
 | `make place place-timing` | synthesis, floorplan, placement, scan chains and placed timing per mode at SS |
 | `make eco` | the post-route ECO on the filled layout; its report is `build/flow/checks/base/eco.txt` |
 | `make eco-fixup` | the post-route fix-up on the ECO's layout, routing only the nets that it changes; its report is `build/flow/checks/base/eco_fixup.txt` |
-| `make handoff` | the hand-off views of the routed partition in `build/handoff/`: GDS, abstract LEF, netlist, one SPEF a corner, a Liberty view and standalone constraints for each mode and corner (each written in an OpenROAD session of its own) and the pin order |
+| `make handoff` | the hand-off views of the ECO layout in `build/handoff/`: GDS, abstract LEF, netlist, one SPEF a corner, a Liberty view and standalone constraints for each mode and corner (each written in an OpenROAD session of its own) and the pin order |
 | `make handoff-readback` | the hand-off views read back as a new user would: a wrapper timed in every mode and corner, the netlist with its SPEF at SS, TT and FF, and the GDS against the LEF |
 | `make handoff-constraints` | every port path of the routed block timed with the hand-off constraints and with the project's, in every mode at SS, TT and FF; fails on a difference above 0.01 ps |
 | `make area-table` | the standard-cell area by module, from a synthesis of the same RTL that keeps the hierarchy |
