@@ -532,19 +532,23 @@ foreach pass {1 2} {
   }
 }
 
-# Legalize with every start cell locked, so only the new cells move
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Legalize with every other cell locked, so only the given cells move
+proc legalize_only {movable} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $movable $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+
+legalize_only $added
 foreach inst $added {
   lassign [$inst getLocation] x y
   note [format "added    %-36s %-22s at %.3f %.3f um" [$inst getName] [master_name $inst] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
@@ -600,18 +604,7 @@ foreach inst $repaired {
     touch [$iterm getNet]
   }
 }
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $repaired $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+legalize_only $repaired
 report_state repaired
 
 # Remove the wires of every touched net and route them again

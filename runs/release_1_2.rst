@@ -140,16 +140,22 @@ runner now reads the package beside the module, and passes on both. The skew ros
 the tree's nets a little; no tree cell changed.
 
 Hold at FF is below the 6 ps asked for in shift mode. Its worst path is an input port into the ingress edge register
-(``rx_tdata[444]``, then ``rx_tdata[433]``), and the ECO's repair times the functional constraints, in which those
-paths read 5 to 7 ps better than in shift. Raising the margin to 13 ps buffered 539 such paths and rerouted 1,156
-nets for nothing in shift (+4.4 ps), so the ECO keeps 10 ps. The best figure is +4.7 ps in shift and +9.4 ps in func
-and capture at FF; a repair that reads the shift constraints at FF is the next attempt. The integration notes keep
-the warning on flat hold.
+(``rx_tdata[444]``, then ``rx_tdata[433]``). The ECO's repair times the flow's constraints, and on the second trial's
+layout these give ``rx_tdata[433]`` +13.1 ps of hold at FF with 525 ps of setup slack at SS, so the repair met its
+margin. Sign-off's constraints count each port delay from the clock arrival at the partition's registers in each
+mode, and read the same path at +11.6 ps in func and +4.4 ps in shift, where the arrival comes through the OCC's
+scan path. Raising the margin to 13 ps so buffered 539 input paths and rerouted 1,156 nets for nothing in shift, and
+the ECO keeps 10 ps. The best figure is +4.7 ps in shift and +9.4 ps in func and capture at FF. A hold repair on the
+project's shift constraints at FF, which ``flow/handoff_timing.tcl`` shows can be read on the routed database, is the
+next attempt. The integration notes keep the warning on flat hold.
 
 The goals of ``signoff/rsp_eco.toml`` are set from the first trial: at most 60 cells added and 250 nets rerouted.
 ``runs/signoff.csv`` holds the figures of the second trial for ``rsp-counter_clear`` (its ``--record`` run); the
 release run renews them. The layout picture ``runs/rsp_eco_trial.png`` is of the second trial, with its 573 added
-cells drawn as black squares: most are the hold buffers of the ingress edge register along the south edge.
+cells drawn as black squares of 4 um (the pin rows on the south and north edges are black too). The hold buffers lie
+spread over the core and along its west and east ends; the clear's own 34 cells sit in the register block and the
+counters, west of the descriptor FIFO. The trial's own checks passed: 88,940 cells (+1.5% on the plan), 6.9% SLVT,
+the final floorplan, OCC pulses, scan flush, four-state reset and both proofs of the counter carry.
 
 Not done
 --------
