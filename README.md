@@ -53,7 +53,7 @@ The figures are those of release 1.1, from the run named above and equal in the 
 | coverage, lines / branches | 90% / 90% | 99.8% / 99.2% |
 | mutants caught, all / control | 85% / 70% | 29 of 30 / 19 of 20; the two survivors have proofs (`make formal`) |
 | OCC pulses, four-state reset, scan flush, FIFO bypass | counts as specified, no X, every chain | pass on the final netlist, as do the cell count, SLVT share, floorplan checks and the clock tree check in every mode and corner |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 870 s (14.5 min) on commit 49cf360, with the patched bench, the two proofs and the counter proof of the patched module; CI does not run the layout ECOs |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 891 s (15 min) on commit e354b72, with the patched bench, the two proofs and the counter proof of the patched module; CI does not run the layout ECOs |
 
 ## What is closed and what is open
 
@@ -90,7 +90,8 @@ modules taken from the synthesis of the patched RTL (`eco/reference.py`), becaus
 the unchanged ICRC and the check leaves its XOR trees undecided (`runs/release_1_2.rst`).
 
 The ECO ran as a trial on the database of the 1.1 rebuild, with its stages called one by one in the project's build
-(`runs/release_1_2.rst`). With hold repaired to 10 ps, it added 46 cells (34 for the clear, 12 hold buffers), moved,
+(`runs/release_1_2.rst`), using the scripts and patches of commit 1805f48 (the ECO script of this commit differs only
+in a procedure for its locked legalization, and the counter proof in reading the patched package). With hold repaired to 10 ps, it added 46 cells (34 for the clear, 12 hold buffers), moved,
 removed and resized none, and rerouted 194 nets by sign-off's count; the incremental route converged to no violation
 (512, 106, 84, 3, 3, 0). Sign-off passed every check but `record`, which had no row for the new configuration yet:
 
@@ -122,7 +123,8 @@ above, and not a plain synthesis of the patched RTL (the `rtl` check compares th
 itself); the bench's gaps for the clear (design review, after C6); the order of accesses around a packet reset is the
 software's to keep (C5); the `core_clk` skew (77.2 ps in the ECO trial) and insertion (335.7 ps) lie close to their
 limits, because the descriptor words sit behind their gates; `flow/eco_fixup.tcl` repeats about 45 lines of
-`flow/eco.tcl` (repair listing, locked legalization, wire removal), and the base scripts are frozen; the descriptor
+`flow/eco.tcl` (repair listing, locked legalization, wire removal), and `eco/counter_clear.tcl` repeats their corner
+reading, wire estimate, refill and extraction, since the base scripts are frozen; the descriptor
 FIFO's storage array, its word gates and its multiplexers (about 10% of the cells) are not covered by the scan
 patterns (specification, Test); the SRAM of the kit has no layout, so `rsp.gds` holds ten empty SRAM cells that the
 chip's DRC and LVS need replaced (integration notes, Estimates). There is one level, `rsp`, so no flat timing across
