@@ -194,8 +194,9 @@ gds: final
 # patches in eco/ are applied to a copy of the RTL and the bench in build/eco,
 # whose synthesis is the reference of the ECO's equivalence check. The ECO
 # edits the base's final database (eco/counter_clear.tcl), the release's
-# fix-up repairs what its route leaves, and the flow's final report and GDS
-# run on the result as the variant counter_clear.
+# fix-up repairs what its route leaves, threshold swaps raise the shift mode's
+# hold at FF (eco/shift_hold.tcl), and the flow's final report and GDS run on
+# the result as the variant counter_clear.
 ECO_VARIANT := counter_clear
 ECO_SOURCE := build/eco
 ECO_DESIGN_JSON := $(ECO_SOURCE)/design.json
@@ -206,7 +207,8 @@ ECO_STAGE := STAMP_DIR=$(BUILD)/stamps/$(ECO_VARIANT) STAMP_SETTINGS="$(ECO_VARI
 ECO_BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
 ECO_CLEAR_FILES := eco/counter_clear.tcl flow/eco.tcl scripts/read_corner.tcl $(FLOW_SDC_FILES) $(FAST_MACRO_LIB)
 
-.PHONY: eco-source eco-synth eco-reference eco-clear do-eco-clear eco-clear-fixup do-eco-clear-fixup eco-final eco-gds \
+.PHONY: eco-source eco-synth eco-reference eco-clear do-eco-clear eco-clear-fixup do-eco-clear-fixup eco-shift-hold \
+	do-eco-shift-hold eco-final eco-gds \
 	signoff-eco eco-own-checks eco-bench
 
 # Patched RTL and bench
@@ -245,22 +247,37 @@ do-eco-clear:
 
 # The release's post-route fix-up on the ECO's extracted layout
 eco-clear-fixup: eco-clear
-	$(ECO_STAGE) eco-clear-fixup $(ECO_RESULTS)/5_route.odb "$(BUILD)/stamps/$(ECO_VARIANT)/eco-clear.sha $(ECO_FIXUP_FILES)" \
+	$(ECO_STAGE) eco-clear-fixup $(ECO_RESULTS)/5_4_fixup.odb "$(BUILD)/stamps/$(ECO_VARIANT)/eco-clear.sha $(ECO_FIXUP_FILES)" \
 		$(MAKE) --no-print-directory do-eco-clear-fixup
 
 do-eco-clear-fixup:
-	rm -f $(ECO_RESULTS)/5_route.odb
+	rm -f $(ECO_RESULTS)/5_4_fixup.odb
 	env FLOW_HOME=$(FLOW_HOME) ODB=$(ECO_RESULTS)/5_3_clear.odb SPEF=$(ECO_RESULTS)/5_3_clear.spef \
 		$(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_REPORTS)/eco_fixup_extract.log
 	env FLOW_HOME=$(FLOW_HOME) FAST_MACRO_LIB=$(FAST_MACRO_LIB) DONT_USE_CELLS='$(DONT_USE)' \
-		ECO_IN=$(ECO_RESULTS)/5_3_clear.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb SPEF=$(ECO_RESULTS)/5_3_clear.spef \
+		ECO_IN=$(ECO_RESULTS)/5_3_clear.odb ECO_OUT=$(ECO_RESULTS)/5_4_fixup.odb SPEF=$(ECO_RESULTS)/5_3_clear.spef \
 		REPORT_DIR=$(ECO_REPORTS) ECO_LOG=$(ECO_REPORTS)/eco_fixup.log \
 		$(OPENROAD) flow/eco_fixup.tcl 2>&1 | tee $(ECO_REPORTS)/eco_fixup.log
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 
+# Hold of the shift mode at FF, by threshold swaps on the fixed-up layout
+# (eco/shift_hold.tcl says why): no cell moves or is added, no net is rerouted
+ECO_SHIFT_HOLD_FILES := eco/shift_hold.tcl flow/extract.tcl scripts/read_corner.tcl $(SDC_FILES) $(FAST_MACRO_LIB)
+eco-shift-hold: eco-clear-fixup
+	$(ECO_STAGE) eco-shift-hold $(ECO_RESULTS)/5_route.odb "$(BUILD)/stamps/$(ECO_VARIANT)/eco-clear-fixup.sha $(ECO_SHIFT_HOLD_FILES)" \
+		$(MAKE) --no-print-directory do-eco-shift-hold
+
+do-eco-shift-hold:
+	rm -f $(ECO_RESULTS)/5_route.odb
+	env FLOW_HOME=$(FLOW_HOME) ODB=$(ECO_RESULTS)/5_4_fixup.odb SPEF=$(ECO_RESULTS)/5_4_fixup.spef \
+		$(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_REPORTS)/shift_hold_extract.log
+	env FLOW_HOME=$(FLOW_HOME) FAST_MACRO_LIB=$(FAST_MACRO_LIB) \
+		ECO_IN=$(ECO_RESULTS)/5_4_fixup.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb SPEF=$(ECO_RESULTS)/5_4_fixup.spef \
+		REPORT_DIR=$(ECO_REPORTS) $(OPENROAD) eco/shift_hold.tcl 2>&1 | tee $(ECO_REPORTS)/shift_hold.log
+
 # Final report and GDS of the ECO layout
-eco-final: eco-clear-fixup
-	$(ECO_STAGE) eco-final $(ECO_RESULTS)/6_final.odb "$(BUILD)/stamps/$(ECO_VARIANT)/eco-clear-fixup.sha $(BACK_SETTINGS)" \
+eco-final: eco-shift-hold
+	$(ECO_STAGE) eco-final $(ECO_RESULTS)/6_final.odb "$(BUILD)/stamps/$(ECO_VARIANT)/eco-shift-hold.sha $(BACK_SETTINGS)" \
 		$(MAKE) --no-print-directory do-eco-final
 
 eco-gds: eco-final

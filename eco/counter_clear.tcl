@@ -570,7 +570,8 @@ report_state edited
 # database, 10 ps gave +9.4 ps in func and +4.7 ps in shift at FF
 # (rx_tdata[444]), and 13 ps added 539 buffers and 1,156 rerouted nets for
 # +11.6 and +4.4 ps. Hold repair keeps 60 ps of estimated setup slack, as the
-# release's ECO does.
+# release's ECO does. The shift mode's port paths are raised after the fix-up
+# by threshold swaps alone (eco/shift_hold.tcl).
 set hold_margin 10.0
 set hold_setup_margin 60.0
 set masters {}
