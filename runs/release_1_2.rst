@@ -109,7 +109,11 @@ The ECO's route of the touched nets converged in both, with the clock nets' wire
 
 The incremental route of release 1.1's ECO stalled at 293 violations; here it did not, with the changed nets in the
 register block and the counters, away from the SRAM pins, and no violation was left for the fix-up, which copied the
-database unchanged. Why release 1.1's stalled is still not known.
+database unchanged. Why release 1.1's stalled is still not known. Its log (the incremental trial of ``flow/eco.tcl``
+of release 1.1) shows the count reach 293 within the first pass, before the router stopped on a pin without an access
+point (``DRT-1231`` on ``u_egress/u_tx_build/c1_control[7]`` ``SE``, a net that the script then rerouted too), and stay at
+293 through every later pass. A count that no pass changes fits violations against wires that the incremental route
+keeps, but the log does not name their nets, and this was not tested.
 
 ============================== ================ ================ ================
 Figure (sign-off's)            release 1.1      trial, 10 ps     trial, 13 ps
@@ -145,9 +149,38 @@ layout these give ``rx_tdata[433]`` +13.1 ps of hold at FF with 525 ps of setup 
 margin. Sign-off's constraints count each port delay from the clock arrival at the partition's registers in each
 mode, and read the same path at +11.6 ps in func and +4.4 ps in shift, where the arrival comes through the OCC's
 scan path. Raising the margin to 13 ps so buffered 539 input paths and rerouted 1,156 nets for nothing in shift, and
-the ECO keeps 10 ps. The best figure is +4.7 ps in shift and +9.4 ps in func and capture at FF. A hold repair on the
-project's shift constraints at FF, which ``flow/handoff_timing.tcl`` shows can be read on the routed database, is the
-next attempt. The integration notes keep the warning on flat hold.
+the ECO keeps 10 ps. The third attempt, below, reads the shift constraints.
+
+Third attempt: threshold swaps on the shift mode's port paths
+-------------------------------------------------------------
+
+The worst shift-mode paths run from ``rx_tdata`` through the port's input buffer (``BUFx2_ASAP7_75t_L``), two hold
+buffers of regular threshold and two gates into ``u_rx_align/edge_data``. In shift mode the port budget counts from
+the mean ``scan_clk`` arrival (182 ps at FF), while those registers take ``scan_clk`` through the packet tree at
+209 ps, which is why the functional constraints see the same paths 5 to 7 ps better. ``eco/shift_hold.tcl`` reads the
+shift constraints at FF on the extracted layout, as sign-off does (parasitics first, since the budgets' reference
+registers are chosen as the constraints are read), and swaps the first low- or super-low-threshold buffer or inverter
+of each path below 7 ps for its regular-threshold twin, which has the same footprint, pins and routing. It runs as the
+stage ``eco-shift-hold`` after the fix-up (commit 2e0cc59).
+
+It was tried on the second trial's fixed-up database, in the project's build (``make do-eco-shift-hold``), and the
+result was judged by ``signoff run signoff/rsp_eco.toml --only timing,frozen`` on a copy of the second trial's final
+database with the same 34 swaps:
+
+============================== ==================== ====================
+Figure                         second trial         with the 34 swaps
+============================== ==================== ====================
+hold WNS at FF, shift (ps)     +4.4 (own: +4.42)    +6.4 (own: +6.41)
+hold WNS at FF, func (ps)      +11.6                +12.9
+hold WNS at TT, shift (ps)     +17.4                +21.1
+setup WNS at SS (ps)           +9.9                 +9.9
+cells added, moved, removed    573, 0, 0            573, 0, 0 (34 resized)
+``frozen``, ``slack``          PASS                 PASS (5 of 5, 54 of 54)
+============================== ==================== ====================
+
+The stage's session read the same slack as sign-off before and after the swaps. Five paths stay between 6.4 and
+7.0 ps, with no further low-threshold buffer on them. No net is rerouted and no cell added, so the goals of the
+configuration hold; the swaps only make the input paths slower, by 2 ps each at FF.
 
 The goals of ``signoff/rsp_eco.toml`` are set from the first trial: at most 60 cells added and 250 nets rerouted.
 ``runs/signoff.csv`` holds the figures of the second trial for ``rsp-counter_clear`` (its ``--record`` run); the

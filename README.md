@@ -142,7 +142,7 @@ command `signoff`, which is the project's sign-off: only its verdict SIGNOFF PAS
 |---|---|
 | `make ci` | the test command, in two halves side by side: `signoff run --only lock,design,bench,coverage,mutants` with the FIFO bypass test, the two proofs, and the patched bench on the patched RTL with the counter proof of the patched module, and the flow through global placement with its checks, detailed placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make signoff` | the whole flow to GDS from a clean `build/` (synthesis, floorplan, placement, scan, clock tree, routing, fill, ECO, fix-up, final report, GDS), every check of `signoff run signoff/rsp.toml` and the project's own checks on that base layout, then the counter clear ECO on it (`make signoff-eco`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make signoff-eco` | the release 1.2 ECO on the base layout: the patched RTL and bench (`make eco-source`), their synthesis and the equivalence reference (`make eco-reference`), `eco/counter_clear.tcl` (`make eco-clear`), the release's fix-up, final report and GDS of the variant `counter_clear`, then `signoff run signoff/rsp_eco.toml` and the own checks of the ECO layout |
+| `make signoff-eco` | the release 1.2 ECO on the base layout: the patched RTL and bench (`make eco-source`), their synthesis and the equivalence reference (`make eco-reference`), `eco/counter_clear.tcl` (`make eco-clear`), the release's fix-up, the shift mode's hold by threshold swaps (`eco/shift_hold.tcl`, `make eco-shift-hold`), final report and GDS of the variant `counter_clear`, then `signoff run signoff/rsp_eco.toml` and the own checks of the ECO layout |
 | `make eco-bench` | the patched bench on the patched RTL under `signoff` |
 | `make eco-picture` | the ECO layout's picture, with the cells that the ECO added drawn as black squares |
 | `make formal` | the proofs for the two mutants that the bench cannot catch: the packet counters' carry from a free start, and the equivalence of the ingress shift term's mutant at the decoder's outputs |
@@ -171,5 +171,5 @@ Build outputs go to `build/`, which is never committed. CI runs `.ci/run`, which
 - `runs/`: the table of runs (`runs/runs.rst`) and records of the runs and fixes that decided something;
   `runs/release_1_2.rst` covers the rebuild of release 1.1 and the ECO's trials, and `runs/rsp_eco_trial.png` shows
   the second trial's layout with the cells that the ECO added marked.
-- `eco/`: release 1.2's RTL and bench patches, the script that applies them to a copy, the ECO script, the generator of
-  the equivalence reference and the marker of the ECO's cells in the layout picture.
+- `eco/`: release 1.2's RTL and bench patches, the script that applies them to a copy, the ECO script, the shift mode's
+  hold stage, the generator of the equivalence reference and the marker of the ECO's cells in the layout picture.
