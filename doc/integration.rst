@@ -13,9 +13,10 @@ Release 1.2 adds the register COUNTER_CLEAR at 0x2F0, which clears the twelve co
 an ECO on the release 1.1 layout: the pins, their order, the outline, the macros, the power grid and the clock trees
 are unchanged, and the ECO's sign-off configuration checks the placement, pins, pin order, outline and clock trees
 against the release 1.1 database. The views of release 1.2 come from the ECO layout (``make handoff``). Their timing
-differs from release 1.1 only on the paths through the new gates and the hold buffers that the ECO adds: in the ECO's
-trial, setup at SS stayed +10.8 ps and hold at FF rose to +9.4 ps in func and capture and +4.7 ps in shift. The
-read-back figures under Reading the views are release 1.1's, since release 1.2's views have not been built yet.
+differs from release 1.1 only on the paths through the new gates, the 12 hold buffers that the ECO adds and the six
+input buffers whose threshold it raises: in the release 1.2 run, setup at SS stayed +10.8 ps and hold at FF rose from
++2.9 ps to +10.1 ps in func and capture and +6.7 ps in shift, by sign-off. The read-back figures under Reading the
+views are release 1.2's.
 Software that reads the packet counters or writes COUNTER_CLEAR keeps the order of accesses given in the interface
 around a packet reset.
 
@@ -268,28 +269,32 @@ allowed.
 
 The read-back was seen to fail on a LEF with a changed SIZE, a constraint file with a misspelt command, a
 constraint file without the input delay of ``rx_tlast``, and a folder without one SPEF. Every step passed on the
-release 1.1 layout (``make handoff-readback`` in the release run's clone, ``runs/release_1_1.rst``). With the
-hand-off files, the block's worst setup slack at SS (+10.8 ps) and hold slack at FF (+2.9 ps) match sign-off's to
-0.1 ps:
+release 1.2 layout (``make handoff-readback`` in the release run's clone, ``runs/release_1_2.rst``). With the
+hand-off files, the block's worst setup slack at SS (+10.8 ps) and hold slack at FF in func and capture (+10.1 ps)
+match sign-off's to 0.1 ps. In shift at FF the read-back gives +7.0 ps where sign-off gives +6.7 ps. ``make
+handoff-constraints`` found every port path of the routed database equal to 0.001 ps under the hand-off and the
+project's constraints, so the 0.3 ps lies in the read-back's session (the netlist and SPEF in place of the
+database); its cause was not looked into, so take sign-off's +6.7 ps.
 
 ======= ======== ================================== ==================================
 Corner  Mode     Wrapper registers, worst setup /   ``rsp.v``, setup / hold WNS (ps)
                  hold slack (ps)
 ======= ======== ================================== ==================================
-SS      func     485.7 / 115.8                      10.8 / 33.8
-SS      shift    9,336.5 / 182.0                    909.3 / 33.8
-SS      capture  485.7 / 115.8                      10.8 / 33.8
-TT      func     680.0 / 78.7                       218.2 / 17.7
-TT      shift    9,404.0 / 120.0                    1,013.0 / 17.7
-TT      capture  680.0 / 78.7                       218.2 / 17.7
-FF      func     779.4 / 55.4                       306.5 / 2.9
-FF      shift    9,443.3 / 81.8                     1,070.4 / 2.9
-FF      capture  779.4 / 55.4                       306.5 / 2.9
+SS      func     485.7 / 115.7                      10.8 / 34.2
+SS      shift    9,333.5 / 182.0                    909.5 / 34.2
+SS      capture  485.7 / 115.7                      10.8 / 34.2
+TT      func     679.9 / 78.5                       215.6 / 19.3
+TT      shift    9,401.5 / 120.3                    1,013.1 / 18.1
+TT      capture  679.9 / 78.5                       215.6 / 19.3
+FF      func     779.5 / 55.3                       306.5 / 10.1
+FF      shift    9,440.6 / 81.7                     1,070.5 / 7.0
+FF      capture  779.5 / 55.3                       306.5 / 10.1
 ======= ======== ================================== ==================================
 
-The block's hold margin at FF is small. The sign-off command's notes on closing (ASAP7 at 20,000 cells and more) give
-flat timing at a top as reading hold inside a block 4 to 6 ps worse than the block alone, so time hold flat across
-the partition before tape-out.
+The sign-off command's notes on closing (ASAP7 at 20,000 cells and more) give flat timing at a top as reading hold
+inside a block 4 to 6 ps worse than the block alone. The block keeps at least +6.7 ps at FF in every mode by
+sign-off, the least in shift on two input paths into the ingress edge register (``rx_tdata[444]`` and ``[441]``);
+still time hold flat across the partition before tape-out.
 
 The read-back does not run DRC or LVS on the GDS, route to the abstract, time the chip flat, or compare the views'
 hold with flat timing. Top-level DRC and LVS need the real SRAM layout first.

@@ -2,8 +2,8 @@ Release 1.2: the rebuild of release 1.1 and the counter clear ECO
 ==================================================================
 
 Release 1.2 adds COUNTER_CLEAR (interface, Registers) as an ECO on the release 1.1 layout. This record covers the
-rebuild of release 1.1 by a plain ``make signoff``, the design of the ECO, the equivalence reference, and the trial of
-the ECO on the rebuilt database.
+rebuild of release 1.1 by a plain ``make signoff``, the design of the ECO, the equivalence reference, the trials of
+the ECO on the rebuilt database, and the release 1.2 run with its hand-off views.
 
 Rebuild of release 1.1
 ----------------------
@@ -190,9 +190,78 @@ spread over the core and along its west and east ends; the clear's own 34 cells 
 counters, west of the descriptor FIFO. The trial's own checks passed: 88,940 cells (+1.5% on the plan), 6.9% SLVT,
 the final floorplan, OCC pulses, scan flush, four-state reset and both proofs of the counter carry.
 
-Not done
---------
+The release 1.2 run
+-------------------
 
-The release 1.2 run, an uninterrupted ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of the release commit,
-has not run, so release 1.2 has no figures of its own and the hand-off views have not been rebuilt from its layout.
-CI was run on a clean clone of this work (see the README).
+Commit 2e0cc59 is release 1.2. A fresh clone of it, with an empty ``build/`` linked under ``/var/cache`` and the locked
+limits beside it, ran ``make signoff SIGNOFF_ARGS=--record`` at the Makefile's 12 threads from 00:53 to 04:56, 243
+minutes in one uninterrupted run, and ended ``EXIT 0``. A run of the previous commit had been started 14 minutes
+earlier and was stopped in its clock tree stage when the third hold attempt above was committed; nothing of it was
+kept.
+
+============================= ======== ==================================================================
+Stage                         Time (s) Note
+============================= ======== ==================================================================
+synthesis                     217      86,043 cells
+floorplan, placement          698
+scan, clock tree              303
+global route, route           2,825
+fill, ECO, fix-up             4,582    ``after`` and ``fixup_after`` lines equal to release 1.1's
+final, GDS                    381
+sign-off ``rsp``, own checks  about 27 minutes
+patched RTL, synthesis        230      86,537 cells
+counter clear ECO             1,571    34 cells for the clear, 12 hold buffers; route 512, 106, 84, 3, 3, 0
+fix-up                        142      no violations, database copied unchanged
+shift-mode hold               102      6 swaps, +4.71 to +6.67 ps at FF (the stage's own timing)
+final, GDS                    371
+sign-off ``rsp-counter_clear`` about 25 minutes, with the ECO's own checks
+============================= ======== ==================================================================
+
+Sign-off ended::
+
+    SIGNOFF PASS rsp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rsp-counter_clear: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``record`` has nothing to compare in a ``--record`` run, which writes ``runs/signoff.csv``. The base layout's figures
+equal release 1.1's again. Figures of the ECO layout, sign-off's (SRAM paths are estimates):
+
+================================ ================ ================
+Figure                           release 1.1      release 1.2
+================================ ================ ================
+setup WNS at SS                  +10.8 ps         +10.8 ps
+hold WNS at FF, func and capture +2.9 ps          +10.1 ps
+hold WNS at FF, shift            +2.9 ps          +6.7 ps
+hold WNS at TT, shift / func     +14.7 / +17.7 ps +18.1 / +19.3 ps
+cells added, rerouted nets       n/a              46, 194 (goals 60, 250)
+cells moved, removed, resized    n/a              0, 0, 6
+cells, area                      88,367, 12,807   88,413, 12,812 um2
+final utilization                54.38%           54.39%
+wire                             721,687 um       722,394 um
+power (estimate)                 75.41 mW         75.41 mW
+coverage, lines / branches       99.84 / 99.25%   99.92 / 99.62%
+mutants, all / control           29/30, 19/20     29/30, 19/20
+================================ ================ ================
+
+Every check of both configurations passed, ``frozen`` (placement, pins, pin order, outline, clock trees), ``equiv``
+against the spliced reference, ``rtl`` against the patched RTL and the patched bench (17 runs) among them. The
+starting utilization stays 52.9% (the base's floorplan check). The own checks passed on both layouts; on the ECO
+layout: 88,413 cells (+0.9% on the plan), 7.0% SLVT, the final floorplan (54.4%), the clock tree in every mode and
+corner (``core_clk`` skew 77.2 ps and insertion 335.7 ps, ``pkt_clk`` 48.9 and 317.2 ps, the worst of each at SS in
+shift), OCC pulses, scan flush, four-state reset and the counter carry proof of the patched module.
+
+The layout picture ``runs/rsp_eco.png`` is of this run's ECO layout, with the 46 added cells drawn as black squares of
+4 um (the pin rows on the south and north edges are drawn black too).
+
+Hand-off views
+--------------
+
+In the same clone, after the run: ``make handoff`` wrote the views of the ECO layout in 921 s, each mode and corner in
+an OpenROAD session of its own with only that corner's libraries loaded and no driving cell. ``make
+handoff-readback`` passed in 373 s: every view present, the GDS against the LEF, the pins against the pin table, the
+wrapper timed in every mode and corner with no negative slack, and ``rsp.v`` timed at SS, TT and FF (setup +10.8 ps
+at SS; hold at FF +10.1 ps in func and capture and +7.0 ps in shift, where sign-off reads +6.7 ps). ``make -j 3
+handoff-constraints`` passed in 1,100 s in all nine modes and corners, with every port path's slack (2,574 in func
+and capture, 2,608 in shift) within 0.001 ps of the project's constraints. The figures are in the integration notes
+(Reading the views).
+
+CI (``.ci/run`` in a clean clone of 2e0cc59 with an empty ``HOME``) passed in 952 s during the run.

@@ -34,16 +34,16 @@ rsp-counter_clear,bench_r5_distance_4_requests_per_kcycle,1000
 rsp-counter_clear,bench_requests_and_shadow_reads_per_kcycle,1001
 rsp-counter_clear,bench_requests_per_kcycle,1000
 rsp-counter_clear,bench_same_bank_requests_per_kcycle,500
-rsp-counter_clear,cell_area_um2,12849.9
+rsp-counter_clear,cell_area_um2,12811.5
 rsp-counter_clear,core_area_um2,36679
 rsp-counter_clear,die_area_um2,38481.6
 rsp-counter_clear,excepted_endpoints,6196
 rsp-counter_clear,exceptions,24
-rsp-counter_clear,hold_slack_ns,0.004423
+rsp-counter_clear,hold_slack_ns,0.006674
 rsp-counter_clear,max_delays_ns,11.25
 rsp-counter_clear,period_ns,1.25
-rsp-counter_clear,power_mw,75.442
-rsp-counter_clear,setup_slack_ns,0.009934
+rsp-counter_clear,power_mw,75.4107
+rsp-counter_clear,setup_slack_ns,0.010766
 rsp-counter_clear,synth_cells,86537
 rsp-counter_clear,timed_endpoints,100203
-rsp-counter_clear,wire_length_um,722671
+rsp-counter_clear,wire_length_um,722394
