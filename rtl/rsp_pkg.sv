@@ -101,14 +101,15 @@ package rsp_pkg;
     logic [2:0] mtu_log2;
   } port_config_t;
 
-  // pkt-domain counters, read through the counter handshake
+  // pkt-domain counters, read and cleared through the counter handshake
   typedef enum logic [2:0] {
     PKT_COUNT_RX_PACKETS = 3'd0,
     PKT_COUNT_RX_ICRC_DROPS = 3'd1,
     PKT_COUNT_RX_UNSUPPORTED_DROPS = 3'd2,
     PKT_COUNT_RX_PAYLOAD_BYTES = 3'd3,
     PKT_COUNT_TX_PACKETS = 3'd4,
-    PKT_COUNT_TX_BEATS = 3'd5
+    PKT_COUNT_TX_BEATS = 3'd5,
+    PKT_COUNT_CLEAR = 3'd7
   } pkt_counter_t;
 
   // egress packet requests

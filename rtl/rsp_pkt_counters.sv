@@ -26,10 +26,20 @@ module rsp_pkt_counters
   logic [31:0] tx_beats;
   logic [31:0] selected;
   logic request_synced;
+  logic clear;
+  logic keep;
+
+  // Clear once, in the cycle that takes a clear request. The crossing reset keeps a request that is still
+  // in the synchronizer from clearing again after a core reset has dropped the acknowledge.
+  assign clear = request_synced & ~counter_acknowledge & ~crossing_reset & (counter_select == PKT_COUNT_CLEAR);
+
+  // The clear joins the counters' synchronous reset term, so that synthesis gates the term once and adds no gate per
+  // counter bit.
+  assign keep = ~reset & ~clear;
 
   // count events
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (~keep) begin
       rx_packets <= '0;
       rx_icrc_drops <= '0;
       rx_unsupported_drops <= '0;

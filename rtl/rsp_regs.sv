@@ -54,7 +54,8 @@ module rsp_regs
     REG_SHADOW_HI,
     REG_SHADOW_COMMAND,
     REG_CORE_COUNTER,
-    REG_PKT_COUNTER
+    REG_PKT_COUNTER,
+    REG_COUNTER_CLEAR
   } register_t;
 
   typedef enum logic [2:0] {
@@ -92,6 +93,7 @@ module rsp_regs
         8'h47: result = REG_SHADOW_COMMAND;
         8'h80, 8'h81, 8'h82, 8'h83, 8'h84, 8'h85: result = REG_CORE_COUNTER;
         8'hA0, 8'hA1, 8'hA2, 8'hA3, 8'hA4, 8'hA5: result = REG_PKT_COUNTER;
+        8'hBC: result = REG_COUNTER_CLEAR;
         default: result = REG_UNMAPPED;
       endcase
     end
@@ -127,6 +129,7 @@ module rsp_regs
 
   // counter handshake
   logic acknowledge_synced;
+  logic counter_clear;
 
   rsp_sync u_acknowledge_sync (
     .clk(clk),
@@ -219,6 +222,10 @@ module rsp_regs
             state <= STATE_OPERATION;
           end else if (~access_write & (register_number == REG_PKT_COUNTER)) begin
             state <= STATE_COUNTER;
+          end else if (counter_clear) begin
+            reg_rdata <= 32'd0;
+            reg_ack <= 1'b0;
+            state <= STATE_COUNTER;
           end else begin
             reg_rdata <= access_write ? 32'd0 : read_value;
             reg_ack <= 1'b1;
@@ -273,9 +280,10 @@ module rsp_regs
     end
   end
 
+  // A clear loads code 7 through the read's load path, as the word bits ORed with the write flag.
   always_ff @(posedge clk) begin
-    if ((state == STATE_ACCESS) & ~access_write & (register_number == REG_PKT_COUNTER)) begin
-      counter_select <= pkt_counter_t'(access_word[2:0]);
+    if (((state == STATE_ACCESS) & ~access_write & (register_number == REG_PKT_COUNTER)) | counter_clear) begin
+      counter_select <= pkt_counter_t'(access_word[2:0] | {3{access_write}});
     end
   end
 
@@ -283,6 +291,9 @@ module rsp_regs
   logic write_now;
 
   assign write_now = (state == STATE_ACCESS) & access_write;
+
+  // A clear write of 1 clears the core counters here and the packet counters through the handshake.
+  assign counter_clear = write_now & (register_number == REG_COUNTER_CLEAR) & reg_wdata[0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -362,7 +373,7 @@ module rsp_regs
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 6; i++) begin
-      if (reset) begin
+      if (reset | counter_clear) begin
         core_counter[i] <= 32'd0;
       end else if (events[i]) begin
         core_counter[i] <= core_counter[i] + 32'd1;

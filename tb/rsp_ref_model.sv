@@ -60,6 +60,17 @@ package rsp_ref_model;
     int unsigned duplicates;
   } core_counters_t;
 
+  typedef struct {
+    int unsigned rx_packets;
+    int unsigned rx_icrc_drops;
+    int unsigned rx_unsupported;
+    int unsigned rx_payload_bytes;
+    int unsigned tx_packets;
+    int unsigned tx_beats;
+  } packet_counters_t;
+
+  localparam int NUM_COUNTERS = 12;
+
   localparam bit [7:0] OPCODE_READ_FIRST = 8'h0D;
   localparam bit [7:0] OPCODE_READ_MIDDLE = 8'h0E;
   localparam bit [7:0] OPCODE_READ_LAST = 8'h0F;
@@ -126,6 +137,41 @@ package rsp_ref_model;
     return 0;
   endfunction
 
+  // Pick counter k in register order, the six core counters first
+  function automatic int unsigned counter_of(core_counters_t core, packet_counters_t packet, int k);
+    case (k)
+      0: return core.requests;
+      1: return core.acks;
+      2: return core.naks;
+      3: return core.reads;
+      4: return core.atomics;
+      5: return core.duplicates;
+      6: return packet.rx_packets;
+      7: return packet.rx_icrc_drops;
+      8: return packet.rx_unsupported;
+      9: return packet.rx_payload_bytes;
+      10: return packet.tx_packets;
+      default: return packet.tx_beats;
+    endcase
+  endfunction
+
+  function automatic string counter_name(int k);
+    case (k)
+      0: return "REQUESTS";
+      1: return "ACKS";
+      2: return "NAKS";
+      3: return "READS";
+      4: return "ATOMICS";
+      5: return "DUPLICATES";
+      6: return "RX_PACKETS";
+      7: return "RX_ICRC_DROPS";
+      8: return "RX_UNSUPPORTED";
+      9: return "RX_PAYLOAD_BYTES";
+      10: return "TX_PACKETS";
+      default: return "TX_BEATS";
+    endcase
+  endfunction
+
   function automatic bit [63:0] make_context(bit [23:0] psn, bit [23:0] msn, bit [5:0] count, bit nak,
                                              bit atomic_enable, bit [7:0] shadow_index);
     return {shadow_index, atomic_enable, nak, count, msn, psn};
@@ -190,6 +236,7 @@ package rsp_ref_model;
     bit emit;
 
     core_counters_t counters;
+    packet_counters_t packet_counters;
     int errors;
     string last_error;
 
@@ -199,7 +246,8 @@ package rsp_ref_model;
       emit = 1;
       errors = 0;
       last_error = "";
-      clear_counters();
+      reset_core_counters();
+      reset_packet_counters();
     endfunction
 
     function void reset_settings();
@@ -211,8 +259,46 @@ package rsp_ref_model;
       foreach (header_template[i]) header_template[i] = 8'h00;
     endfunction
 
-    function void clear_counters();
+    function void reset_core_counters();
       counters = '{default: 0};
+    endfunction
+
+    function void reset_packet_counters();
+      packet_counters = '{default: 0};
+    endfunction
+
+    // Apply a write of COUNTER_CLEAR, which acts on bit 0 alone
+    function void write_counter_clear(bit [31:0] data);
+      if (!data[0]) return;
+      reset_core_counters();
+      reset_packet_counters();
+    endfunction
+
+    // COUNTER_CLEAR is write-only
+    function bit [31:0] read_counter_clear();
+      return 0;
+    endfunction
+
+    function int unsigned counter_value(int k);
+      return counter_of(counters, packet_counters, k);
+    endfunction
+
+    // Take over a counter value, where the design was free to choose it
+    function void set_counter_value(int k, int unsigned value);
+      case (k)
+        0: counters.requests = value;
+        1: counters.acks = value;
+        2: counters.naks = value;
+        3: counters.reads = value;
+        4: counters.atomics = value;
+        5: counters.duplicates = value;
+        6: packet_counters.rx_packets = value;
+        7: packet_counters.rx_icrc_drops = value;
+        8: packet_counters.rx_unsupported = value;
+        9: packet_counters.rx_payload_bytes = value;
+        10: packet_counters.tx_packets = value;
+        default: packet_counters.tx_beats = value;
+      endcase
     endfunction
 
     // Copy settings, state and counters, leaving the response queues empty
@@ -229,6 +315,7 @@ package rsp_ref_model;
       copy.target_word = target_word;
       copy.saved_word = saved_word;
       copy.counters = counters;
+      copy.packet_counters = packet_counters;
       copy.emit = 0;
       return copy;
     endfunction

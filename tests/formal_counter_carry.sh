@@ -1,5 +1,5 @@
 #!/bin/bash
-# Packet counter increment proof
+# Packet counter step and clear proof
 set -uo pipefail
 source=$(realpath -e "${1:-rtl/rsp_pkt_counters.sv}" 2> /dev/null) || { echo "formal_counter_carry: FAIL: no counter source ${1:-}"; exit 1; }
 cd "$(dirname "$0")/.."
@@ -33,7 +33,7 @@ run() {
 }
 
 # Prove the counters of the source
-progress "proving the counter steps of $source"
+progress "proving the counter steps and clear of $source"
 start=$SECONDS
 run source "$source"
 progress "sby returned $rc after $((SECONDS - start)) s"
@@ -52,5 +52,31 @@ progress "sby returned $rc after $((SECONDS - start)) s"
 grep -q "summary: *failed assertion .*rx_packets_step" "$out/stuck_bit23.log" \
   || fail "the copy with the stuck bit failed on another property (see $out/stuck_bit23.log)"
 progress "the copy with the stuck bit fails, as it must"
+
+# Check that the proof catches a clear that leaves the beat count as it was
+progress "proving a copy whose clear skips the beat count, which must fail"
+sed "s/      tx_beats <= '0;/      tx_beats <= reset ? '0 : tx_beats;/" "$source" > "$out/beats_kept.sv"
+cmp -s "$source" "$out/beats_kept.sv" && fail "the beat count reset was not found in $source"
+start=$SECONDS
+run beats_kept "$out/beats_kept.sv"
+progress "sby returned $rc after $((SECONDS - start)) s"
+[ "$rc" -eq 2 ] && grep -q "DONE (FAIL, rc=2)" "$out/beats_kept.log" \
+  || fail "the copy that skips the beat count was not caught (see $out/beats_kept.log)"
+grep -q "summary: *failed assertion .*tx_beats_clear" "$out/beats_kept.log" \
+  || fail "the copy that skips the beat count failed on another property (see $out/beats_kept.log)"
+progress "the copy that skips the beat count fails, as it must"
+
+# Check that the proof catches a clear that ignores the crossing reset
+progress "proving a copy whose clear ignores the crossing reset, which must fail"
+sed "s/ & ~crossing_reset & (counter_select == PKT_COUNT_CLEAR)/ \& (counter_select == PKT_COUNT_CLEAR)/" "$source" > "$out/no_crossing_reset.sv"
+cmp -s "$source" "$out/no_crossing_reset.sv" && fail "the clear's crossing reset term was not found in $source"
+start=$SECONDS
+run no_crossing_reset "$out/no_crossing_reset.sv"
+progress "sby returned $rc after $((SECONDS - start)) s"
+[ "$rc" -eq 2 ] && grep -q "DONE (FAIL, rc=2)" "$out/no_crossing_reset.log" \
+  || fail "the copy that ignores the crossing reset was not caught (see $out/no_crossing_reset.log)"
+grep -q "summary: *failed assertion .*_step" "$out/no_crossing_reset.log" \
+  || fail "the copy that ignores the crossing reset failed on another property (see $out/no_crossing_reset.log)"
+progress "the copy that ignores the crossing reset fails, as it must"
 
 echo "formal_counter_carry: PASS"

@@ -1,7 +1,8 @@
-// Packet counter increment properties
+// Packet counter step and clear properties
 module pkt_counter_carry (
   input  logic clk,
   input  logic reset,
+  input  logic crossing_reset,
   input  logic count_rx_packet,
   input  logic count_rx_icrc_drop,
   input  logic count_rx_unsupported_drop,
@@ -9,6 +10,8 @@ module pkt_counter_carry (
   input  logic [12:0] rx_payload_bytes,
   input  logic count_tx_packet,
   input  logic count_tx_beat,
+  input  logic request_synced,
+  input  logic counter_acknowledge,
   input  logic [2:0] counter_select,
   input  logic [31:0] rx_packets,
   input  logic [31:0] rx_icrc_drops,
@@ -18,61 +21,56 @@ module pkt_counter_carry (
   input  logic [31:0] tx_beats
 );
 
+  logic clear_taken;
   logic past_valid = 1'b0;
-  logic past_rx_packet;
-  logic past_rx_icrc_drop;
-  logic past_rx_unsupported_drop;
-  logic past_rx_payload;
-  logic past_tx_packet;
-  logic past_tx_beat;
-  logic [31:0] past_rx_packets;
-  logic [31:0] past_rx_icrc_drops;
-  logic [31:0] past_rx_unsupported_drops;
-  logic [31:0] past_rx_payload_sum;
-  logic [31:0] past_tx_packets;
-  logic [31:0] past_tx_beats;
+  logic past_keep;
+  logic past_clear;
+  logic [31:0] expected_rx_packets;
+  logic [31:0] expected_rx_icrc_drops;
+  logic [31:0] expected_rx_unsupported_drops;
+  logic [31:0] expected_rx_payload_total;
+  logic [31:0] expected_tx_packets;
+  logic [31:0] expected_tx_beats;
 
-  // Keep the select off code 7, which clears every counter in a later revision.
-  always_comb begin
-    assume (counter_select != 3'd7);
-  end
+  // Decode the clear from the handshake rather than take the counter's own term, so that a wrong
+  // clear condition in the source is caught as well.
+  assign clear_taken = request_synced & ~counter_acknowledge & ~crossing_reset
+                       & (counter_select == rsp_pkg::PKT_COUNT_CLEAR);
 
-  // sample each counter and its enable
+  // sample the next value of each counter
   always_ff @(posedge clk) begin
     past_valid <= 1'b1;
-    past_rx_packet <= ~reset & count_rx_packet;
-    past_rx_icrc_drop <= ~reset & count_rx_icrc_drop;
-    past_rx_unsupported_drop <= ~reset & count_rx_unsupported_drop;
-    past_rx_payload <= ~reset & count_rx_payload;
-    past_tx_packet <= ~reset & count_tx_packet;
-    past_tx_beat <= ~reset & count_tx_beat;
-    past_rx_packets <= rx_packets;
-    past_rx_icrc_drops <= rx_icrc_drops;
-    past_rx_unsupported_drops <= rx_unsupported_drops;
-    past_rx_payload_sum <= rx_payload_total + {19'd0, rx_payload_bytes};
-    past_tx_packets <= tx_packets;
-    past_tx_beats <= tx_beats;
+    past_keep <= ~reset & ~clear_taken;
+    past_clear <= clear_taken;
+    expected_rx_packets <= rx_packets + {31'd0, count_rx_packet};
+    expected_rx_icrc_drops <= rx_icrc_drops + {31'd0, count_rx_icrc_drop};
+    expected_rx_unsupported_drops <= rx_unsupported_drops + {31'd0, count_rx_unsupported_drop};
+    expected_rx_payload_total <= rx_payload_total + (count_rx_payload ? {19'd0, rx_payload_bytes} : 32'd0);
+    expected_tx_packets <= tx_packets + {31'd0, count_tx_packet};
+    expected_tx_beats <= tx_beats + {31'd0, count_tx_beat};
   end
 
   // check one step of each counter
   always_comb begin
-    if (past_valid & past_rx_packet) begin
-      rx_packets_step: assert (rx_packets == past_rx_packets + 32'd1);
+    if (past_valid & past_keep) begin
+      rx_packets_step: assert (rx_packets == expected_rx_packets);
+      rx_icrc_drops_step: assert (rx_icrc_drops == expected_rx_icrc_drops);
+      rx_unsupported_drops_step: assert (rx_unsupported_drops == expected_rx_unsupported_drops);
+      rx_payload_total_step: assert (rx_payload_total == expected_rx_payload_total);
+      tx_packets_step: assert (tx_packets == expected_tx_packets);
+      tx_beats_step: assert (tx_beats == expected_tx_beats);
     end
-    if (past_valid & past_rx_icrc_drop) begin
-      rx_icrc_drops_step: assert (rx_icrc_drops == past_rx_icrc_drops + 32'd1);
-    end
-    if (past_valid & past_rx_unsupported_drop) begin
-      rx_unsupported_drops_step: assert (rx_unsupported_drops == past_rx_unsupported_drops + 32'd1);
-    end
-    if (past_valid & past_rx_payload) begin
-      rx_payload_total_step: assert (rx_payload_total == past_rx_payload_sum);
-    end
-    if (past_valid & past_tx_packet) begin
-      tx_packets_step: assert (tx_packets == past_tx_packets + 32'd1);
-    end
-    if (past_valid & past_tx_beat) begin
-      tx_beats_step: assert (tx_beats == past_tx_beats + 32'd1);
+  end
+
+  // check every counter after a clear
+  always_comb begin
+    if (past_valid & past_clear) begin
+      rx_packets_clear: assert (rx_packets == 32'd0);
+      rx_icrc_drops_clear: assert (rx_icrc_drops == 32'd0);
+      rx_unsupported_drops_clear: assert (rx_unsupported_drops == 32'd0);
+      rx_payload_total_clear: assert (rx_payload_total == 32'd0);
+      tx_packets_clear: assert (tx_packets == 32'd0);
+      tx_beats_clear: assert (tx_beats == 32'd0);
     end
   end
 
