@@ -6,7 +6,7 @@ design = "$design"
 patience = 3
 
 # the flow variant whose layout is judged (make VARIANT=...), and its design
-# description (the ECO's patched copy for signoff/rsp_eco.toml)
+# description
 [vars]
 variant = "base"
 design = "design.json"

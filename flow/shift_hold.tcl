@@ -1,27 +1,20 @@
-# Hartland-RSP release 1.2: hold of the shift mode at FF, by threshold swaps
-#
-# The ECO's hold repair times the flow's functional constraints. In the shift
-# mode, the input ports are budgeted from the mean scan_clk arrival, which is
+# Shift-mode hold by threshold swaps
+
+# Margin and swap limit
+# The post-route repair times the flow's functional constraints. In the shift
+# mode the input ports are budgeted from the mean scan_clk arrival, which is
 # earlier than the pkt_clk leaves of the ingress alignment registers, so the
 # port paths rx_tdata -> u_rx_align/edge_data read their hold 5 to 7 ps lower
-# there than in the functional mode (+4.7 ps at FF on the ECO's trial). A flat
-# top reads hold inside the block 4 to 6 ps worse than the block alone, so the
-# block keeps at least 6 ps in every mode.
-#
-# This stage times the routed ECO layout in the shift mode at FF, as sign-off
-# reads it, and swaps a low- or super-low-threshold buffer on each path below
-# the margin for its regular-threshold twin. The twins share the footprint,
-# the pins and the routing, so no cell moves, no cell is added and no net is
-# rerouted. Only paths below the margin change, and each is slower by the
-# swap alone.
-
-# The margin is the 6 ps that the block keeps, and 1 ps for any difference
-# between this session and sign-off (none on the ECO's trial: both read
-# +4.42 ps before and +6.41 ps after 34 swaps). More than max_swaps swaps
-# would mean a cause other than the port budget, and stop the stage.
+# there (+4.7 ps at FF on the release 1.2 trial). The block keeps at least
+# 6 ps in every mode, because a flat top reads hold inside it 4 to 6 ps worse.
+# The margin adds 1 ps for any difference between this session and sign-off.
+# There was none on that trial, where both read +4.42 ps before and +6.41 ps
+# after 34 swaps. More than max_swaps swaps would mean a cause other than the
+# port budget, and stop the stage.
 set margin 7.0
 set max_swaps 200
 
+# Read the fast corner and the fixed-up layout
 source scripts/read_corner.tcl
 read_corner ff
 read_db $::env(ECO_IN)
@@ -78,6 +71,9 @@ proc swap_candidate {path_end} {
   return ""
 }
 
+# Swap a low- or super-low-threshold buffer on each path below the margin
+# Its regular-threshold twin shares the footprint, the pins and the routing,
+# so no cell moves, none is added and no net is rerouted.
 set start [worst_hold]
 note [format "shift mode at FF: worst hold %.2f ps before, margin %.1f ps" $start $margin]
 set swapped {}
@@ -109,7 +105,7 @@ set end [worst_hold]
 note [format "shift mode at FF: worst hold %.2f ps after %d swaps" $end [dict size $swapped]]
 report_checks -path_delay min -group_path_count 3 -format end
 
-# The swaps keep every cell's place and footprint
+# Check that every swapped cell is still placed
 foreach name [dict keys $swapped] {
   set inst [$block findInst $name]
   if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM}} {
