@@ -43,8 +43,8 @@ FLOOR_SCRIPTS := flow/pins.tcl flow/pin_order.py flow/scan_swap.tcl flow/macros.
 
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci area-table synth floorplan picture picture-final global-place place scan place-timing ci-flow ci-check floorplan-check early \
-	model bench $(addprefix place-timing-,$(MODES)) cts grt route fill eco eco-fixup final gds grt-timing $(addprefix grt-timing-,$(MODES)) final-timing $(FINAL_TIMING)
+.PHONY: ci area-table synth floorplan picture picture-final global-place place scan spares place-timing ci-flow ci-check floorplan-check early \
+	model bench $(addprefix place-timing-,$(MODES)) cts grt route fill eco eco-fixup shift-hold final gds grt-timing $(addprefix grt-timing-,$(MODES)) final-timing $(FINAL_TIMING)
 
 # Fast-corner copy of the macro view under its own library name
 FAST_MACRO_LIB := $(BUILD)/views/fakeram_256x64_fast.lib
@@ -97,8 +97,7 @@ place: global-place
 		$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
 
 # Scan chains, stitched on the placed design
-# The stitched database is also the flow's hand-off to the clock tree. The
-# chain-end check reads the crossing list of the sign-off configuration, so
+# The chain-end check reads the crossing list of the sign-off configuration, so
 # the scan and clock tree stages take that file as an input.
 CHAIN_END_CONFIG := signoff/rsp.toml
 SCAN_ODB := $(RESULTS)/3_6_scan.odb
@@ -107,14 +106,22 @@ scan: place
 		env PLACED_IN=$(RESULTS)/3_5_place_dp.odb PLACED_OUT=$(SCAN_ODB) \
 		CHAIN_TABLE=$(REPORTS)/scan_chains.csv CHAIN_SUMMARY=$(REPORTS)/scan_chains.txt \
 		$(OPENROAD) flow/scan_chains.tcl
-	cp $(SCAN_ODB) $(PLACED_ODB)
-	@echo "placed database with scan chains: $(PLACED_ODB)"
+
+# Spare cells
+# They are added after stitching, so that no spare flop joins a chain. The
+# result is the flow's placed database and its hand-off to the clock tree.
+SPARES_ODB := $(RESULTS)/3_7_spares.odb
+spares: scan
+	$(STAGE) spares $(SPARES_ODB) "$(STAMP_DIR)/scan.sha flow/spares.tcl flow/spare_plan.tcl" \
+		env ODB_IN=$(SCAN_ODB) ODB_OUT=$(SPARES_ODB) REPORT=$(REPORTS)/spares.txt $(OPENROAD) flow/spares.tcl
+	cp $(SPARES_ODB) $(PLACED_ODB)
+	@echo "placed database with scan chains and spare cells: $(PLACED_ODB)"
 
 # Clock tree, with timing repair in its hook
 # The hook reorders the chains by leaf buffer and writes their table again.
-cts: scan
+cts: spares
 	$(STAGE) cts $(RESULTS)/4_cts.odb \
-		"$(STAMP_DIR)/scan.sha $(BACK_SETTINGS) flow/clock_prepare.tcl flow/post_cts.tcl flow/word_gates.tcl flow/chain_ends.tcl $(CHAIN_END_CONFIG) $(FLOW_SDC_FILES)" \
+		"$(STAMP_DIR)/spares.sha $(BACK_SETTINGS) flow/clock_prepare.tcl flow/post_cts.tcl flow/word_gates.tcl flow/chain_ends.tcl $(CHAIN_END_CONFIG) $(FLOW_SDC_FILES)" \
 		$(ORFS_BACK) CHAIN_TABLE=$(CURDIR)/$(REPORTS)/scan_chains.csv CHAIN_SUMMARY=$(CURDIR)/$(REPORTS)/scan_chains.txt \
 		do-4_1_cts do-4_cts
 
@@ -135,11 +142,13 @@ fill: route
 		$(ORFS_BACK) do-5_3_fillcell
 
 # Post-route ECO on the extracted layout
-# It writes the flow's routed database, 5_route.odb, in place of the copy that
-# ORFS would make, so the final report and the GDS start from the repaired
-# layout. Its report is eco.txt in the checks folder.
+# The ECO writes 5_route.odb in place of the copy that ORFS would make, and its
+# report is eco.txt in the checks folder. The fix-up and the shift-hold stage
+# follow, and the last of them writes 5_route.odb again for the final report
+# and the GDS.
 ECO_SPEF := $(RESULTS)/5_3_fillcell.spef
-ECO_FILES := flow/eco.tcl flow/extract.tcl flow/clock_leaves.tcl scripts/read_corner.tcl $(FLOW_SDC_FILES) $(FAST_MACRO_LIB)
+ECO_FILES := flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl flow/clock_leaves.tcl scripts/read_corner.tcl \
+	$(FLOW_SDC_FILES) $(FAST_MACRO_LIB)
 eco: fill $(FAST_MACRO_LIB)
 	$(STAGE) eco $(RESULTS)/5_route.odb "$(STAMP_DIR)/fill.sha $(ECO_FILES)" \
 		$(MAKE) --no-print-directory do-eco
@@ -157,31 +166,52 @@ do-eco:
 	$(ORFS_BACK) do-5_route.sdc
 
 # Post-route fix-up on the ECO's extracted layout
-# The ECO's output is kept as 5_3_eco.odb (copied on the first fix-up after an
-# ECO), and the fix-up reads that copy and writes 5_route.odb again, so a rerun
-# of the fix-up alone starts from the ECO's layout. Its report is eco_fixup.txt
-# in the checks folder.
+# The shift-hold stage writes 5_route.odb again, so the ECO's output is kept
+# as 5_3_eco.odb (copied on the first fix-up after an ECO), and a rerun of the
+# fix-up alone starts from the ECO's layout. The fix-up writes 5_4_fixup.odb,
+# and its report is eco_fixup.txt in the checks folder.
 ECO_ODB := $(RESULTS)/5_3_eco.odb
 ECO_FIXUP_SPEF := $(RESULTS)/5_3_eco.spef
-ECO_FIXUP_FILES := flow/eco_fixup.tcl flow/eco.tcl flow/extract.tcl scripts/read_corner.tcl $(FLOW_SDC_FILES) $(FAST_MACRO_LIB)
+FIXUP_ODB := $(RESULTS)/5_4_fixup.odb
+ECO_FIXUP_FILES := flow/eco_fixup.tcl flow/eco_procs.tcl flow/extract.tcl scripts/read_corner.tcl $(FLOW_SDC_FILES) $(FAST_MACRO_LIB)
 eco-fixup: eco
-	$(STAGE) eco-fixup $(RESULTS)/5_4_fixup.odb "$(STAMP_DIR)/eco.sha $(ECO_FIXUP_FILES)" \
+	$(STAGE) eco-fixup $(FIXUP_ODB) "$(STAMP_DIR)/eco.sha $(ECO_FIXUP_FILES)" \
 		$(MAKE) --no-print-directory do-eco-fixup
 
 .PHONY: do-eco-fixup
 do-eco-fixup:
 	test -f $(ECO_ODB) || cp $(RESULTS)/5_route.odb $(ECO_ODB)
-	rm -f $(RESULTS)/5_4_fixup.odb
+	rm -f $(FIXUP_ODB)
 	env FLOW_HOME=$(FLOW_HOME) ODB=$(ECO_ODB) SPEF=$(ECO_FIXUP_SPEF) \
 		$(OPENROAD) flow/extract.tcl 2>&1 | tee $(REPORTS)/eco_fixup_extract.log
 	env FLOW_HOME=$(FLOW_HOME) FAST_MACRO_LIB=$(FAST_MACRO_LIB) DONT_USE_CELLS='$(DONT_USE)' \
-		ECO_IN=$(ECO_ODB) ECO_OUT=$(RESULTS)/5_route.odb SPEF=$(ECO_FIXUP_SPEF) REPORT_DIR=$(REPORTS) \
+		ECO_IN=$(ECO_ODB) ECO_OUT=$(FIXUP_ODB) SPEF=$(ECO_FIXUP_SPEF) REPORT_DIR=$(REPORTS) \
 		ECO_LOG=$(REPORTS)/eco_fixup.log $(OPENROAD) flow/eco_fixup.tcl 2>&1 | tee $(REPORTS)/eco_fixup.log
-	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_fixup.odb
+
+# Hold of the shift mode at FF, by threshold swaps on the fixed-up layout
+# No cell moves or is added, and no net is rerouted. The result is written to
+# a file of its own and then moved over 5_route.odb, so that a failed run
+# leaves the eco stage's output in place and does not make that stage run again.
+SHIFT_HOLD_SPEF := $(RESULTS)/5_4_fixup.spef
+SHIFT_HOLD_ODB := $(RESULTS)/5_5_shift_hold.odb
+SHIFT_HOLD_FILES := flow/shift_hold.tcl flow/extract.tcl scripts/read_corner.tcl $(SDC_FILES) $(FAST_MACRO_LIB)
+shift-hold: eco-fixup
+	$(STAGE) shift-hold $(RESULTS)/5_route.odb "$(STAMP_DIR)/eco-fixup.sha $(SHIFT_HOLD_FILES)" \
+		$(MAKE) --no-print-directory do-shift-hold
+
+.PHONY: do-shift-hold
+do-shift-hold:
+	rm -f $(SHIFT_HOLD_ODB)
+	env FLOW_HOME=$(FLOW_HOME) ODB=$(FIXUP_ODB) SPEF=$(SHIFT_HOLD_SPEF) \
+		$(OPENROAD) flow/extract.tcl 2>&1 | tee $(REPORTS)/shift_hold_extract.log
+	env FLOW_HOME=$(FLOW_HOME) FAST_MACRO_LIB=$(FAST_MACRO_LIB) \
+		ECO_IN=$(FIXUP_ODB) ECO_OUT=$(SHIFT_HOLD_ODB) SPEF=$(SHIFT_HOLD_SPEF) REPORT_DIR=$(REPORTS) \
+		$(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(REPORTS)/shift_hold.log
+	mv $(SHIFT_HOLD_ODB) $(RESULTS)/5_route.odb
 
 # Final report and database
-final: eco-fixup
-	$(STAGE) final $(FINAL_ODB) "$(STAMP_DIR)/eco-fixup.sha $(BACK_SETTINGS)" \
+final: shift-hold
+	$(STAGE) final $(FINAL_ODB) "$(STAMP_DIR)/shift-hold.sha $(BACK_SETTINGS)" \
 		$(ORFS_BACK) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 # GDS
@@ -189,130 +219,13 @@ gds: final
 	$(STAGE) gds $(FINAL_GDS) "$(STAMP_DIR)/final.sha $(BACK_SETTINGS)" \
 		$(ORFS_BACK) do-gds
 
-# Release 1.2: COUNTER_CLEAR as an ECO on the release 1.1 layout
-# The frozen RTL, scripts and constraints build the base layout above. The
-# patches in eco/ are applied to a copy of the RTL and the bench in build/eco,
-# whose synthesis is the reference of the ECO's equivalence check. The ECO
-# edits the base's final database (eco/counter_clear.tcl), the release's
-# fix-up repairs what its route leaves, threshold swaps raise the shift mode's
-# hold at FF (eco/shift_hold.tcl), and the flow's final report and GDS run on
-# the result as the variant counter_clear.
-ECO_VARIANT := counter_clear
-ECO_SOURCE := build/eco
-ECO_DESIGN_JSON := $(ECO_SOURCE)/design.json
-ECO_RESULTS := $(BUILD)/results/asap7/rsp/$(ECO_VARIANT)
-ECO_REPORTS := $(BUILD)/checks/$(ECO_VARIANT)
-ECO_ORFS := $(subst FLOW_VARIANT=$(VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS_BACK))
-ECO_STAGE := STAMP_DIR=$(BUILD)/stamps/$(ECO_VARIANT) STAMP_SETTINGS="$(ECO_VARIANT) $(DONT_USE)" flow/stage.sh
-ECO_BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
-ECO_CLEAR_FILES := eco/counter_clear.tcl flow/eco.tcl scripts/read_corner.tcl $(FLOW_SDC_FILES) $(FAST_MACRO_LIB)
-
-.PHONY: eco-source eco-synth eco-reference eco-clear do-eco-clear eco-clear-fixup do-eco-clear-fixup eco-shift-hold \
-	do-eco-shift-hold eco-final eco-gds \
-	signoff-eco eco-own-checks eco-bench
-
-# Patched RTL and bench
-eco-source:
-	$(ECO_STAGE) eco-source $(ECO_DESIGN_JSON) "eco/source.sh eco/rtl.patch eco/tb.patch $(DESIGN_JSON) $(RTL_FILES) $(ECO_BENCH_FILES)" \
-		eco/source.sh $(ECO_SOURCE)
-
-# Synthesis of the patched RTL, and the reference of the ECO's equivalence
-# check: the base synthesis with the D logic of the two changed modules'
-# registers taken from it (eco/reference.py says why)
-ECO_RTL_VARIANT := counter_clear_rtl
-ECO_REFERENCE_PREFIXES := u_regs/ u_pkt_counters/
-eco-synth: eco-source
-	$(MAKE) --no-print-directory synth VARIANT=$(ECO_RTL_VARIANT) DESIGN_JSON=$(ECO_DESIGN_JSON)
-
-eco-reference: synth eco-synth
-	mkdir -p $(ECO_RESULTS)
-	$(ECO_STAGE) eco-reference $(ECO_RESULTS)/1_synth.v \
-		"$(STAMP_DIR)/synth.sha $(BUILD)/stamps/$(ECO_RTL_VARIANT)/synth.sha eco/reference.py" \
-		sh -c 'python3 eco/reference.py $(RESULTS)/1_synth.v $(BUILD)/results/asap7/rsp/$(ECO_RTL_VARIANT)/1_synth.v \
-			$(ECO_REFERENCE_PREFIXES) > $(ECO_RESULTS)/1_synth.v.tmp && mv $(ECO_RESULTS)/1_synth.v.tmp $(ECO_RESULTS)/1_synth.v'
-
-# The functional ECO on the base's final database
-eco-clear: gds
-	$(ECO_STAGE) eco-clear $(ECO_RESULTS)/5_3_clear.odb "$(STAMP_DIR)/gds.sha $(ECO_CLEAR_FILES)" \
-		$(MAKE) --no-print-directory do-eco-clear
-
-do-eco-clear:
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	rm -f $(ECO_RESULTS)/5_3_clear.odb
-	env FLOW_HOME=$(FLOW_HOME) FAST_MACRO_LIB=$(FAST_MACRO_LIB) DONT_USE_CELLS='$(DONT_USE)' \
-		ECO_IN=$(FINAL_ODB) SPEF=$(FINAL_SPEF) ECO_OUT=$(ECO_RESULTS)/5_3_clear.odb ECO_SPEF=$(ECO_RESULTS)/5_3_clear.spef \
-		REPORT_DIR=$(ECO_REPORTS) ECO_LOG=$(ECO_REPORTS)/counter_clear.log \
-		$(OPENROAD) eco/counter_clear.tcl 2>&1 | tee $(ECO_REPORTS)/counter_clear.log
-	cp $(REPORTS)/scan_chains.csv $(REPORTS)/scan_chains.txt $(ECO_REPORTS)/
-
-# The release's post-route fix-up on the ECO's extracted layout
-eco-clear-fixup: eco-clear
-	$(ECO_STAGE) eco-clear-fixup $(ECO_RESULTS)/5_4_fixup.odb "$(BUILD)/stamps/$(ECO_VARIANT)/eco-clear.sha $(ECO_FIXUP_FILES)" \
-		$(MAKE) --no-print-directory do-eco-clear-fixup
-
-do-eco-clear-fixup:
-	rm -f $(ECO_RESULTS)/5_4_fixup.odb
-	env FLOW_HOME=$(FLOW_HOME) ODB=$(ECO_RESULTS)/5_3_clear.odb SPEF=$(ECO_RESULTS)/5_3_clear.spef \
-		$(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_REPORTS)/eco_fixup_extract.log
-	env FLOW_HOME=$(FLOW_HOME) FAST_MACRO_LIB=$(FAST_MACRO_LIB) DONT_USE_CELLS='$(DONT_USE)' \
-		ECO_IN=$(ECO_RESULTS)/5_3_clear.odb ECO_OUT=$(ECO_RESULTS)/5_4_fixup.odb SPEF=$(ECO_RESULTS)/5_3_clear.spef \
-		REPORT_DIR=$(ECO_REPORTS) ECO_LOG=$(ECO_REPORTS)/eco_fixup.log \
-		$(OPENROAD) flow/eco_fixup.tcl 2>&1 | tee $(ECO_REPORTS)/eco_fixup.log
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-
-# Hold of the shift mode at FF, by threshold swaps on the fixed-up layout
-# (eco/shift_hold.tcl says why): no cell moves or is added, no net is rerouted
-ECO_SHIFT_HOLD_FILES := eco/shift_hold.tcl flow/extract.tcl scripts/read_corner.tcl $(SDC_FILES) $(FAST_MACRO_LIB)
-eco-shift-hold: eco-clear-fixup
-	$(ECO_STAGE) eco-shift-hold $(ECO_RESULTS)/5_route.odb "$(BUILD)/stamps/$(ECO_VARIANT)/eco-clear-fixup.sha $(ECO_SHIFT_HOLD_FILES)" \
-		$(MAKE) --no-print-directory do-eco-shift-hold
-
-do-eco-shift-hold:
-	rm -f $(ECO_RESULTS)/5_route.odb
-	env FLOW_HOME=$(FLOW_HOME) ODB=$(ECO_RESULTS)/5_4_fixup.odb SPEF=$(ECO_RESULTS)/5_4_fixup.spef \
-		$(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_REPORTS)/shift_hold_extract.log
-	env FLOW_HOME=$(FLOW_HOME) FAST_MACRO_LIB=$(FAST_MACRO_LIB) \
-		ECO_IN=$(ECO_RESULTS)/5_4_fixup.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb SPEF=$(ECO_RESULTS)/5_4_fixup.spef \
-		REPORT_DIR=$(ECO_REPORTS) $(OPENROAD) eco/shift_hold.tcl 2>&1 | tee $(ECO_REPORTS)/shift_hold.log
-
-# Final report and GDS of the ECO layout
-eco-final: eco-shift-hold
-	$(ECO_STAGE) eco-final $(ECO_RESULTS)/6_final.odb "$(BUILD)/stamps/$(ECO_VARIANT)/eco-shift-hold.sha $(BACK_SETTINGS)" \
-		$(MAKE) --no-print-directory do-eco-final
-
-eco-gds: eco-final
-	$(ECO_STAGE) eco-gds $(ECO_RESULTS)/6_final.gds "$(BUILD)/stamps/$(ECO_VARIANT)/eco-final.sha $(BACK_SETTINGS)" \
-		$(MAKE) --no-print-directory do-eco-gds
-
-.PHONY: do-eco-final do-eco-gds
-do-eco-final:
-	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-
-do-eco-gds:
-	$(ECO_ORFS) do-gds
-
-# Layout picture of the ECO layout, with the cells that the ECO and its
-# fix-up added drawn as black squares of 4 um
-ECO_PICTURE := $(BUILD)/rsp_final_$(ECO_VARIANT).png
-.PHONY: eco-picture
-eco-picture:
-	test -f $(ECO_RESULTS)/6_final.odb
-	ODB=$(ECO_RESULTS)/6_final.odb BOXES=$(ECO_REPORTS)/outlines_final.txt $(OPENROAD) flow/layout_boxes.tcl
-	python3 eco/mark_cells.py $(ECO_REPORTS)/outlines_final.txt $(ECO_REPORTS)/counter_clear.txt $(ECO_REPORTS)/eco_fixup.txt \
-		> $(ECO_REPORTS)/outlines_marked.txt
-	klayout -zz -r flow/layout_picture.py -rd outlines=$(ECO_REPORTS)/outlines_marked.txt -rd png=$(ECO_PICTURE)
-
-# The patched bench alone under signoff
-eco-bench: eco-source
-	signoff run signoff/rsp_eco.toml $(ECO_SIGNOFF_VARS) --only design,bench --out build/signoff-eco-bench -j $(NUM_CORES)
-
 # Placed timing at SS, one session a mode
 place-timing: $(addprefix place-timing-,$(MODES))
 	@cat $(addprefix $(REPORTS)/place_timing_,$(addsuffix .summary,$(MODES)))
 
-$(addprefix place-timing-,$(MODES)): place-timing-%: scan
+$(addprefix place-timing-,$(MODES)): place-timing-%: spares
 	$(STAGE) place-timing-$* $(REPORTS)/place_timing_$*.summary \
-		"$(STAMP_DIR)/scan.sha $(SDC_FILES) flow/place_timing.tcl scripts/read_corner.tcl" \
+		"$(STAMP_DIR)/spares.sha $(SDC_FILES) flow/place_timing.tcl scripts/read_corner.tcl" \
 		env MODE=$* ODB=$(PLACED_ODB) REPORT_DIR=$(REPORTS) $(OPENROAD) flow/place_timing.tcl
 
 # Timing at global route at SS, one session a mode
@@ -352,14 +265,14 @@ $(CI_CHECKS): ci-check-%:
 	cat $(REPORTS)/ci_check_$*.log
 
 # Floorplan and scan targets on the placed design
-floorplan-check: scan
+floorplan-check: spares
 	CHECK_STAGE=floorplan ODB=$(RESULTS)/2_floorplan.odb CONFIG=flow/config.mk \
 		$(OPENROAD) flow/floorplan_check.tcl 2>&1 | tee $(REPORTS)/floorplan_check_floorplan.log
 	CHECK_STAGE=placed ODB=$(PLACED_ODB) CONFIG=flow/config.mk \
 		$(OPENROAD) flow/floorplan_check.tcl 2>&1 | tee $(REPORTS)/floorplan_check_placed.log
 
 # Constraints and taps before routing
-early: scan
+early: spares
 	signoff run signoff/rsp.toml --early $(PLACED_ODB)
 
 # Protocol models and bench
@@ -371,20 +284,23 @@ bench:
 
 # Layout picture of the placed design
 PICTURE := $(BUILD)/rsp_placed_$(VARIANT).png
-picture: scan
+picture: spares
 	ODB=$(PLACED_ODB) BOXES=$(REPORTS)/outlines.txt $(OPENROAD) flow/layout_boxes.tcl
 	klayout -zz -r flow/layout_picture.py -rd outlines=$(REPORTS)/outlines.txt -rd png=$(PICTURE)
 
 # Layout picture of the final design
 FINAL_PICTURE := $(BUILD)/rsp_final_$(VARIANT).png
-# It reads the final database as it stands and rebuilds nothing.
+# It reads the final database as it stands and rebuilds nothing. Each spare
+# cluster is drawn as a black square of 4 um.
 picture-final:
 	test -f $(FINAL_ODB)
 	ODB=$(FINAL_ODB) BOXES=$(REPORTS)/outlines_final.txt $(OPENROAD) flow/layout_boxes.tcl
-	klayout -zz -r flow/layout_picture.py -rd outlines=$(REPORTS)/outlines_final.txt -rd png=$(FINAL_PICTURE)
+	python3 flow/mark_spares.py $(REPORTS)/outlines_final.txt > $(REPORTS)/outlines_spares.txt
+	klayout -zz -r flow/layout_picture.py -rd outlines=$(REPORTS)/outlines_spares.txt -rd png=$(FINAL_PICTURE)
 
 # Test command of the README: the bench, the flow through global placement with its
-# checks, then detailed placement, the early sign-off and the floorplan targets
+# checks, then detailed placement, scan and spares, the floorplan targets and the
+# early sign-off
 # The bench half and the layout half share nothing, so they run side by side.
 # The halves are shell jobs rather than make -j, because the flow's own stage
 # lists must run one after another.
@@ -401,8 +317,6 @@ ci-bench:
 	signoff run signoff/rsp.toml --only $(CI_BENCH_CHECKS) --out build/signoff-ci-bench -j $(NUM_CORES)
 	$(MAKE) --no-print-directory fifo-bypass
 	$(MAKE) --no-print-directory formal
-	$(MAKE) --no-print-directory eco-bench
-	$(MAKE) --no-print-directory eco-formal-counter-carry
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow
@@ -436,7 +350,7 @@ fifo-bypass:
 # counters' carry from a free start state, seen to fail with bit 23 of the
 # packet count stuck at 0, and the equivalence of the ingress shift term's
 # mutant at the decoder's outputs, seen to fail on a mutant that is not
-.PHONY: formal formal-counter-carry formal-rx-align-shift eco-formal-counter-carry
+.PHONY: formal formal-counter-carry formal-rx-align-shift
 formal: formal-counter-carry formal-rx-align-shift
 
 formal-counter-carry:
@@ -444,9 +358,6 @@ formal-counter-carry:
 
 formal-rx-align-shift:
 	tests/formal_rx_align_shift.sh rtl/rsp_rx_align.sv build/formal/rx_align_shift
-
-eco-formal-counter-carry: eco-source
-	tests/formal_counter_carry.sh $(ECO_SOURCE)/rtl/rsp_pkt_counters.sv build/formal/counter_carry_eco
 
 # Sign-off
 # The command judges the final layout, and the project's own checks cover the
@@ -456,34 +367,19 @@ CORNER_NAMES := ss tt ff
 CLOCK_TREE_CHECKS := $(foreach mode,$(MODES),$(addprefix clock-tree-$(mode)-,$(CORNER_NAMES)))
 OPENROAD_ONE := openroad -no_splash -threads 1 -exit
 
-.PHONY: signoff own-checks floorplan-start floorplan-final clock-tree cell-count slvt-share occ-pulses-rtl $(CLOCK_TREE_CHECKS)
+.PHONY: signoff own-checks floorplan-start floorplan-final clock-tree cell-count slvt-share occ-pulses-rtl spare-check spare-check-bad \
+	$(CLOCK_TREE_CHECKS)
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
-# The base layout is judged first, then the ECO layout of release 1.2 under its
-# own configuration, each with the project's own checks.
 SIGNOFF_ARGS ?=
-ECO_SIGNOFF_VARS := -D variant=$(ECO_VARIANT) -D design=$(ECO_DESIGN_JSON)
 signoff: gds
 	status=0; \
 	signoff run signoff/rsp.toml -D variant=$(VARIANT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
-# Sign-off and own checks of the ECO layout
-signoff-eco: eco-gds eco-reference
-	status=0; \
-	signoff run signoff/rsp_eco.toml $(ECO_SIGNOFF_VARS) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
-	exit $$status
-
-# The base's starting utilization and the RTL-level OCC and FIFO tests stand
-# for the ECO, which changes neither the floorplan nor those modules.
-eco-own-checks:
-	$(MAKE) --no-print-directory -k VARIANT=$(ECO_VARIANT) CHECK_NETLIST=final \
-		cell-count floorplan-final clock-tree slvt-share occ-pulses scan-flush reset-xcheck eco-formal-counter-carry
-
-own-checks: cell-count floorplan-start floorplan-final clock-tree slvt-share occ-pulses-rtl occ-pulses scan-flush reset-xcheck fifo-bypass formal
+own-checks: cell-count floorplan-start floorplan-final clock-tree slvt-share spare-check spare-check-bad occ-pulses-rtl occ-pulses \
+	scan-flush reset-xcheck fifo-bypass formal
 
 # Cell count against the planned size (reported only), and the SLVT share
 cell-count:
@@ -491,6 +387,15 @@ cell-count:
 
 slvt-share:
 	CHECK=slvt ODB=$(FINAL_ODB) REPORT=$(REPORTS)/slvt_share.txt $(OPENROAD_ONE) scripts/cell_mix.tcl
+
+# Spare cells of the final layout
+spare-check:
+	CHECK_STAGE=final ODB=$(FINAL_ODB) REPORT=$(REPORTS)/spare_check.txt $(OPENROAD_ONE) scripts/check_spares.tcl
+
+# The spare check on broken copies of the final layout: a cluster removed, an
+# input left floating, an output driving a load, each of which must fail
+spare-check-bad:
+	tests/spare_check_bad.sh $(FINAL_ODB) final
 
 # Starting utilization, outline, pins and macros of the floorplan
 floorplan-start:
@@ -523,13 +428,13 @@ occ-pulses-rtl:
 # OpenROAD session of their own. ASAP7's extraction rules hold one RC corner,
 # so the flow's SPEF of the final database serves every corner.
 HANDOFF ?= build/handoff
-HANDOFF_SOURCE ?= $(ECO_RESULTS)
+HANDOFF_SOURCE ?= $(RESULTS)
 HANDOFF_LOGS ?= $(HANDOFF)-logs
 HANDOFF_CORNERS := SS TT FF
 
 .PHONY: handoff do-handoff handoff-readback
 
-handoff: eco-gds
+handoff: gds
 	$(MAKE) --no-print-directory do-handoff
 
 do-handoff:

@@ -344,3 +344,134 @@ seen at the ports, since no bound on the latency from an ingress packet to the c
 upper bound on the packet counters in traffic assumes that a packet is counted within 24 ``pkt_clk`` cycles. A
 missing packet-side clear after a held packet reset is not seen, since the reset has already cleared the counters.
 The run ``+test=reset_both`` has no clear.
+
+Release 1.3 closes those gaps in the bench. In ``+test=registers`` each core counter is read in a stream of one
+request a cycle and cleared in the next cycle, and the events counted between the read and the clear may not exceed
+the cycles from the read's request to the clear's second cycle, so a core clear that lands one cycle after
+``reg_ack`` fails. The packet counts taken as cleared in traffic are those read just before the clear, not the
+bench's count 24 cycles earlier. ``+test=reset_pkt`` clears after a held packet reset once the packets queued during
+it have been counted, and ``+test=reset_both`` sweeps both resets over a clear and clears again after traffic. Each
+new check was seen to fail on a copy of the RTL that the release 1.2 bench passes. A clear issued during a packet
+reset is still not seen to clear, because the interface gives no order between the ingress opening and the repeated
+handshake. C3 is not covered by the bench as the table says: a copy whose packet clear ignores
+``pkt_crossing_reset`` passes every run at equal clock periods. ``make formal-counter-carry`` covers it instead, and
+fails on that copy. The lower bounds of the packet counts in traffic still allow 24 ``pkt_clk`` cycles for a packet
+to be counted, which the interface does not state, so a slower but legal design would fail them.
+
+Release 1.3 plan
+----------------
+
+Release 1.3 is the next base: the counter clear folded into the RTL, and spare cells for metal-only ECOs after the
+masks are made (specification, Counter clear and Spare cells). The plan was read by a reviewer before it was
+adopted, and the findings S1 to S5 were fixed in it. A second reviewer then read the spare-cell plan and the folded
+RTL's plan with the requirements and the specification, before the spare-cell stage was written, and worked the
+cases of the R13 findings through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A spare flop with its clock pin tied is an unclocked register, which ``constrained`` reports in every mode and
+       corner, and a ``dont_touch`` spare flop stops the tree builder.
+     - critical
+     - Spare flops are not ``dont_touch``, and their clock pins go on their domain's root net before the clock tree,
+       so that they are balanced sinks counted in skew and insertion. D, scan input and scan enable are tied, and no
+       chain reaches them. Only gates and tie cells are ``dont_touch``.
+     - ``constrained`` in the early run of the trial and in the release run; ``make spare-check`` (each flop's
+       clock traced to its domain's root); ``make clock-tree``
+   * - S2
+     - The base fix-up repairs hold to 4 ps (release 1.1: +2.9 ps at FF), and +10.1 ps at FF in func and capture
+       came only from the release 1.2 ECO's own hold repair, which leaves with the ECO, so both modes would fall back
+       below the +6 ps that the integration notes allow for a flat top.
+     - major
+     - The hold repair to 10 ps with a 60 ps setup guard moves into the base's post-route repair
+       (``flow/eco_procs.tcl``), and the shift mode's threshold swaps follow it as a base stage
+       (``make shift-hold``).
+     - hold at FF in each mode in the release run (``timing``, and the post-route reports)
+   * - S3
+     - The release 1.2 synthesis of the patched RTL had 86,537 cells, 494 more than release 1.1, worth up to
+       0.18 points of starting utilization, against a floorplan check that fails above 53.0% and a start of 52.9%.
+     - major
+     - The clear is a term of each counter's existing synchronous reset. Synthesis and the floorplan check run on
+       the folded RTL before the spare-cell work, and added cells would be recovered above 53.0%.
+     - ``make floorplan-start`` on the first synthesis of the folded RTL: 85,944 cells, 11,501 um2, 52.9%
+   * - S4
+     - The plan allowed ``tool:`` rows and targets missed after three attempts, but asked for SIGNOFF PASS, which
+       any pending row turns into SIGNOFF OPEN.
+     - minor
+     - Done is SIGNOFF PASS, or SIGNOFF OPEN with only those rows, in which case the README says that release 1.3 is
+       not signed off and release 1.2 stays the signed-off release.
+     - the release run's verdict; README
+   * - S5
+     - Spares sized for a typical net cannot repeat the clear's change, which moved counter reset pins on nets of
+       28 to 70 loads to a new tree buffer, and a metal-only change cannot add such a buffer.
+     - minor
+     - The register block's and the counters' clusters carry two BUFx5 each, the size of the clear's tree buffers.
+     - the specification's cell mix; ``make spare-check`` (count of each kind in each cluster)
+   * - R13-1
+     - k-means over all 813 register-block flops put two of its four clusters on the 304 setting flops in the south
+       band, 42 and 49 um from the clear's nearest cell. The clear's address decode then reached one register cluster,
+       and five of its 34 cells (two AND5, an AND4, a NOR3 and the OR5) had no spare of their kind within 20 um.
+     - major
+     - The register block's clusters follow its control registers and core counters, not its setting arrays, and
+       the register clusters carry AND5 and OR5 gates.
+     - the stage report of the trial and the release run (cluster sites and the registers that place them);
+       ``make spare-check`` (mix of each register cluster)
+   * - R13-2
+     - 685 of the context pipeline's 1,743 registers and 312 of the atomic unit's 421 sit in the macro channels,
+       where no cluster stood; the worst lay 50 um from a cluster, about 78 ps of wire on an x1 gate at SS inside the
+       forwarding loop.
+     - major
+     - A channel that the north pins do not cross takes a cluster where it holds logic (the channel of bank 3). The
+       three channels under the north pins stay free, as the plan requires, so a fix there pays a longer wire; the
+       specification states the distances and the README lists it.
+     - the stage report (distance of every standard cell below the macro row and in the channels to its nearest
+       cluster); README open items
+   * - R13-3
+     - The flop rule counted gated FIFO words as a domain's flops and asked for only 8 within 15 um. The dispatcher's
+       core flop, with 2 flops of the root net near it, reached 62.4 ps of clock pin slew at TT against the 60 ps
+       limit, and one context-pipeline pkt flop became ``pkt_clk``'s latest sink (insertion 297.0 to 304.0 ps, skew
+       37.2 to 43.8 ps, at CTS).
+     - major
+     - Only flops on the domain's root net count, and a cluster gets a domain's flop only where 20 of them, one tree
+       leaf, lie within 15 um.
+     - ``make clock-tree`` (skew, insertion and clock pin slew in every mode and corner) in the release run; the
+       trial's clock tree figures
+   * - R13-4
+     - The derivation misread the clear: it added seven tree buffers (five BUFx5, a BUFx6f and a BUFx2 on 28 to 75
+       loads), not four, and its release's 12 hold buffers came from raising the hold margin over the whole block;
+       none of them is in the register block or the counters. Six BUFx5 within 20 um of the counter branches left no
+       margin.
+     - minor
+     - The figures are corrected, and each register cluster carries three BUFx5.
+     - the specification's derivation; ``make spare-check`` (mix)
+   * - R13-5
+     - The 20 um reach has no timing basis: the register port's worst path keeps 21 ps of setup slack, and a spare
+       20 um from a change's ideal place adds up to 40 um of wire, about 27 ps on an AND2 at SS.
+     - minor
+     - No change to the plan. The specification states the delay and that a change on the register port's paths must
+       take the register block's clusters.
+     - the specification (Spare cells)
+   * - R13-6
+     - ``make spare-check`` holds every spare to tied inputs and open outputs, so the next ECO's layout would fail it
+       for every spare that the ECO uses.
+     - minor
+     - ``SPARES_USED`` names the used spares (the list that the ECO's ``[frozen]`` table gives under ``except``), which
+       the check then holds only to their kind and place.
+     - ``tests/spare_check_bad.sh``: a copy with one spare driving another fails the check, and passes with both
+       named in ``SPARES_USED``
+   * - R13-7
+     - The fold is sound (``rtl/`` equals the release 1.2 patch, and the floorplan starts at 52.9%), but three texts
+       were false: the specification still called the clear an ECO with the release 1.1 trees, the RTL justified the
+       clear's form by register names in the layout, and the counter proof assumed the select is never 7, so it never
+       covered a clear.
+     - minor
+     - The texts are rewritten, and the proof covers the clear: each counter is 0 after a clear cycle, and holds or
+       steps by its event otherwise.
+     - ``make formal-counter-carry``, seen to fail on a copy whose clear leaves the beat count

@@ -214,7 +214,7 @@ shadow posted-write register in C6. Reads return the forwarded value.
 Counter clear
 ~~~~~~~~~~~~~
 
-COUNTER_CLEAR (release 1.2) is built as an ECO on the release 1.1 layout, so it adds gates and no flop, and uses the
+COUNTER_CLEAR clears the six core counters and the six packet counters. It adds no flop and uses the
 counter handshake that already crosses to the packet domain. The counter select has eight codes, of which reads use
 0 to 5, and code 7 asks the packet domain to clear its counters.
 
@@ -232,11 +232,9 @@ pkt           in the cycle in which the synchronized request is first seen with 
 core, COUNTER the synchronized acknowledge completes the access with ``reg_rdata`` 0 and raises ``reg_ack``
 ============= ========================================================================================================
 
-The clear takes the counters' synchronous reset term (``reset | clear``), so the layout changes only the reset nets of
-the counters, not their 384 data inputs. The RTL writes that term active low, as the reset itself, and loads code 7
-into the select as the word bits ORed with the write flag rather than as a constant. Synthesis then gives those
-registers the same register types as in release 1.1, and so the same names, by which the equivalence check pairs
-them with the layout's registers. The select is a qualified crossing as before: it is loaded in the core
+The clear is a term of the counters' synchronous reset (``reset | clear``), so synthesis joins it to each
+counter's reset once, ahead of the reset's buffer tree, and adds no gate per counter bit. Code 7 enters the select
+through the read's load path, as the word bits ORed with the write flag. The select is a qualified crossing: it is loaded in the core
 domain one cycle before the request rises and stays steady until the acknowledge has been seen, and the packet
 domain reads it only under the synchronized request. Its new path into the packet counters' reset term is bounded by
 the same maximum delay as its path into the value register.
@@ -245,8 +243,7 @@ The packet clear also needs ``pkt_crossing_reset`` low. A core reset drops the a
 the request can still be high in the synchronizer, and without the term the counters would be cleared again after
 the access had been acknowledged.
 
-No flop is added, so the scan chains, the clock trees and the scan flush are those of release 1.1. In shift mode the
-new gates sit between scan flops and are not seen. In capture mode the clear is ordinary logic between scan flops of
+No flop is added for the clear. In shift mode its gates sit between scan flops and are not seen. In capture mode the clear is ordinary logic between scan flops of
 one domain, or a crossing that is not pulsed in the same pattern, as every other crossing. Resets follow the counter
 handshake: a core reset ends the clear, and a packet reset holds both sides of the handshake, after which the core
 raises the request again and the clear is repeated (interface, Where requests meet).
@@ -525,6 +522,106 @@ The power grid has M1 and M2 rails, M5 straps (0.12 um every 5.4 um) that cross 
 stripes, M6 straps (0.288 um every 5.4 um) and M7 straps (0.544 um every 10.8 um), which are the block's supply pins.
 The M6 to M7 vias use a cut pitch of 0.078 um. Nothing is placed or routed above M7.
 
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare gates and flops, so that a functional fix after the masks are made can be made in metal and
+via layers alone. Such an ECO reconnects spare inputs from their tie net to the fix's nets and spare outputs to
+its loads, and leaves every cell where it stands. Sign-off then judges it with a ``[frozen]`` table that keeps
+``base_layers`` and names the spares that it used under ``except``. Every spare cell and tie cell has a name that
+begins with ``spare_``, then its cluster and its kind (``spare_regs0_NAND2x1_2``, ``spare_fill3_flop_pkt``,
+``spare_ack0_tie_1``).
+
+The count follows from the one functional change made to this block so far, the counter clear of release 1.2. It
+needed 34 cells: an address decode of AND4, AND5, NOR3 and OR5 gates, 2-input AND, OR, NAND and NOR gates, AO21
+gates, an inverter, and seven reset-tree buffers (five BUFx5, a BUFx6f and a BUFx2) on branches of 28 to 75 loads,
+all within about 35 um of the register block and the packet counters. Its release also added 12 hold buffers, but
+those came from raising the hold margin over the whole block, not from the clear, and none of them is in the
+register block or the counters. One change of that kind must be possible within a short wire of where it lands, so
+the register block's control and counters and the packet counters get six register clusters, with 18 tree-size
+buffers between them, and the rest of the rows get logic clusters at about 20 um from most cells. The mix follows
+the kinds that the netlist uses most, at a size that drives a typical net of its region:
+
+======================== ======= ============ ============================================================
+Cell                     Logic   Register     Use
+                         cluster cluster
+======================== ======= ============ ============================================================
+NAND2x1 (RVT)            3       3            general logic
+NOR2x1 (RVT)             2       2            general logic
+INVx1 (RVT)              3       3            inversion, the select of a multiplexer
+AOI21x1, OAI21x1 (RVT)   2 + 2   2 + 2        and-or logic
+AO21x1, AND2x2, OR2x2    1 each  1 each       the clear's kinds
+XNOR2x2 (RVT)            1       1            compares and parity
+AO22x1 (RVT)             1       1            a multiplexer with an inverter (the library has no MUX cell)
+BUFx2 (LVT)              3       3            hold and repair buffers of the change itself
+BUFx5 (LVT)              0       3            reset and enable tree branches of 28 to 75 loads
+AND4x1, AND5x1, NOR3x1,  0       1 each       wide decodes
+OR5x1 (RVT)
+SDFHx1 (LVT)             0 to 2  0 to 2       a flop of each domain whose tree reaches the cluster
+TIELOx1                  3       3            ties of every spare input, at most 30 inputs a tie
+======================== ======= ============ ============================================================
+
+A logic cluster holds 20 gates and a register cluster 27, with up to two flops and three tie cells. The clusters
+are placed from the data flow first. The registers of each unit below are divided into groups by k-means on their
+places, and a cluster is placed at the centre of each group:
+
+=============================================== ======== ========= ===============================================
+Registers                                       Kind     Clusters  Reason
+=============================================== ======== ========= ===============================================
+register block control and core counters        register 4         register decode, core counters, counter
+(``u_regs``: state, access, ``reg_*``, counters,                    handshake; the setting arrays are left out
+operation)
+packet counters (``u_pkt_counters``)            register 2         the counters and their reset tree
+ingress decoder (``u_rx_decode``)               logic    1         request classification
+ingress alignment (``u_rx_align``)              logic    1         header alignment control
+context pipeline (``u_ctx_pipe``)               logic    2         forwarding and PSN checks
+atomic unit (``u_ctx_pipe/u_atomic``)           logic    1         fetch-add and compare-swap control
+dispatcher (``u_egress/u_dispatch``)            logic    1         descriptor dispatch
+read engines (``u_egress/g_engine*``)           logic    1         segmentation
+ACK generator (``u_egress/u_ack_gen``)          logic    1         coalescing and NAK
+egress arbiter (``u_egress/u_tx_arb``)          logic    1         packet arbitration
+packet builder (``u_egress/u_tx_build``)        logic    2         header and ICRC control
+=============================================== ======== ========= ===============================================
+
+A channel of the macro row that the north pins do not cross, and that holds at least 100 cells, gets a logic
+cluster at its cells' centre: the channel of bank 3, between x 246 and 269 um. Fifteen logic clusters then fill the
+south and north bands (below and above the middle of the free rows, y = 46 um). Each goes to the point of a grid of
+28 by 19 um that lies farthest from every cluster placed so far, among the points with at least 100 cells within
+16 um, so the count is the same on any placement. No two clusters are placed within 12 um of each other.
+
+No cluster's cells lie within 5 um of a macro, where the macros' pins meet the logic, in the channels under the
+north pins (x 75 to 208 um), which carry those pins' wires, within 8 um of the south edge, where the port buffers sit
+under the pin row, or in the descriptor FIFO's region, whose gated words must stay together. A site that falls in
+one of those areas moves to the nearest free point. ``flow/spare_plan.tcl`` holds the mix, the units and these
+distances, and the stage fails if a cluster ends in a kept area after legalization.
+
+On the trial placement of the folded RTL the plan gives 33 clusters (17 from the data flow, one in a channel and 15
+that fill; 15 in the south band and 18 in the north), 845 cells and 85 um2, or 1.0% of the design's cells and 0.23
+points of utilization. 95% of the standard cells below the macro row lie within 21 um of a cluster, and all of them
+within 39 um (the farthest sit in the descriptor FIFO's region). The 10,400 cells in the macro row's channels,
+mostly the context pipeline's and the atomic unit's, lie within 66 um, 95% of them within 48 um, because the
+channels under the north pins take no cluster. A fix there pays a longer wire. A spare 20 um from a change's
+ideal place adds up to 40 um of M2 and M3 wire, about 27 ps on a 2-input gate at SS, so a change on the register
+port's paths, which keep about 20 ps of setup slack, must take the spares of the register block's clusters.
+
+A cluster's cells are placed in two rows from its site and legalized with the design. The gates and tie cells are
+``dont_touch``, so that no repair resizes, buffers or removes them, and their outputs are left open. The spare flops
+are not ``dont_touch``, because the tree builder stops on such a flop. A cluster gets a flop of a domain only where
+at least 20 flops on that domain's root net, one tree leaf's worth, lie within 15 um of its site, so that no spare
+flop stretches a tree or hangs on a gated FIFO word's branch. The flop's clock pin is connected to the domain's root
+net before the clock tree is built, so that it is an ordinary, balanced sink of that tree and counts in the skew and
+insertion figures. Its D, scan input and scan enable are tied low, and it is on no chain. A fix that uses it as a new
+flop connects D and its output, and the flop stays off the scan patterns unless the fix also re-stitches a chain in
+metal, which the ECO's own test must then cover.
+
+The stage runs after the scan chains are stitched and before the clock tree (``make spares``, ``flow/spares.tcl``),
+finds the units' registers, the domains' root nets, the channels and the north pins by query, writes the clusters'
+places to its report, and fails if the plan's cluster count is not met. ``make spare-check`` holds the final layout
+to the plan: the count of each kind in each cluster, every cluster present, legal, together and out of the kept
+areas, every input tied to the cluster's tie cells, every output open, each flop's clock traced through the tree to
+its domain's root, and no spare on a chain. For a later ECO, ``SPARES_USED`` names the spares that it used, which the
+check then holds only to their kind and place.
+
 Test
 ----
 
@@ -619,7 +716,7 @@ pulse count, the four-state reset run and the scan flush pass on it, and the ben
 99.1% of its branches. A later RTL change needs a reason from a report, a review finding or a failing test, written
 in its commit message.
 
-The RTL has changed four times since the freeze, each for a reason from a report or a review:
+The RTL has changed five times since the freeze, each for a reason from a report or a review:
 
 * The descriptor FIFO has 16 entries with its storage array off the chains (review finding S5 and the review of
   that change), because the acknowledged message stream reached only 727 requests per 1,000 cycles.
@@ -631,3 +728,6 @@ The RTL has changed four times since the freeze, each for a reason from a report
 * Every storage word of both crossing FIFOs is clocked through its own gate, and its flops have no hold
   multiplexer, because the floorplan check reported a starting utilization of 55.0% against 53% and the area table
   by module showed the descriptor FIFO at 1,824 um2 (review of the area recovery, findings A1 to A6).
+* The counter clear (COUNTER_CLEAR), which release 1.2 added as an ECO on the release 1.1 layout, is part of the RTL
+  from release 1.3. A block that goes into a further tape-out carries its ECOs in its RTL, so release 1.2's ECO is
+  folded in as the next base. The behaviour in the interface document is unchanged.

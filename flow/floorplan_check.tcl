@@ -222,13 +222,18 @@ proc next_scan_flop {net} {
 }
 
 # Scan flops
+# Spare flops (spare_*) are tied off and kept out of the chains, so they are
+# counted apart.
 set scan 0
+set spares 0
 set plain {}
 set stitched 0
 set looped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] && [string match spare_* [$inst getName]]} {
+    incr spares
+  } elseif {[string match SDFH* $master]} {
     incr scan
     set source [source_of [[$inst findITerm SI] getNet]]
     if {$source ne "port" && $source ne "NULL" && [[$source getInst] getId] == [$inst getId]} {
@@ -242,6 +247,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "scan: $scan scan flops, [llength $plain] plain flops outside the OCCs and the descriptor FIFO's storage"
+puts "spares: $spares spare flops off the chains"
 if {$scan == 0} {
   fail "no scan flops"
 }
@@ -263,6 +269,7 @@ if {$stitched == 0} {
     }
   }
   set chains 0
+  set chained 0
   foreach bterm [$block getBTerms] {
     if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
     set net [$bterm getNet]
@@ -274,6 +281,7 @@ if {$stitched == 0} {
       set net [[$flop findITerm QN] getNet]
     }
     incr chains
+    incr chained $length
     puts "chain $chain: $length flops, [dict keys $clocks]"
     if {$length > $max_chain} {
       fail "chain $chain holds $length flops, over $max_chain"
@@ -284,6 +292,9 @@ if {$stitched == 0} {
   }
   if {$chains != $max_chains} {
     fail "found $chains chains, not $max_chains"
+  }
+  if {$chained != $scan} {
+    fail "the chains hold $chained of $scan scan flops"
   }
 }
 

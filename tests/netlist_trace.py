@@ -296,6 +296,9 @@ def command_chains(netlist, arguments):
     """Trace every chain from scan_in to scan_out through buffers and inverters."""
     memo = {}
     scan_flops = sorted(name for name, (cell, _) in netlist.instances.items() if is_scan_flop(cell))
+    # Spare flops are tied off and belong to no chain
+    spare_flops = [name for name in scan_flops if name.startswith("spare_")]
+    scan_flops = [name for name in scan_flops if not name.startswith("spare_")]
     if not scan_flops:
         fail("no scan flops in the netlist")
     plain = [name for name, (cell, _) in netlist.instances.items()
@@ -304,7 +307,7 @@ def command_chains(netlist, arguments):
     if plain:
         fail(f"{len(plain)} flops outside the OCCs and the descriptor FIFO's storage are not scan flops, "
              f"e.g. {plain[0]}")
-    progress(f"{len(scan_flops)} scan flops")
+    progress(f"{len(scan_flops)} scan flops, {len(spare_flops)} spare flops off the chains")
 
     def next_stage(net):
         """Follow a net through buffers and inverters to SI pins and scan_out ports."""
@@ -378,6 +381,9 @@ def command_chains(netlist, arguments):
     off_chain = [name for name in scan_flops if name not in on_chain]
     if off_chain:
         errors.append(f"{len(off_chain)} scan flops are on no chain, e.g. {off_chain[0]}")
+    for name in spare_flops:
+        if name in on_chain:
+            errors.append(f"spare flop {name} is on chain {on_chain[name]}")
     lengths = [chain[0] for chain in chains if chain]
     if lengths and max(lengths) > arguments.max_length:
         errors.append(f"longest chain has {max(lengths)} flops, above {arguments.max_length}")
