@@ -6,27 +6,32 @@ copies, one beside each port's parser and deparser slices. What the partition do
 Hartland-RSP interface. These notes give what you need to place, power, clock, time and test it from its hand-off
 views.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 adds the register COUNTER_CLEAR at 0x2F0, which clears the twelve counters (interface, Registers). It is
-an ECO on the release 1.1 layout: the pins, their order, the outline, the macros, the power grid and the clock trees
-are unchanged, and the ECO's sign-off configuration checks the placement, pins, pin order, outline and clock trees
-against the release 1.1 database. The views of release 1.2 come from the ECO layout (``make handoff``). Their timing
-differs from release 1.1 only on the paths through the new gates, the 12 hold buffers that the ECO adds and the six
-input buffers whose threshold it raises: in the release 1.2 run, setup at SS stayed +10.8 ps and hold at FF rose from
-+2.9 ps to +10.1 ps in func and capture and +6.7 ps in shift, by sign-off. The read-back figures under Reading the
-views are release 1.2's.
+Release 1.3 is the next base of the partition. The counter clear of release 1.2 (COUNTER_CLEAR at 0x2F0, interface,
+Registers) is part of the RTL, and the layout was built again from it with spare cells for a metal-only fix
+(specification, Spare cells). For the chip's top:
+
+* The pins, their order, the outline, the macros and the power grid are those of release 1.2, and no port or
+  register of the interface changed. The pin table is generated from the same port list and die, and ``make
+  do-handoff`` compares it with ``doc/pin_order.csv``.
+* The netlist ``rsp.v`` holds 33 clusters of spare cells, named ``spare_*``: gates and flops with every input on a
+  tie cell of their cluster and every output open. The spare flops are sinks of their domain's clock tree and sit on
+  no scan chain. The LEF abstract is unchanged in form; the spares lie under its obstructions.
+* Every cell was placed and routed again, so the timing views are renewed: @HANDOFF_TIMING@
+* Hold at FF is at least +6 ps in every mode from the base flow itself, as in release 1.2.
+
 Software that reads the packet counters or writes COUNTER_CLEAR keeps the order of accesses given in the interface
 around a packet reset.
 
 Views
 -----
 
-``make handoff`` builds the ECO layout of the current release and writes the views into ``build/handoff/``. ``make
-do-handoff`` writes them from any routed database: it reads ``6_final.odb``, ``6_final.gds`` and ``6_final.spef`` from
-``HANDOFF_SOURCE`` (by default the ECO layout's results folder, ``build/flow/results/asap7/rsp/counter_clear``) and
-writes into ``HANDOFF``. Corner names are SS, TT and FF in every file name.
+``make handoff`` builds the final layout of the current release and writes the views into ``build/handoff/``.
+``make do-handoff`` writes them from any routed database: it reads ``6_final.odb``, ``6_final.gds`` and
+``6_final.spef`` from ``HANDOFF_SOURCE`` (by default the flow's results folder, ``build/flow/results/asap7/rsp/base``)
+and writes into ``HANDOFF``. Corner names are SS, TT and FF in every file name.
 
 ============================ ============================================= ======================================
 View                         Contents                                      Left out
