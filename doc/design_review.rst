@@ -400,7 +400,9 @@ cases of the R13 findings through it.
      - major
      - The clear is a term of each counter's existing synchronous reset. Synthesis and the floorplan check run on
        the folded RTL before the spare-cell work, and added cells would be recovered above 53.0%.
-     - ``make floorplan-start`` on the first synthesis of the folded RTL: 85,944 cells, 11,501 um2, 52.9%
+     - ``make floorplan-start`` on the first synthesis of the folded RTL: 85,944 cells, 11,501 um2, 52.9%. The
+       86,537 cells were the count of release 1.2's spliced equivalence reference, not of a synthesis of the patched
+       RTL, which also gave 85,944.
    * - S4
      - The plan allowed ``tool:`` rows and targets missed after three attempts, but asked for SIGNOFF PASS, which
        any pending row turns into SIGNOFF OPEN.

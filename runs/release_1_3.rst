@@ -16,8 +16,10 @@ The synthesis of the folded RTL (variant ``fold`` in the working build) gave 85,
     floorplan_check: floorplan passed
 
 The clear is a term of the counters' synchronous reset, so no cell had to be recovered. The release 1.2 run's own
-synthesis of the patched RTL (``counter_clear_rtl``) had given the same 85,944 cells; the 86,537 cells that the
-release 1.2 README gives for the patched RTL came from an earlier synthesis of it.
+synthesis of the patched RTL (``counter_clear_rtl``) had given the same 85,944 cells. The 86,537 cells that the
+release 1.2 README and the plan give for the patched RTL are sign-off's ``synth_cells`` of the release 1.2 ECO, which
+counted its spliced equivalence reference (the base synthesis with the changed registers' logic added), not a
+synthesis of the patched RTL.
 
 Spare-cell trial
 ----------------
