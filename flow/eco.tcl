@@ -4,11 +4,39 @@ source flow/eco_procs.tcl
 set report_dir $::env(REPORT_DIR)
 set report [open $report_dir/eco.txt w]
 
-# Read both corners, the filled layout and its extraction
+# Read both corners, the filled layout and the flow constraints
 read_eco_corners
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 read_flow_constraints
+
+# Read the clock leaves over the slew target at TT (flow/clock_leaves.tcl)
+set clock_leaves {}
+set fp [open $::env(CLOCK_LEAVES) r]
+foreach line [split [read $fp] \n] {
+  if {[string trim $line] eq ""} continue
+  if {![regexp {^(\S+) (\S+) ([0-9.]+)$} $line -> name master slew]} {
+    error "eco: unreadable line in $::env(CLOCK_LEAVES): $line"
+  }
+  lappend clock_leaves [list $name $master $slew]
+}
+close $fp
+
+# Take out the fillers and record the netlist
+# Both come before any estimate, because the estimator refuses a change of the
+# supply nets or of a cell's master made behind its back (EST-0104).
+remove_fillers
+lassign [record_netlist] masters nets_of
+
+# Swap the listed leaf buffers for the strongest clock buffer
+# The swap is made before the estimate for the same reason: made after it, it
+# stopped repair_design with EST-0104 in the first release 1.3 run. The
+# swapped leaves count as resized, so their nets are routed again.
+foreach leaf $clock_leaves {
+  [$block findInst [lindex $leaf 0]] swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+}
+
+# Annotate the extraction
 annotate_extraction $::env(SPEF)
 
 # Margins of the repairs
@@ -33,20 +61,11 @@ set hold_setup_margin 60.0
 
 note "ECO of $::env(ECO_IN)"
 note "flow constraints, extracted parasitics, setup at SS, hold at FF; repairs to slew and capacitance margins of $slew_margin% and $cap_margin% and a hold margin of $hold_margin ps"
-set violated [report_state before]
-
-# Read the clock leaves over the slew target at TT (flow/clock_leaves.tcl)
-set clock_leaves {}
-set fp [open $::env(CLOCK_LEAVES) r]
-foreach line [split [read $fp] \n] {
-  if {[string trim $line] eq ""} continue
-  if {![regexp {^(\S+) (\S+) ([0-9.]+)$} $line -> name master slew]} {
-    error "eco: unreadable line in $::env(CLOCK_LEAVES): $line"
-  }
-  lappend clock_leaves $name
-  note "clock leaf $name ($master) reaches $slew ps at TT"
+foreach leaf $clock_leaves {
+  lassign $leaf name master slew
+  note "clock leaf $name ($master) reaches $slew ps at TT, swapped for BUFx16f_ASAP7_75t_SL before the timing below"
 }
-close $fp
+set violated [report_state before]
 if {[llength $clock_leaves]} {
   set violated 1
 }
@@ -60,15 +79,8 @@ if {!$violated} {
   keep_database "no violations, database copied unchanged"
 }
 
-# Take out the fillers so that new and resized cells find room
-remove_fillers
-lassign [record_netlist] masters nets_of
-
-# Swap the listed leaf buffers for the strongest clock buffer, then repair
+# Repair
 global_route -start_incremental
-foreach name $clock_leaves {
-  [$block findInst $name] swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
-}
 repair_to_margins $slew_margin $cap_margin $hold_margin $hold_setup_margin
 
 # List what the repairs changed
