@@ -19,12 +19,16 @@ annotate_extraction $::env(SPEF)
 
 # Margins
 # The ECO routes every data net again, which moves slew and hold once more.
-# This pass changes few nets and routes them alone, so its margins are
-# smaller than the ECO's. Hold repair keeps 60 ps of estimated setup slack,
-# as in the ECO.
+# This pass changes few nets and routes them alone, so its slew and
+# capacitance margins are smaller than the ECO's. Hold is repaired to 8 ps,
+# the block's 6 ps for a flat top and 2 ps for this pass's own route: in the
+# first release 1.3 run the ECO's full route left an SRAM write-data pin at
+# -9.0 ps after its repair to 10 ps, and a repair to 4 ps here would have left
+# func and capture below 6 ps. Hold repair keeps 60 ps of estimated setup
+# slack, as in the ECO.
 set slew_margin 5
 set cap_margin 5
-set hold_margin 4.0
+set hold_margin 8.0
 set hold_setup_margin 60.0
 
 note "fix-up of $::env(ECO_IN)"
