@@ -19,7 +19,10 @@ Registers) is part of the RTL, and the layout was built again from it with spare
 * The netlist ``rsp.v`` holds 33 clusters of spare cells, named ``spare_*``: gates and flops with every input on a
   tie cell of their cluster and every output open. The spare flops are sinks of their domain's clock tree and sit on
   no scan chain. The LEF abstract is unchanged in form; the spares lie under its obstructions.
-* Every cell was placed and routed again, so the timing views are renewed: @HANDOFF_TIMING@
+* Every cell was placed and routed again, so the timing views are renewed. In the release 1.3 candidate, setup at
+  SS is +32.7 ps and hold at FF +8.1 ps in every mode, by sign-off, against +10.8 ps and +10.1 / +6.7 ps in
+  release 1.2. The candidate's ``core_clk`` tree misses the skew and insertion limits (101.6 and 355.1 ps at SS),
+  so its clock pin latencies differ from release 1.2's, and the candidate is not signed off (README).
 * Hold at FF is at least +6 ps in every mode from the base flow itself, as in release 1.2.
 
 Software that reads the packet counters or writes COUNTER_CLEAR keeps the order of accesses given in the interface
@@ -274,32 +277,26 @@ allowed.
 
 The read-back was seen to fail on a LEF with a changed SIZE, a constraint file with a misspelt command, a
 constraint file without the input delay of ``rx_tlast``, and a folder without one SPEF. Every step passed on the
-release 1.2 layout (``make handoff-readback`` in the release run's clone, ``runs/release_1_2.rst``). With the
-hand-off files, the block's worst setup slack at SS (+10.8 ps) and hold slack at FF in func and capture (+10.1 ps)
-match sign-off's to 0.1 ps. In shift at FF the read-back gives +7.0 ps where sign-off gives +6.7 ps. ``make
-handoff-constraints`` found every port path of the routed database equal to 0.001 ps under the hand-off and the
-project's constraints, so the 0.3 ps lies in the read-back's session (the netlist and SPEF in place of the
-database); its cause was not looked into, so take sign-off's +6.7 ps.
+release 1.3 candidate's layout (``make handoff-readback`` in its run's clone, ``runs/release_1_3.rst``), and with the
+hand-off files the block's worst slacks equal sign-off's in every mode and corner:
 
-======= ======== ================================== ==================================
-Corner  Mode     Wrapper registers, worst setup /   ``rsp.v``, setup / hold WNS (ps)
-                 hold slack (ps)
-======= ======== ================================== ==================================
-SS      func     485.7 / 115.7                      10.8 / 34.2
-SS      shift    9,333.5 / 182.0                    909.5 / 34.2
-SS      capture  485.7 / 115.7                      10.8 / 34.2
-TT      func     679.9 / 78.5                       215.6 / 19.3
-TT      shift    9,401.5 / 120.3                    1,013.1 / 18.1
-TT      capture  679.9 / 78.5                       215.6 / 19.3
-FF      func     779.5 / 55.3                       306.5 / 10.1
-FF      shift    9,440.6 / 81.7                     1,070.5 / 7.0
-FF      capture  779.5 / 55.3                       306.5 / 10.1
-======= ======== ================================== ==================================
+======= ======== ==================================
+Corner  Mode     ``rsp.v``, setup / hold WNS (ps)
+======= ======== ==================================
+SS      func     32.7 / 34.5
+SS      shift    892.6 / 34.5
+SS      capture  32.7 / 34.5
+TT      func     208.5 / 18.6
+TT      shift    1,002.1 / 18.6
+TT      capture  208.5 / 18.6
+FF      func     300.9 / 8.1
+FF      shift    1,062.4 / 8.1
+FF      capture  300.9 / 8.1
+======= ======== ==================================
 
 The sign-off command's notes on closing (ASAP7 at 20,000 cells and more) give flat timing at a top as reading hold
-inside a block 4 to 6 ps worse than the block alone. The block keeps at least +6.7 ps at FF in every mode by
-sign-off, the least in shift on two input paths into the ingress edge register (``rx_tdata[444]`` and ``[441]``);
-still time hold flat across the partition before tape-out.
+inside a block 4 to 6 ps worse than the block alone. The release 1.3 candidate keeps +8.1 ps at FF in every mode by
+sign-off; still time hold flat across the partition before tape-out.
 
 The read-back does not run DRC or LVS on the GDS, route to the abstract, time the chip flat, or compare the views'
 hold with flat timing. Top-level DRC and LVS need the real SRAM layout first.

@@ -439,7 +439,10 @@ removes that tree and the split, takes the middle level out of each word's own t
 cell (ICGx2, SLVT), and clocks each FIFO's gates from a buffer of their own, hung on the register tree at the net whose arrival brings the words' flops closest to the
 registers' mean arrival. The gates' branch still spreads the ``core_clk`` arrivals: in the release 1.1 run its skew
 was 77.0 ps and its insertion delay 335.6 ps at SS, against 27.2 and 283.0 ps in release 1.0, so the margin under the
-table above is now about 14 ps. The flow's Vt order is LVT, RVT, SLVT, so flops and hold
+table above was about 14 ps. The release 1.3 candidate, rebuilt with the spare flops as sinks, misses both limits on
+``core_clk``: 101.6 ps of skew and 355.1 ps of insertion at SS, between the register block's flops next to the root
+and the clock pin of the bank 3 SRAM at the east end, although its global route estimated 59.6 ps (Runs, release
+1.3). The flow's Vt order is LVT, RVT, SLVT, so flops and hold
 buffers are LVT, and SLVT stays well below the 32% limit.
 
 Sizing

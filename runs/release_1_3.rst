@@ -76,3 +76,149 @@ separate trial. It is the sequence that release 1.2 ran on its ECO, where it gav
 .. image:: rsp_spares_trial.png
 
 The picture is the trial's database at global route, with each spare cluster drawn as a black square of 4 um.
+
+First release run: stopped at the post-route repair
+---------------------------------------------------
+
+A fresh clone of e187ea2, with an empty ``build/`` linked under ``/var/cache`` and the locked limits beside it, ran
+``make signoff SIGNOFF_ARGS=--record`` from 07:22 at the Makefile's 12 threads. Every stage to the filled layout
+passed, and each gave the trial's figures where the trial reached it:
+
+============= ======== ====================================================
+Stage         Time (s) Note
+============= ======== ====================================================
+synthesis     206      85,944 cells
+floorplan     96       52.9%
+global place  432
+place         145
+scan          6        16 chains
+spares        14       33 clusters, 845 cells, 85.1 um2
+clock tree    315
+global route  498      0 overflow, 394 hold buffers, 896,548 um
+route         2,611    0 violations
+fill          36
+============= ======== ====================================================
+
+The post-route repair stopped in its first repair command::
+
+    eco: before  setup WNS   -18.0 ps TNS     -25.6 ps  hold WNS   -7.8 ps TNS    -25.7 ps  slew 5  capacitance 0  fanout 0
+    eco: clock leaf clkbuf_leaf_112_core_clock_regs (BUFx8_ASAP7_75t_SL) reaches 84.6 ps at TT
+    [ERROR EST-0104] inconsistent parasitics state
+    Error: eco.tcl, 72 EST-0104
+
+The routed layout had a clock leaf over the 60 ps target at TT, the first since release 1.0, and ``flow/eco.tcl``
+swapped it to BUFx16f by odb after the parasitics had been estimated. Three sessions on the run's filled database
+repeated the script up to ``repair_design``: it failed as in the run, failed with every ``dont_touch`` taken off
+the spare cells, and passed with the swap left out. The fix (8586c8b) removes the fillers, records the netlist and
+swaps the leaves before the estimate, so the leaves still count as resized and their nets are routed again. On the
+same database the repairs then ran to ``setup WNS 33.1 ps and hold WNS 10.0 ps by the repairs' estimate`` with 168
+cells added and the leaf resized.
+
+The -18.0 ps path runs from ``u_ctx_pipe/qpn2[9]`` to ``u_ctx_pipe/prepared_read3[30]``, the forwarding loop, with
+its launch clock 40 ps later than its capture clock. Release 1.2's base started its repair at +19.7 ps.
+
+Resumed run
+-----------
+
+The same clone was brought to 8586c8b and ``make signoff SIGNOFF_ARGS=--record`` ran again. Every stage to the
+filled layout kept its database (content stamps), and the post-route repair ran in 3,207 s::
+
+    eco: before  setup WNS   -18.0 ps TNS     -25.6 ps  hold WNS   -7.8 ps TNS    -40.7 ps  slew 5  capacitance 0  fanout 0
+    eco: 168 cells added, 1 resized, 0 removed
+    eco: removed the wires of 88730 routed data nets; 1150 clock nets keep theirs
+    eco: router violations 0 after the full route
+    eco: after   setup WNS    44.3 ps TNS       0.0 ps  hold WNS   -9.0 ps TNS    -54.1 ps  slew 0  capacitance 0  fanout 0
+
+The full route took hold from the repair's estimated +10.0 ps to -9.0 ps at FF, on the write data of
+``ctx_ram_b3_m0`` (its clock 107 ps later than the launching flop's). The fix-up repairs hold to a margin and
+routes only the nets that it changes; with its 4 ps margin, func and capture would have ended between 0 and 6 ps at
+FF, under the 6 ps that the block keeps for a flat top. The fix-up was stopped while it read its libraries, its
+hold margin raised to 8 ps (4b6531a), and the run started again in the same clone from the fix-up.
+
+The fix-up then ran in 1,542 s. Its repair added 60 hold buffers on 120 nets, and their route converged in four
+passes (200, 144, 144, 0 violations)::
+
+    eco: fixup_before setup WNS    44.3 ps TNS       0.0 ps  hold WNS   -9.0 ps TNS    -54.1 ps  slew 0  capacitance 0  fanout 0
+    eco: 60 cells added, 0 resized, 0 removed
+    eco: fixup_after setup WNS    44.2 ps TNS       0.0 ps  hold WNS    8.1 ps TNS      0.0 ps  slew 0  capacitance 0  fanout 0
+
+The shift-mode hold stage found nothing to swap (``shift mode at FF: worst hold 8.09 ps before, margin 7.0 ps``).
+The final report took 331 s and the GDS 96 s. Sign-off ended::
+
+    PASS  slack        54 of 54 items passed, 426 s
+    PASS  mutants      2 of 2 items passed, 985 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS rsp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every own check passed but the clock tree check, which failed in all nine mode and corner pairs on ``core_clk``::
+
+    ss   shift    core_clk clock scan_clk  sinks  5720 flops 10 macros  skew  101.6 ps  insertion  355.1 ps  (min  253.5)  clock pin slew  38.8 ps  FAIL
+         earliest u_regs/core_counter[5][25]$_SDFFCE_PN0P_/CLK, latest u_ctx_pipe/ctx_ram_b3_m1/u_ram/clk
+
+``make signoff`` therefore ended ``EXIT 2``. The spare check and its broken copies passed (33 clusters, 845 cells,
+85.10 um2, 14 spare flops on ``core_clk`` and 30 on ``pkt_clk``), as did the cell count, the floorplan checks
+(52.9% at the start, 54.8% final), the SLVT share (7.1%), the OCC pulses, the scan flush of all 16 chains, the
+four-state reset, the FIFO bypass and both proofs. The figures are sign-off's and the own checks'; the SRAM paths
+and the power are estimates.
+
+=========================================== ======================== ===============
+Figure                                      Release 1.2 (ECO layout) Release 1.3
+=========================================== ======================== ===============
+cells (placed)                              88,413                   89,902
+standard-cell area (um2)                    12,811.5                 12,947.8
+final utilization                           54.39%                   54.76%
+final utilization without the spares        54.39%                   54.53%
+spare cells, area                           none                     845, 85.1 um2
+hold buffers (cells named hold*)            3,500                    4,196
+wire length (um)                            722,394                  726,725
+power (mW, estimate)                        75.41                    75.57
+SLVT share                                  7.0%                     7.1%
+setup / hold, func SS (ps)                  +10.8 / +34.2            +32.7 / +34.5
+setup / hold, func TT (ps)                  +215.6 / +19.3           +208.5 / +18.6
+setup / hold, func FF (ps)                  +306.5 / +10.1           +300.9 / +8.1
+setup / hold, shift SS (ps)                 +909.5 / +34.2           +892.6 / +34.5
+setup / hold, shift TT (ps)                 +1013.1 / +18.1          +1002.1 / +18.6
+setup / hold, shift FF (ps)                 +1070.5 / +6.7           +1062.4 / +8.1
+setup / hold, capture SS (ps)               +10.8 / +34.2            +32.7 / +34.5
+setup / hold, capture TT (ps)               +215.6 / +19.3           +208.5 / +18.6
+setup / hold, capture FF (ps)               +306.5 / +10.1           +300.9 / +8.1
+core_clk skew / insertion, worst (ps)       77.2 / 335.7             101.6 / 355.1
+core_clk sinks / clock pin slew, worst (ps) 5706 / 41.3              5720 / 38.8
+pkt_clk skew / insertion, worst (ps)        48.9 / 317.2             52.5 / 310.4
+pkt_clk sinks / clock pin slew, worst (ps)  9432 / 53.0              9462 / 47.9
+=========================================== ======================== ===============
+
+The table compares the release 1.3 candidate with the release 1.2 ECO layout (its run's ``report.json``, clock tree
+and SLVT reports). Setup and hold are sign-off's worst per mode and corner, skew and insertion the worst over every
+mode and corner of ``make clock-tree``, and clock pin slew its worst at SS.
+
+The ``core_clk`` tree
+~~~~~~~~~~~~~~~~~~~~~
+
+The skew and insertion limits are missed on ``core_clk`` only. The clock tree check on the filled layout, before the
+post-route repair, already read 100.0 ps of skew (latest 327.9 ps, earliest 227.9 ps, and 92.4 ps of clock pin slew
+on the leaf that the repair swapped), so the routed tree caused it, not the repair. At global route the trial's
+placement estimate read 59.6 ps (latest 293.2 ps, earliest 233.6 ps): the latest sink came 35 ps later once routed.
+The latest sink is the clock pin of ``ctx_ram_b3_m1``, the SRAM at the east end, whose clock buffer hangs on a leaf
+net of 11 pins that spans 143 um. The tree's root net ``clknet_0_core_clock_regs`` carries 4 pins over 103 um,
+against 3 pins over 63 um in release 1.2, where the descriptor words' gate buffer hung on ``core_clock`` itself;
+whether that or the spare flops' sinks changed the tree's top was not established in this session. The earliest
+sinks, the register block's flops next to the OCC, sit where release 1.2's sat. This is the first attempt at the
+target on the new base; it stands in ``signoff/pending`` as ``clock_tree``.
+
+Hand-off
+~~~~~~~~
+
+In the same clone, ``make handoff`` wrote the views from the candidate's final layout in 1,183 s, each mode and
+corner in an OpenROAD session of its own, and the pin table equals ``doc/pin_order.csv``. ``make handoff-readback``
+passed in 336 s, and it timed ``rsp.v`` with the hand-off files to the same worst slacks as sign-off in all nine
+mode and corner pairs (setup +32.7 ps at SS, hold +8.1 ps at FF).
+
+What the run does not show
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from one clone, but not from one uninterrupted run of one commit: the run stopped at the post-route
+repair, and the repair (8586c8b) and then the fix-up (4b6531a) were changed before the run went on in the same
+clone. Every stage before the post-route repair kept its database. Release 1.3 needs one uninterrupted
+``make signoff`` of a commit that also closes the ``core_clk`` tree, so release 1.2 stays the signed-off release.
+The trial did not run the post-route sequence, so the fix-up's hold margin was found in the release run.
