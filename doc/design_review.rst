@@ -393,7 +393,9 @@ cases of the R13 findings through it.
      - The hold repair to 10 ps with a 60 ps setup guard moves into the base's post-route repair
        (``flow/eco_procs.tcl``), and the shift mode's threshold swaps follow it as a base stage
        (``make shift-hold``).
-     - hold at FF in each mode in the release run (``timing``, and the post-route reports)
+     - hold at FF in each mode in the release 1.3 candidate's run: +8.1 ps in func, shift and capture by sign-off,
+       after the fix-up's margin was raised to 8 ps, because the full route took the repair's 10 ps to -9.0 ps on
+       one SRAM write-data pin (``runs/release_1_3.rst``)
    * - S3
      - The release 1.2 synthesis of the patched RTL had 86,537 cells, 494 more than release 1.1, worth up to
        0.18 points of starting utilization, against a floorplan check that fails above 53.0% and a start of 52.9%.
@@ -444,7 +446,9 @@ cases of the R13 findings through it.
      - Only flops on the domain's root net count, and a cluster gets a domain's flop only where 20 of them, one tree
        leaf, lie within 15 um.
      - ``make clock-tree`` (skew, insertion and clock pin slew in every mode and corner) in the release run; the
-       trial's clock tree figures
+       trial's clock tree figures. In the release 1.3 candidate the clock pin slew stayed under 38.8 ps at SS, but
+       ``core_clk`` missed its skew and insertion limits between the register block and the bank 3 SRAM, a miss
+       that stands open (README)
    * - R13-4
      - The derivation misread the clear: it added seven tree buffers (five BUFx5, a BUFx6f and a BUFx2 on 28 to 75
        loads), not four, and its release's 12 hold buffers came from raising the hold margin over the whole block;

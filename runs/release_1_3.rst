@@ -200,9 +200,15 @@ post-route repair, already read 100.0 ps of skew (latest 327.9 ps, earliest 227.
 on the leaf that the repair swapped), so the routed tree caused it, not the repair. At global route the trial's
 placement estimate read 59.6 ps (latest 293.2 ps, earliest 233.6 ps): the latest sink came 35 ps later once routed.
 The latest sink is the clock pin of ``ctx_ram_b3_m1``, the SRAM at the east end, whose clock buffer hangs on a leaf
-net of 11 pins that spans 143 um. The tree's root net ``clknet_0_core_clock_regs`` carries 4 pins over 103 um,
-against 3 pins over 63 um in release 1.2, where the descriptor words' gate buffer hung on ``core_clock`` itself;
-whether that or the spare flops' sinks changed the tree's top was not established in this session. The earliest
+net of 11 pins that spans 143 um. Two differences from release 1.2's tree were read from the databases. The descriptor
+words' gate buffer (``word_gate_clock_buffer_core``, BUFx16f) now hangs on the root net
+``clknet_0_core_clock_regs``, behind the root buffer, where release 1.2 hung it on ``core_clock`` ahead of that
+buffer, so the root net carries 4 pins over 103 um against 3 pins over 63 um and the words are no longer the
+earliest sinks. And the branch buffer that feeds the four SRAM clock buffers of banks 2 and 3
+(``clkbuf_4_14__f_core_clock_regs``) sits 9.5 um further north in the shadow macros' channel and has lost the
+balancing load (``clkload6``) that the tree builder gave it in release 1.2. Which of the inputs (the spare flops'
+sinks, the legalization of the clusters, or the new synthesis) moved the tree builder to these choices was not
+established in this session. The earliest
 sinks, the register block's flops next to the OCC, sit where release 1.2's sat. This is the first attempt at the
 target on the new base; it stands in ``signoff/pending`` as ``clock_tree``.
 

@@ -65,7 +65,7 @@ brackets where they moved. Figures that rest on the SRAM's typical-only model (i
 
 ## What is closed and what is open
 
-Closed in release 1.3 (`runs/release_1_3.rst`):
+Done in the release 1.3 candidate (`runs/release_1_3.rst`):
 
 - The counter clear is part of the RTL (specification, Counter clear and RTL freeze), written as a term of each
   counter's synchronous reset. The folded RTL synthesizes to 85,944 cells and the floorplan starts at 52.9%, so no
@@ -96,6 +96,15 @@ starting utilization of 53% in the frozen outline (1.1, `runs/area_recovery.rst`
 
 Open:
 
+- **The `core_clk` tree misses its limits**: 101.6 ps of skew against 80 and 355.1 ps of insertion against 350 at SS
+  (`signoff/pending`, `clock_tree`). The routed tree read 100.0 ps before the post-route repair, against 59.6 ps
+  estimated at global route; the latest sink is the bank 3 SRAM's clock pin at the east end and the earliest the
+  register block's flops next to the root. Against release 1.2's tree, the descriptor words' gate buffer hangs behind
+  the root buffer, and the branch that feeds the bank 2 and 3 SRAM clocks sits 9.5 um further north without its
+  balancing load. This is the first attempt on the new base, and which input moved the tree builder is not
+  established (`runs/release_1_3.rst`).
+- Release 1.3 has no uninterrupted release run: its run stopped at the post-route repair (EST-0104 after a clock
+  leaf swap), and the repair and then the fix-up's hold margin were changed before it went on in the same clone.
 - The channels under the north pins (x 75 to 208 um) take no spare cluster, as the plan requires, so the 10,400
   cells there, mostly the context pipeline's and the atomic unit's, lie up to 66 um from a spare (95% within 48 um).
   A fix in the forwarding logic there pays the longer wire (design review, R13-2).
@@ -109,13 +118,6 @@ Open:
   `pkt_clk` cycles for a packet to be counted (design review, after C6). C3 rests on `make formal-counter-carry`, not
   on the bench.
 - The order of accesses around a packet reset is the software's to keep (interface; design review, C5).
-- **The `core_clk` tree misses its limits**: 101.6 ps of skew against 80 and 355.1 ps of insertion against 350 at SS
-  (`signoff/pending`, `clock_tree`). The routed tree read 100.0 ps before the post-route repair, against 59.6 ps
-  estimated at global route; the latest sink is the bank 3 SRAM's clock pin at the east end and the earliest the
-  register block's flops next to the root. This is the first attempt on the new base, and its cause is not
-  established (`runs/release_1_3.rst`).
-- Release 1.3 has no uninterrupted release run: its run stopped at the post-route repair (EST-0104 after a clock
-  leaf swap), and the repair and then the fix-up's hold margin were changed before it went on in the same clone.
 - Why the incremental route of release 1.1's ECO stalled at 293 violations is not known (`runs/release_1_2.rst`); the
   base's post-route repair routes every data net again and does not depend on it.
 - The descriptor FIFO's storage array, its word gates and its multiplexers (about 10% of the cells) are not covered by
