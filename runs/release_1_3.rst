@@ -218,7 +218,12 @@ Hand-off
 In the same clone, ``make handoff`` wrote the views from the candidate's final layout in 1,183 s, each mode and
 corner in an OpenROAD session of its own, and the pin table equals ``doc/pin_order.csv``. ``make handoff-readback``
 passed in 336 s, and it timed ``rsp.v`` with the hand-off files to the same worst slacks as sign-off in all nine
-mode and corner pairs (setup +32.7 ps at SS, hold +8.1 ps at FF).
+mode and corner pairs (setup +32.7 ps at SS, hold +8.1 ps at FF). ``make handoff-constraints`` passed in all nine
+pairs in 1,123 s, every port path within 0.001 ps of the project's constraints (largest: ``reg_rdata[5]`` in shift
+at TT).
+
+CI (``.ci/run`` in a clean clone with an empty ``HOME``) passed in 1,014 s on 519d505, beside the release run's
+early stages, and in 1,182 s on 7a0bd9b, beside the hand-off checks.
 
 What the run does not show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -61,7 +61,7 @@ brackets where they moved. Figures that rest on the SRAM's typical-only model (i
 | coverage, lines / branches | 90% / 90% | 99.9% / 99.6% |
 | mutants caught, all / control | 85% / 70% | 29 of 30 / 19 of 20; the two survivors have proofs (`make formal`) |
 | OCC pulses, four-state reset, scan flush | counts as specified, no X, every chain | pass on the final netlist, as do the cell count, SLVT share, floorplan checks, FIFO bypass, the spare check and both proofs |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | see the closing figure below the table |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 1,182 s (20 min) on commit 7a0bd9b, run beside the hand-off checks; 1,014 s on 519d505 |
 
 ## What is closed and what is open
 
@@ -132,7 +132,8 @@ reasons listed in the specification (RTL freeze).
 The hand-off views were built from the release 1.3 candidate's final layout in its run's clone (`make handoff`,
 1,183 s, each mode and corner in an OpenROAD session of its own). `make handoff-readback` passed (336 s) and timed
 `rsp.v` at SS, TT and FF to sign-off's worst slacks in every mode (setup +32.7 ps at SS, hold +8.1 ps at FF).
-The views of release 1.2 are those of its own commit; the integration notes say what changes for the chip's
+`make handoff-constraints` passed in all 3 modes at SS, TT and FF, with every port path's slack within 0.001 ps of
+the project's constraints. The views of release 1.2 are those of its own commit; the integration notes say what changes for the chip's
 top.
 
 ## Using the repository
