@@ -15,6 +15,7 @@ BUILD := build/flow
 STAMP_DIR := $(BUILD)/stamps/$(VARIANT)
 RESULTS := $(BUILD)/results/asap7/rsp/$(VARIANT)
 REPORTS := $(BUILD)/checks/$(VARIANT)
+REPORTS_FLOW := $(BUILD)/reports/asap7/rsp/$(VARIANT)
 PLACED_ODB := $(RESULTS)/3_place.odb
 FINAL_ODB := $(RESULTS)/6_final.odb
 FINAL_GDS := $(RESULTS)/6_final.gds
@@ -131,9 +132,16 @@ grt: cts
 		$(ORFS_BACK) do-5_1_grt
 
 # Detailed routing on M2 to M7 with antenna repair
+# The stage fails while the router leaves any violation.
+ROUTE_FILES := flow/route_check.tcl flow/eco_procs.tcl
 route: grt
-	$(STAGE) route $(RESULTS)/5_2_route.odb "$(STAMP_DIR)/grt.sha $(BACK_SETTINGS)" \
-		$(ORFS_BACK) do-5_2_route
+	$(STAGE) route $(RESULTS)/5_2_route.odb "$(STAMP_DIR)/grt.sha $(BACK_SETTINGS) $(ROUTE_FILES)" \
+		$(MAKE) --no-print-directory do-route
+
+.PHONY: do-route
+do-route:
+	$(ORFS_BACK) do-5_2_route
+	env DRC_REPORT=$(REPORTS_FLOW)/5_route_drc.rpt REPORT=$(REPORTS)/route_check.txt $(OPENROAD) flow/route_check.tcl
 
 # Filler cells
 FILLED_ODB := $(RESULTS)/5_3_fillcell.odb
@@ -378,7 +386,7 @@ signoff: gds
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: cell-count floorplan-start floorplan-final clock-tree slvt-share spare-check spare-check-bad occ-pulses-rtl occ-pulses \
+own-checks: cell-count floorplan-start floorplan-final clock-tree slvt-share spare-check spare-check-bad route-check-bad occ-pulses-rtl occ-pulses \
 	scan-flush reset-xcheck fifo-bypass formal
 
 # Cell count against the planned size (reported only), and the SLVT share
@@ -396,6 +404,10 @@ spare-check:
 # input left floating, an output driving a load, each of which must fail
 spare-check-bad:
 	tests/spare_check_bad.sh $(FINAL_ODB) final
+
+# The router violation check of the route and post-route stages, on broken reports
+route-check-bad:
+	tests/route_check_bad.sh
 
 # Starting utilization, outline, pins and macros of the floorplan
 floorplan-start:

@@ -151,7 +151,7 @@ for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
   lassign [read_markers $drc_report] markers marker_nets
   note "router violations $markers after round $round"
 }
-note "router violations $markers"
+require_clean_route $markers $drc_report
 check_antennas -report_file $report_dir/eco_antennas.txt
 
 # Fill, write, extract and time the result

@@ -57,9 +57,6 @@ legalize_changed $changed
 remove_changed_wires $changed $removed $nets_of
 
 # Route the changed nets alone
-# The router's violations are counted and left to sign-off's DRC. On the
-# ECO's trial, rounds that removed the wires of the nets named in them and
-# routed again brought back the same count (flow/eco.tcl).
 global_route -end_incremental
 set drc_report $report_dir/eco_fixup_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
@@ -67,7 +64,7 @@ set log [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : ""}]
 file delete -force $drc_report
 route_once $route_args $log
 lassign [read_markers $drc_report] markers marker_nets
-note "router violations $markers"
+require_clean_route $markers $drc_report
 check_antennas -report_file $report_dir/eco_fixup_antennas.txt
 
 # Fill, write, extract and time the result

@@ -258,6 +258,15 @@ proc read_markers {rpt} {
   return [list $count [dict keys $nets]]
 }
 
+# Stop the stage while the router leaves any violation, so that no database
+# with shorts or spacing errors goes on to fill, sign-off and hand-off
+proc require_clean_route {markers rpt} {
+  if {$markers > 0} {
+    error "router violations $markers remain, listed in $rpt"
+  }
+  note "router violations 0"
+}
+
 # Fill the rows again, connect the supplies and write the database
 proc refill_and_write {odb} {
   filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* \
