@@ -12,6 +12,7 @@
     "rtl/rsp_icrc.sv",
     "rtl/rsp_occ.sv",
     "rtl/rsp_pkt_counters.sv",
+    "rtl/rsp_pkt_settings.sv",
     "rtl/rsp_read_engine.sv",
     "rtl/rsp_regs.sv",
     "rtl/rsp_reset_control.sv",

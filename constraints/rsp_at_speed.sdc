@@ -47,8 +47,9 @@ set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n pkt_rst_n}
 set_false_path -hold -from [get_ports {core_rst_n pkt_rst_n}]
 
 # Crossings between core_clk and pkt_clk
-# Every such path is a Gray-pointer FIFO, a handshake through the synchronizer
-# wrapper, or a packet-domain setting that is held static while traffic runs.
+# Every such path is a Gray-pointer FIFO, a reset hold or handshake through the
+# synchronizer wrapper, or the select and write data of the register handshake,
+# which the packet domain samples only once it sees the synchronized request.
 # One period (1250 ps) keeps the pointer bits and the data that they qualify
 # within one destination cycle of each other, independent of the tree.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pkt_clk]

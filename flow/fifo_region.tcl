@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set expected [expr {16 * 157 + 157}]
+set expected [expr {16 * 160 + 160}]
 if {$flops != $expected} {
   utl::error FLW 991 "$flops flops of the descriptor FIFO found for its region, $expected expected"
 }

@@ -1,6 +1,6 @@
 # Scan chain stitching
 
-set chains_per_domain {pkt 11 core 5}
+set chains_per_domain {pkt 12 core 4}
 set max_chain 900
 set band_height 3.24
 

@@ -6,7 +6,7 @@
 # FIFO's storage array, which the 16 chains of 900 flops cannot hold.
 # Database names escape the separator and brackets, so they are matched unescaped.
 set storage_pattern {u_descriptor_fifo/g_word\[*\].word_data*}
-set storage_expected [expr {16 * 157}]
+set storage_expected [expr {16 * 160}]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [$block findNet scan_en]

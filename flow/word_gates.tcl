@@ -1,10 +1,11 @@
-# FIFO word gates on the register tree
+# Word gates on the register tree
 
-# The tree builder gives the FIFO word gates a tree of their own beside the
-# registers' tree, behind a split buffer, and delays one tree to match the
+# The FIFOs and the packet-domain settings clock each word through a gate of
+# its own. The tree builder gives these word gates a tree of their own beside
+# the registers' tree, behind a split buffer, and delays one tree to match the
 # other. That adds a buffer and the load of both trees to every register's
 # insertion delay. The gates' tree, the split buffer and the delay buffers are
-# removed, and each FIFO's gates take their clock from a buffer of their own,
+# removed, and each unit's gates take their clock from a buffer of their own,
 # hung on the register tree net whose arrival brings the words' flops to the
 # registers' mean arrival. Sourced by the clock tree hook after the trunks are
 # rebuilt.
@@ -258,9 +259,22 @@ proc hang_word_gates {domain merge} {
     $merge setPlacementStatus PLACED
   }
 
-  # Drive the gates from a buffer of their own at their centroid
-  # The gates of one FIFO sit together, so one buffer keeps the tap's wire off
-  # their clock pins.
+  # Group the gates by the unit that holds them
+  set groups {}
+  foreach gate $gates {
+    dict lappend groups [lindex [split [string map {\\ {}} [$gate getName]] /] 0] $gate
+  }
+  dict for {unit unit_gates} $groups {
+    hang_gate_group $domain $unit $unit_gates $root $merge $latency $removed $bypassed
+  }
+}
+
+# Drive one unit's gates from a buffer of their own at their centroid
+# The gates of one unit sit together, so one buffer keeps the tap's wire off
+# their clock pins.
+proc hang_gate_group {domain unit gates root merge latency removed bypassed} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set sum_x 0.0
   set sum_y 0.0
   set word_latency 0.0
@@ -273,10 +287,10 @@ proc hang_word_gates {domain merge} {
   set centre_x [expr {$sum_x / [llength $gates]}]
   set centre_y [expr {$sum_y / [llength $gates]}]
   set word_latency [expr {$word_latency / [llength $gates]}]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] word_gate_clock_buffer_$domain]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] word_gate_clock_buffer_${domain}_$unit]
   $buffer setLocation [expr {round($centre_x)}] [expr {round($centre_y)}]
   $buffer setPlacementStatus PLACED
-  set gate_net [odb::dbNet_create $block word_gate_clock_$domain]
+  set gate_net [odb::dbNet_create $block word_gate_clock_${domain}_$unit]
   $gate_net setSigType CLOCK
   [$buffer findITerm Y] connect $gate_net
   foreach gate $gates {
@@ -284,6 +298,7 @@ proc hang_word_gates {domain merge} {
   }
 
   # Find the register tree nets that the buffer can take its clock from
+  # The registers exclude every unit's word flops, which hang below the gates.
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   lassign [word_gate_tree $root] registers buffers

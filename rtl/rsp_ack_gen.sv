@@ -5,7 +5,10 @@ module rsp_ack_gen
   input  logic clk,
   input  logic reset,
   input  logic push,
+  // An acknowledge has no MTU.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  descriptor_t descriptor,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic room,
   output logic request_valid,
   output packet_request_t request,

@@ -5,13 +5,14 @@ module rsp_async_fifo #(
   parameter bit SCAN_STORAGE = 1
 ) (
   input  logic write_clk,
-  input  logic write_reset,
+  input  logic write_hold,
+  input  logic write_pointer_reset,
   input  logic write_valid,
   input  logic [WIDTH-1:0] write_data,
   output logic write_ready,
   output logic [$clog2(DEPTH):0] write_space,
   input  logic read_clk,
-  input  logic read_reset,
+  input  logic read_hold,
   output logic read_valid,
   output logic [WIDTH-1:0] read_data,
   input  logic read_ready,
@@ -62,10 +63,13 @@ module rsp_async_fifo #(
 
   // Count the free entries from the next write pointer, so that a write is seen at once and
   // a read one cycle late.
+  // A held write side takes nothing and keeps its pointer, which is zeroed only at power-up.
   always_ff @(posedge write_clk) begin
-    if (write_reset) begin
-      write_pointer <= '0;
-      write_gray <= '0;
+    if (write_hold) begin
+      if (write_pointer_reset) begin
+        write_pointer <= '0;
+        write_gray <= '0;
+      end
       write_space <= '0;
       write_ready <= 1'b0;
     end else begin
@@ -121,7 +125,7 @@ module rsp_async_fifo #(
 
   assign write_pointer_synced = from_gray(write_gray_synced);
   assign stored = read_pointer != write_pointer_synced;
-  assign load = stored & (~read_valid | read_ready);
+  assign load = stored & (~read_valid | read_ready) & ~read_hold;
   assign read_pointer_next = read_pointer + (ADDRESS_BITS + 1)'(1);
 
   // Bypass a storage array off the chains in test mode. Its words are unknown to the pattern generator, so the
@@ -134,11 +138,12 @@ module rsp_async_fifo #(
     assign read_word = test_mode ? write_data : storage[read_pointer[ADDRESS_BITS-1:0]];
   end
 
-  // move the oldest entry into the output register
+  // Empty the FIFO while held by following the write pointer, so that the pointers only ever move forward and no
+  // side sees the other's pointer jump back. Otherwise move the oldest entry into the output register.
   always_ff @(posedge read_clk) begin
-    if (read_reset) begin
-      read_pointer <= '0;
-      read_gray <= '0;
+    if (read_hold) begin
+      read_pointer <= write_pointer_synced;
+      read_gray <= write_gray_synced;
       read_valid <= 1'b0;
     end else if (load) begin
       read_pointer <= read_pointer_next;

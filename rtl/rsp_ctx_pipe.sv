@@ -122,10 +122,12 @@ module rsp_ctx_pipe
 
   // apply the settings' limits
   logic [5:0] threshold;
+  logic [2:0] mtu_code;
   logic [3:0] mtu_shift;
 
   assign threshold = (coalesce_threshold == 6'd0) ? 6'd1 : coalesce_threshold;
-  assign mtu_shift = (mtu_log2 > 3'd4) ? 4'd12 : {1'b0, mtu_log2} + 4'd8;
+  assign mtu_code = (mtu_log2 > 3'd4) ? 3'd4 : mtu_log2;
+  assign mtu_shift = {1'b0, mtu_code} + 4'd8;
 
   // stage registers
   logic valid2;
@@ -136,6 +138,11 @@ module rsp_ctx_pipe
   logic ack_request2;
   logic [127:0] data2;
   logic [PSN_BITS-1:0] packet_count2;
+  logic [2:0] mtu_code2;
+  logic [2:0] mtu_code3;
+  logic [2:0] mtu_code4;
+  logic [2:0] mtu_code5;
+  logic [2:0] mtu_code6;
   logic context_skip2;
   logic shadow_skip2;
 
@@ -367,6 +374,7 @@ module rsp_ctx_pipe
     ack_request2 <= candidate.ack_request;
     data2 <= candidate.data;
     packet_count2 <= packet_count;
+    mtu_code2 <= mtu_code;
     context_skip2 <= context_skip;
     shadow_skip2 <= shadow_skip;
   end
@@ -408,6 +416,7 @@ module rsp_ctx_pipe
   always_ff @(posedge clk) begin
     class3 <= class2;
     qpn3 <= qpn2;
+    mtu_code3 <= mtu_code2;
     psn3 <= psn2;
     ack_request3 <= ack_request2;
     data3 <= data2;
@@ -542,6 +551,7 @@ module rsp_ctx_pipe
   always_ff @(posedge clk) begin
     class4 <= class3;
     qpn4 <= qpn3;
+    mtu_code4 <= mtu_code3;
     psn4 <= psn3;
     data4 <= data3;
     context4 <= updated;
@@ -602,6 +612,7 @@ module rsp_ctx_pipe
   always_ff @(posedge clk) begin
     class5 <= class4;
     qpn5 <= qpn4;
+    mtu_code5 <= mtu_code4;
     data5 <= data4;
     context5 <= context4;
     produce5 <= produce4;
@@ -623,6 +634,7 @@ module rsp_ctx_pipe
   always_ff @(posedge clk) begin
     class6 <= class5;
     qpn6 <= qpn5;
+    mtu_code6 <= mtu_code5;
     context6 <= context5;
     produce6 <= produce5;
     kind6 <= kind5;
@@ -660,6 +672,7 @@ module rsp_ctx_pipe
   assign descriptor.qpn = qpn6;
   assign descriptor.psn = descriptor_psn6;
   assign descriptor.msn = context6.msn;
+  assign descriptor.mtu_code = mtu_code6;
   assign descriptor.data = (kind6 == DESC_NAK) ? {88'd0, access_error6 ? SYNDROME_NAK_ACCESS : SYNDROME_NAK_SEQUENCE}
                          : (kind6 == DESC_ATOMIC) ? {saved6, 32'd0} : {target6, saved6[31:0]};
 

@@ -7,7 +7,9 @@ module rsp_egress
   input  logic clk,
   input  logic reset,
   input  logic test_enable,
-  input  port_config_t port_config,
+  input  pkt_settings_t settings,
+  input  logic settings_hold,
+  output logic settings_free,
   input  logic descriptor_valid,
   input  descriptor_t descriptor,
   output logic descriptor_ready,
@@ -20,7 +22,6 @@ module rsp_egress
   output logic count_tx_packet,
   output logic count_tx_beat);
 
-  logic [12:0] mtu_bytes;
   descriptor_t dispatched;
   logic [NUM_READ_ENGINES-1:0] engine_busy;
   logic [NUM_READ_ENGINES-1:0][QPN_BITS-1:0] engine_qpn;
@@ -45,9 +46,6 @@ module rsp_egress
   assign unused_test_enable = test_enable;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // MTU setting above 4 is taken as 4096 bytes
-  assign mtu_bytes = (port_config.mtu_log2 > 3'd4) ? 13'd4096 : (13'd256 << port_config.mtu_log2);
-
   rsp_dispatch #(.NUM_READ_ENGINES(NUM_READ_ENGINES)) u_dispatch (
     .clk(clk),
     .reset(reset),
@@ -66,7 +64,6 @@ module rsp_egress
     rsp_read_engine u_read_engine (
       .clk(clk),
       .reset(reset),
-      .mtu_bytes(mtu_bytes),
       .push(engine_push[e]),
       .descriptor(dispatched),
       .busy(engine_busy[e]),
@@ -103,7 +100,9 @@ module rsp_egress
   rsp_tx_build u_tx_build (
     .clk(clk),
     .reset(reset),
-    .port_config(port_config),
+    .settings(settings),
+    .settings_hold(settings_hold),
+    .settings_free(settings_free),
     .packet_valid(packet_valid),
     .packet(packet),
     .packet_ready(packet_ready),

@@ -82,35 +82,45 @@ package rsp_pkg;
   } descriptor_kind_t;
 
   // descriptor: data is {va, dma_length} for reads, {original, 32'b0} for atomic acknowledges and the
-  // syndrome in bits 7:0 for a NAK, which keeps a separate syndrome field out of the FIFO
+  // syndrome in bits 7:0 for a NAK, which keeps a separate syndrome field out of the FIFO. A read carries the
+  // MTU code (0 to 4) with which the context pipeline counted its packets, so that the engine segments it alike.
   typedef struct packed {
     descriptor_kind_t kind;
     logic [QPN_BITS-1:0] qpn;
     logic [PSN_BITS-1:0] psn;
     logic [PSN_BITS-1:0] msn;
+    logic [2:0] mtu_code;
     logic [95:0] data;
   } descriptor_t;
 
-  // per-port settings, written on core_clk, read as static on pkt_clk
+  // per-port settings held in the packet domain
   typedef struct packed {
     logic [8*TEMPLATE_BYTES-1:0] header_template;
     logic [63:0] seed;
     logic [23:0] peer_qp_base;
     logic [15:0] partition_key;
-    logic [5:0] coalesce_threshold;
-    logic [2:0] mtu_log2;
-  } port_config_t;
+  } pkt_settings_t;
 
-  // pkt-domain counters, read and cleared through the counter handshake
-  typedef enum logic [2:0] {
-    PKT_COUNT_RX_PACKETS = 3'd0,
-    PKT_COUNT_RX_ICRC_DROPS = 3'd1,
-    PKT_COUNT_RX_UNSUPPORTED_DROPS = 3'd2,
-    PKT_COUNT_RX_PAYLOAD_BYTES = 3'd3,
-    PKT_COUNT_TX_PACKETS = 3'd4,
-    PKT_COUNT_TX_BEATS = 3'd5,
-    PKT_COUNT_CLEAR = 3'd7
-  } pkt_counter_t;
+  // packet-domain registers, reached through the handshake between the domains
+  localparam logic [4:0] PKT_COUNT_RX_PACKETS = 5'd0;
+  localparam logic [4:0] PKT_COUNT_RX_ICRC_DROPS = 5'd1;
+  localparam logic [4:0] PKT_COUNT_RX_UNSUPPORTED_DROPS = 5'd2;
+  localparam logic [4:0] PKT_COUNT_RX_PAYLOAD_BYTES = 5'd3;
+  localparam logic [4:0] PKT_COUNT_TX_PACKETS = 5'd4;
+  localparam logic [4:0] PKT_COUNT_TX_BEATS = 5'd5;
+  localparam logic [4:0] PKT_COUNT_CLEAR = 5'd7;
+  localparam logic [4:0] PKT_PARTITION_KEY = 5'd8;
+  localparam logic [4:0] PKT_PEER_QP_BASE = 5'd9;
+  localparam logic [4:0] PKT_SEED_LO = 5'd10;
+  localparam logic [4:0] PKT_SEED_HI = 5'd11;
+  localparam logic [4:0] PKT_TEMPLATE = 5'd16;
+
+  // access to a packet-domain register: code 7 with the write flag is a counter clear, codes 16 to 26 are
+  // TEMPLATE0 to TEMPLATE10
+  typedef struct packed {
+    logic write;
+    logic [4:0] code;
+  } pkt_access_t;
 
   // egress packet requests
 

@@ -13,9 +13,14 @@ module rsp_pkt_counters
   input  logic count_tx_packet,
   input  logic count_tx_beat,
   input  logic counter_request,
-  input  pkt_counter_t counter_select,
+  input  pkt_access_t counter_select,
   output logic counter_acknowledge,
-  output logic [31:0] counter_value
+  output logic counter_request_seen,
+  output logic [31:0] counter_value,
+  input  logic [31:0] setting_value,
+  input  logic settings_free,
+  output logic settings_hold,
+  output logic setting_write
 );
 
   logic [31:0] rx_packets;
@@ -28,10 +33,21 @@ module rsp_pkt_counters
   logic request_synced;
   logic clear;
   logic keep;
+  logic setting_access;
+  logic setting_pending;
+  logic ready;
 
   // Clear once, in the cycle that takes a clear request. The crossing reset keeps a request that is still
   // in the synchronizer from clearing again after a core reset has dropped the acknowledge.
-  assign clear = request_synced & ~counter_acknowledge & ~crossing_reset & (counter_select == PKT_COUNT_CLEAR);
+  assign clear = request_synced & ~counter_acknowledge & ~crossing_reset & (counter_select.code == PKT_COUNT_CLEAR);
+
+  // Stop the builder from starting a frame while a setting write waits, and apply the write once the frames that
+  // it started have left its header stages, so that every frame is built from one set of settings.
+  assign setting_access = counter_select.code[4] | (counter_select.code[4:2] == 3'b010);
+  assign setting_pending = request_synced & ~counter_acknowledge & setting_access & counter_select.write;
+  assign settings_hold = setting_pending;
+  assign setting_write = setting_pending & ~crossing_reset & settings_free;
+  assign ready = ~setting_pending | settings_free;
 
   // The clear joins the counters' synchronous reset term, so that synthesis gates the term once and adds no gate per
   // counter bit.
@@ -70,14 +86,14 @@ module rsp_pkt_counters
 
   // select the counter asked for
   always_comb begin
-    case (counter_select)
+    case (counter_select.code)
       PKT_COUNT_RX_PACKETS: selected = rx_packets;
       PKT_COUNT_RX_ICRC_DROPS: selected = rx_icrc_drops;
       PKT_COUNT_RX_UNSUPPORTED_DROPS: selected = rx_unsupported_drops;
       PKT_COUNT_RX_PAYLOAD_BYTES: selected = rx_payload_total;
       PKT_COUNT_TX_PACKETS: selected = tx_packets;
       PKT_COUNT_TX_BEATS: selected = tx_beats;
-      default: selected = '0;
+      default: selected = setting_access ? setting_value : 32'd0;
     endcase
   end
 
@@ -91,12 +107,14 @@ module rsp_pkt_counters
     .out(request_synced)
   );
 
+  assign counter_request_seen = request_synced;
+
   // The select is steady while the request is high, so it is sampled only once the synchronized request
   // is seen. The value then stays steady until the acknowledge falls.
   always_ff @(posedge clk) begin
     if (crossing_reset) begin
       counter_acknowledge <= 1'b0;
-    end else if (request_synced & ~counter_acknowledge) begin
+    end else if (request_synced & ~counter_acknowledge & ready) begin
       counter_acknowledge <= 1'b1;
     end else if (~request_synced & counter_acknowledge) begin
       counter_acknowledge <= 1'b0;
@@ -105,7 +123,7 @@ module rsp_pkt_counters
 
   always_ff @(posedge clk) begin
     if (request_synced & ~counter_acknowledge) begin
-      counter_value <= selected;
+      counter_value <= counter_select.write ? 32'd0 : selected;
     end
   end
 

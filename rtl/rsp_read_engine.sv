@@ -4,7 +4,6 @@ module rsp_read_engine
 (
   input  logic clk,
   input  logic reset,
-  input  logic [12:0] mtu_bytes,
   input  logic push,                // take the dispatched descriptor
   input  descriptor_t descriptor,
   output logic busy,                // holds a QP
@@ -19,6 +18,7 @@ module rsp_read_engine
     descriptor_kind_t kind;
     logic [PSN_BITS-1:0] psn;
     logic [PSN_BITS-1:0] msn;
+    logic [2:0] mtu_code;
     logic [95:0] data;
   } entry_t;
 
@@ -28,12 +28,16 @@ module rsp_read_engine
     entry.kind = value.kind;
     entry.psn = value.psn;
     entry.msn = value.msn;
+    entry.mtu_code = value.mtu_code;
     entry.data = value.data;
     return entry;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The current response keeps its MTU decoded in current_below.
+  /* verilator lint_off UNUSEDSIGNAL */
   entry_t current;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic current_first;
   logic current_last;
   entry_t [1:0] waiting;
@@ -48,8 +52,23 @@ module rsp_read_engine
   logic [63:0] next_address;
   logic [31:0] next_remaining;
   logic [PSN_BITS-1:0] next_psn;
+  logic [3:0] current_below;
+  logic [3:0] loaded_below;
+  logic [12:0] mtu_bytes;
   logic [63:0] mtu_below;
-  logic [31:0] mtu_power;
+  logic [30:0] mtu_power;
+  logic [31:0] loaded_mtu_power;
+  logic [31:0] loaded_mtu_below;
+
+  // bits 11:8 of the MTU less one, from the MTU code 0 to 4
+  function automatic logic [3:0] below_bits(input logic [2:0] code);
+    return 4'((5'd1 << code) - 5'd1);
+  endfunction
+
+  // one-hot MTU from its bits below
+  function automatic logic [12:0] power_bits(input logic [3:0] below);
+    return {below[3], below[2:0] & ~below[3:1], ~below[0], 8'd0};
+  endfunction
 
   // length at most 2^k: no bit above k, and not both bit k and a bit below it
   function automatic logic at_most(input logic [31:0] value, input logic [31:0] power, input logic [31:0] below);
@@ -57,8 +76,15 @@ module rsp_read_engine
   endfunction
 
   assign pushed = to_entry(descriptor);
-  assign mtu_power = {19'd0, mtu_bytes};
-  assign mtu_below = {51'd0, mtu_bytes - 13'd1};
+
+  // Segment each read at the MTU of its own descriptor. The current response keeps its MTU decoded, so that
+  // the address and length steps start from flops.
+  assign mtu_bytes = power_bits(current_below);
+  assign mtu_power = {18'd0, mtu_bytes};
+  assign mtu_below = {52'd0, current_below, 8'hFF};
+  assign loaded_below = take_waiting ? below_bits(waiting[0].mtu_code) : below_bits(pushed.mtu_code);
+  assign loaded_mtu_power = {19'd0, power_bits(loaded_below)};
+  assign loaded_mtu_below = {20'd0, loaded_below, 8'hFF};
 
   // response done with this grant
   assign finish = grant && (current.kind != DESC_READ || current_last);
@@ -92,14 +118,15 @@ module rsp_read_engine
     // start the next response, or step the read to its next packet
     if (take_waiting || push_current) begin
       current <= loaded;
+      current_below <= loaded_below;
       current_first <= 1'b1;
-      current_last <= at_most(loaded.data[31:0], mtu_power, mtu_below[31:0]);
+      current_last <= at_most(loaded.data[31:0], loaded_mtu_power, loaded_mtu_below);
     end
     else if (grant && !finish) begin
       current.psn <= next_psn;
       current.data <= {next_address, next_remaining};
       current_first <= 1'b0;
-      current_last <= at_most(current.data[31:0], {mtu_power[30:0], 1'b0}, {mtu_below[30:0], 1'b1});
+      current_last <= at_most(current.data[31:0], {mtu_power, 1'b0}, {mtu_below[30:0], 1'b1});
     end
 
     // keep the waiting responses in order

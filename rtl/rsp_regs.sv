@@ -15,7 +15,8 @@ module rsp_regs
   input  logic [31:0] reg_wdata,
   output logic reg_ack,
   output logic [31:0] reg_rdata,
-  output port_config_t port_config,
+  output logic [5:0] coalesce_threshold,
+  output logic [2:0] mtu_log2,
   output logic operation_valid,
   output request_t operation,
   input  logic operation_done,
@@ -28,7 +29,9 @@ module rsp_regs
   input  logic count_duplicate,
   input  logic counter_reset,
   output logic counter_request,
-  output pkt_counter_t counter_select,
+  input  logic counter_request_seen,
+  output pkt_access_t counter_select,
+  output logic [31:0] counter_write_data,
   input  logic counter_acknowledge,
   input  logic [31:0] counter_value
 );
@@ -62,7 +65,7 @@ module rsp_regs
     STATE_IDLE,
     STATE_ACCESS,
     STATE_OPERATION,
-    STATE_COUNTER,
+    STATE_PACKET,
     STATE_ACKNOWLEDGE
   } state_t;
 
@@ -109,13 +112,7 @@ module rsp_regs
   logic access_write;
   logic [3:0] access_word;
 
-  // settings and operation registers
-  logic [2:0] mtu_log2;
-  logic [5:0] coalesce_threshold;
-  logic [15:0] partition_key;
-  logic [23:0] peer_qp_base;
-  logic [63:0] seed;
-  logic [7:0] template_byte [TEMPLATE_BYTES];
+  // core settings and operation registers
   logic [QPN_BITS-1:0] context_qpn;
   logic [63:0] context_word;
   logic [SHADOW_BITS-1:0] shadow_index;
@@ -129,7 +126,11 @@ module rsp_regs
 
   // counter handshake
   logic acknowledge_synced;
+  logic request_echo;
+  logic request_start;
   logic counter_clear;
+  logic packet_access;
+  logic [4:0] packet_code;
 
   rsp_sync u_acknowledge_sync (
     .clk(clk),
@@ -137,26 +138,14 @@ module rsp_regs
     .out(acknowledge_synced)
   );
 
-  // The builder fills the IPv4 total length (bytes 16 and 17) and the UDP length (bytes 38 and 39) of every
-  // packet, so those template bytes are not stored and read as 0.
-  function automatic logic template_stored(input int index);
-    return !(index == 16 || index == 17 || index == 38 || index == 39);
-  endfunction
+  rsp_sync u_request_echo_sync (
+    .clk(clk),
+    .in(counter_request_seen),
+    .out(request_echo)
+  );
 
   // read data of the register being accessed
-  logic [31:0] template_read;
   logic [31:0] read_value;
-
-  always_comb begin
-    template_read = 32'd0;
-    for (int b = 0; b < 4; b++) begin
-      for (int i = 0; i < TEMPLATE_BYTES; i++) begin
-        if (template_stored(i) && (4 * int'(access_word) + b == i)) begin
-          template_read[8 * b +: 8] = template_byte[i];
-        end
-      end
-    end
-  end
 
   always_comb begin
     read_value = 32'd0;
@@ -165,11 +154,6 @@ module rsp_regs
       REG_ENGINES: read_value = 32'(NUM_READ_ENGINES);
       REG_MTU: read_value = {29'd0, mtu_log2};
       REG_ACK_COALESCE: read_value = {26'd0, coalesce_threshold};
-      REG_PARTITION_KEY: read_value = {16'd0, partition_key};
-      REG_PEER_QP_BASE: read_value = {8'd0, peer_qp_base};
-      REG_SEED_LO: read_value = seed[31:0];
-      REG_SEED_HI: read_value = seed[63:32];
-      REG_TEMPLATE: read_value = template_read;
       REG_CONTEXT_QPN: read_value = {21'd0, context_qpn};
       REG_CONTEXT_LO: read_value = context_word[31:0];
       REG_CONTEXT_HI: read_value = context_word[63:32];
@@ -220,12 +204,8 @@ module rsp_regs
           if (access_write & command_valid) begin
             operation_valid <= 1'b1;
             state <= STATE_OPERATION;
-          end else if (~access_write & (register_number == REG_PKT_COUNTER)) begin
-            state <= STATE_COUNTER;
-          end else if (counter_clear) begin
-            reg_rdata <= 32'd0;
-            reg_ack <= 1'b0;
-            state <= STATE_COUNTER;
+          end else if (packet_access) begin
+            state <= STATE_PACKET;
           end else begin
             reg_rdata <= access_write ? 32'd0 : read_value;
             reg_ack <= 1'b1;
@@ -240,7 +220,7 @@ module rsp_regs
             state <= STATE_ACKNOWLEDGE;
           end
         end
-        STATE_COUNTER: begin
+        STATE_PACKET: begin
           if (counter_request & acknowledge_synced) begin
             reg_rdata <= counter_value;
             reg_ack <= 1'b1;
@@ -271,8 +251,8 @@ module rsp_regs
   always_ff @(posedge clk) begin
     if (counter_reset) begin
       counter_request <= 1'b0;
-    end else if (state == STATE_COUNTER) begin
-      if (~counter_request & ~acknowledge_synced) begin
+    end else if (state == STATE_PACKET) begin
+      if (request_start) begin
         counter_request <= 1'b1;
       end else if (counter_request & acknowledge_synced) begin
         counter_request <= 1'b0;
@@ -280,14 +260,7 @@ module rsp_regs
     end
   end
 
-  // A clear loads code 7 through the read's load path, as the word bits ORed with the write flag.
-  always_ff @(posedge clk) begin
-    if (((state == STATE_ACCESS) & ~access_write & (register_number == REG_PKT_COUNTER)) | counter_clear) begin
-      counter_select <= pkt_counter_t'(access_word[2:0] | {3{access_write}});
-    end
-  end
-
-  // write the settings
+  // write the core settings
   logic write_now;
 
   assign write_now = (state == STATE_ACCESS) & access_write;
@@ -295,31 +268,52 @@ module rsp_regs
   // A clear write of 1 clears the core counters here and the packet counters through the handshake.
   assign counter_clear = write_now & (register_number == REG_COUNTER_CLEAR) & reg_wdata[0];
 
+  // Hand a packet counter read, a packet setting access or a clear to the packet domain. Writes to the
+  // read-only packet counters are acknowledged here.
+  logic packet_setting;
+
+  assign packet_setting = (register_number == REG_PARTITION_KEY) | (register_number == REG_PEER_QP_BASE)
+                        | (register_number == REG_SEED_LO) | (register_number == REG_SEED_HI)
+                        | (register_number == REG_TEMPLATE);
+  assign packet_access = (~access_write & (register_number == REG_PKT_COUNTER)) | packet_setting | counter_clear;
+
+  always_comb begin
+    unique case (register_number)
+      REG_PARTITION_KEY: packet_code = PKT_PARTITION_KEY;
+      REG_PEER_QP_BASE: packet_code = PKT_PEER_QP_BASE;
+      REG_SEED_LO: packet_code = PKT_SEED_LO;
+      REG_SEED_HI: packet_code = PKT_SEED_HI;
+      REG_TEMPLATE: packet_code = PKT_TEMPLATE | {1'b0, access_word};
+      REG_COUNTER_CLEAR: packet_code = PKT_COUNT_CLEAR;
+      default: packet_code = {2'b00, access_word[2:0]};
+    endcase
+  end
+
+  // Start a request only once the packet domain has seen the last one fall, which a core reset can cut short, and
+  // load the select and write data with it, so that they stay steady while the packet domain may sample them.
+  assign request_start = (state == STATE_PACKET) & ~counter_request & ~acknowledge_synced & ~request_echo;
+
+  always_ff @(posedge clk) begin
+    if (request_start) begin
+      counter_select.write <= access_write;
+      counter_select.code <= packet_code;
+      counter_write_data <= reg_wdata;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       mtu_log2 <= 3'd2;
       coalesce_threshold <= 6'd8;
-      partition_key <= 16'hFFFF;
-      peer_qp_base <= 24'd0;
-      seed <= 64'd0;
       context_qpn <= '0;
       context_word <= 64'd0;
       shadow_index <= '0;
       shadow_word <= 64'd0;
-      for (int i = 0; i < TEMPLATE_BYTES; i++) begin
-        if (template_stored(i)) begin
-          template_byte[i] <= 8'd0;
-        end
-      end
     end else begin
       if (write_now) begin
         unique case (register_number)
           REG_MTU: mtu_log2 <= reg_wdata[2:0];
           REG_ACK_COALESCE: coalesce_threshold <= reg_wdata[5:0];
-          REG_PARTITION_KEY: partition_key <= reg_wdata[15:0];
-          REG_PEER_QP_BASE: peer_qp_base <= reg_wdata[23:0];
-          REG_SEED_LO: seed[31:0] <= reg_wdata;
-          REG_SEED_HI: seed[63:32] <= reg_wdata;
           REG_CONTEXT_QPN: context_qpn <= reg_wdata[QPN_BITS-1:0];
           REG_CONTEXT_LO: context_word[31:0] <= reg_wdata;
           REG_CONTEXT_HI: context_word[63:32] <= reg_wdata;
@@ -328,13 +322,6 @@ module rsp_regs
           REG_SHADOW_HI: shadow_word[63:32] <= reg_wdata;
           default: ;
         endcase
-        for (int b = 0; b < 4; b++) begin
-          for (int i = 0; i < TEMPLATE_BYTES; i++) begin
-            if (template_stored(i) && (register_number == REG_TEMPLATE) && (4 * int'(access_word) + b == i)) begin
-              template_byte[i] <= reg_wdata[8 * b +: 8];
-            end
-          end
-        end
       end
       if ((state == STATE_OPERATION) & operation_done) begin
         if (operation_op == REQ_CTX_READ) begin
@@ -379,21 +366,6 @@ module rsp_regs
         core_counter[i] <= core_counter[i] + 32'd1;
       end
     end
-  end
-
-  // settings to the units
-  always_comb begin
-    port_config = '0;
-    for (int i = 0; i < TEMPLATE_BYTES; i++) begin
-      if (template_stored(i)) begin
-        port_config.header_template[8 * i +: 8] = template_byte[i];
-      end
-    end
-    port_config.seed = seed;
-    port_config.peer_qp_base = peer_qp_base;
-    port_config.partition_key = partition_key;
-    port_config.coalesce_threshold = coalesce_threshold;
-    port_config.mtu_log2 = mtu_log2;
   end
 
 endmodule

@@ -49,9 +49,19 @@ module rsp_top
   logic core_drained;
   logic core_reset;
   logic core_crossing_reset;
+  logic core_write_hold;
+  logic core_pointer_reset;
   logic pkt_reset;
   logic pkt_crossing_reset;
-  port_config_t port_config;
+  logic pkt_write_hold;
+  logic pkt_pointer_reset;
+  logic [5:0] coalesce_threshold;
+  logic [2:0] mtu_log2;
+  pkt_settings_t settings;
+  logic [31:0] setting_value;
+  logic settings_free;
+  logic settings_hold;
+  logic setting_write;
   logic advance;
   logic beat_valid;
   logic beat_first;
@@ -100,8 +110,10 @@ module rsp_top
   logic count_tx_packet;
   logic count_tx_beat;
   logic counter_request;
-  pkt_counter_t counter_select;
+  pkt_access_t counter_select;
+  logic [31:0] counter_write_data;
   logic counter_acknowledge;
+  logic counter_request_seen;
   logic [31:0] counter_value;
 
   // clock controllers
@@ -135,8 +147,12 @@ module rsp_top
     .core_halt(core_halt),
     .core_reset(core_reset),
     .core_crossing_reset(core_crossing_reset),
+    .core_write_hold(core_write_hold),
+    .core_pointer_reset(core_pointer_reset),
     .pkt_reset(pkt_reset),
-    .pkt_crossing_reset(pkt_crossing_reset)
+    .pkt_crossing_reset(pkt_crossing_reset),
+    .pkt_write_hold(pkt_write_hold),
+    .pkt_pointer_reset(pkt_pointer_reset)
   );
 
   // ingress
@@ -166,7 +182,7 @@ module rsp_top
     .clk(pkt_clock),
     .reset(pkt_reset),
     .hold(pkt_crossing_reset),
-    .partition_key(port_config.partition_key),
+    .partition_key(settings.partition_key),
     .beat_valid(beat_valid),
     .beat_first(beat_first),
     .beat_last(beat_last),
@@ -193,13 +209,14 @@ module rsp_top
     .DEPTH(REQUEST_FIFO_DEPTH)
   ) u_request_fifo (
     .write_clk(pkt_clock),
-    .write_reset(pkt_crossing_reset),
+    .write_hold(pkt_write_hold),
+    .write_pointer_reset(pkt_pointer_reset),
     .write_valid(ingress_request_valid),
     .write_data(ingress_request),
     .write_ready(ingress_request_ready),
     .write_space(request_space),
     .read_clk(core_clock),
-    .read_reset(core_crossing_reset),
+    .read_hold(core_crossing_reset),
     .read_valid(core_request_valid),
     .read_data(core_request),
     .read_ready(core_request_ready),
@@ -223,8 +240,8 @@ module rsp_top
     .descriptor_valid(descriptor_write_valid),
     .descriptor(descriptor_write),
     .descriptor_space(descriptor_space),
-    .coalesce_threshold(port_config.coalesce_threshold),
-    .mtu_log2(port_config.mtu_log2),
+    .coalesce_threshold(coalesce_threshold),
+    .mtu_log2(mtu_log2),
     .test_enable(scan_en),
     .count_request(count_request),
     .count_ack(count_ack),
@@ -251,7 +268,8 @@ module rsp_top
     .reg_wdata(reg_wdata),
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
-    .port_config(port_config),
+    .coalesce_threshold(coalesce_threshold),
+    .mtu_log2(mtu_log2),
     .operation_valid(operation_valid),
     .operation(operation),
     .operation_done(operation_done),
@@ -264,7 +282,9 @@ module rsp_top
     .count_duplicate(count_duplicate),
     .counter_reset(core_crossing_reset),
     .counter_request(counter_request),
+    .counter_request_seen(counter_request_seen),
     .counter_select(counter_select),
+    .counter_write_data(counter_write_data),
     .counter_acknowledge(counter_acknowledge),
     .counter_value(counter_value)
   );
@@ -276,13 +296,14 @@ module rsp_top
     .SCAN_STORAGE(1'b0)
   ) u_descriptor_fifo (
     .write_clk(core_clock),
-    .write_reset(core_crossing_reset),
+    .write_hold(core_write_hold),
+    .write_pointer_reset(core_pointer_reset),
     .write_valid(descriptor_write_valid),
     .write_data(descriptor_write),
     .write_ready(descriptor_write_ready),
     .write_space(descriptor_space),
     .read_clk(pkt_clock),
-    .read_reset(pkt_crossing_reset),
+    .read_hold(pkt_crossing_reset),
     .read_valid(egress_descriptor_valid),
     .read_data(egress_descriptor),
     .read_ready(egress_descriptor_ready),
@@ -305,7 +326,24 @@ module rsp_top
     .counter_request(counter_request),
     .counter_select(counter_select),
     .counter_acknowledge(counter_acknowledge),
-    .counter_value(counter_value)
+    .counter_request_seen(counter_request_seen),
+    .counter_value(counter_value),
+    .setting_value(setting_value),
+    .settings_free(settings_free),
+    .settings_hold(settings_hold),
+    .setting_write(setting_write)
+  );
+
+  // packet domain settings
+  rsp_pkt_settings u_pkt_settings (
+    .clk(pkt_clock),
+    .reset(pkt_pointer_reset),
+    .test_enable(scan_en),
+    .write(setting_write),
+    .select(counter_select),
+    .write_data(counter_write_data),
+    .read_value(setting_value),
+    .settings(settings)
   );
 
   // egress
@@ -315,7 +353,9 @@ module rsp_top
     .clk(pkt_clock),
     .reset(pkt_reset),
     .test_enable(scan_en),
-    .port_config(port_config),
+    .settings(settings),
+    .settings_hold(settings_hold),
+    .settings_free(settings_free),
     .descriptor_valid(egress_descriptor_valid),
     .descriptor(egress_descriptor),
     .descriptor_ready(egress_descriptor_ready),

@@ -4,7 +4,9 @@ module rsp_tx_build
 (
   input  logic clk,
   input  logic reset,
-  input  port_config_t port_config,
+  input  pkt_settings_t settings,
+  input  logic settings_hold,
+  output logic settings_free,
   input  logic packet_valid,
   input  packet_request_t packet,
   output logic packet_ready,
@@ -77,7 +79,7 @@ module rsp_tx_build
 
   // headers, payload and zero pad of one beat, without the ICRC
   /* verilator lint_off UNUSEDSIGNAL */  // the ICRC fields and most of the settings shape no data here
-  function automatic logic [511:0] form_beat(input beat_control_t beat, input port_config_t config_value);
+  function automatic logic [511:0] form_beat(input beat_control_t beat, input pkt_settings_t config_value);
     logic [8*66-1:0] header;
     logic [63:0] low_word;
     logic [63:0] high_word;
@@ -232,23 +234,29 @@ module rsp_tx_build
     ip_words = 11'(({1'b0, packet.length} + {7'd0, header_bytes - 7'd7}) >> 2);
     udp_words = 11'(({1'b0, packet.length} + {7'd0, header_bytes - 7'd27}) >> 2);
     low_difference = {1'b0, packet.data[5:0]} - start_bytes;
-    qp_low_sum = {1'b0, port_config.peer_qp_base[10:0]} + {1'b0, packet.qpn};
-    peer_high_next = 13'(add_power({51'd0, port_config.peer_qp_base[23:11]}, 64'd0));
+    qp_low_sum = {1'b0, settings.peer_qp_base[10:0]} + {1'b0, packet.qpn};
+    peer_high_next = 13'(add_power({51'd0, settings.peer_qp_base[23:11]}, 64'd0));
   end
 
+  // Take no packet while a setting write waits, and let it apply once no frame is in stages Q and P and no first
+  // beat is in stages C1 to C3 or the skid register, whose headers are formed again at the output.
   assign p_take = advance && (!p_valid || p_last);
-  assign packet_ready = !q_valid || p_take;
+  assign packet_ready = (!q_valid || p_take) && !settings_hold;
   assign packet_take = packet_valid && packet_ready;
+  assign settings_free = !q_valid && !p_valid && !(c1_valid && c1_control.first) && !(c2_valid && c2_control.first)
+                         && !(c3_valid && c3_control.first) && !(skid_valid && skid_control.first);
 
   always_ff @(posedge clk) begin
     if (reset)
       q_valid <= 1'b0;
     else if (packet_ready)
       q_valid <= packet_valid;
+    else if (p_take)
+      q_valid <= 1'b0;
     if (packet_take) begin
       q_kind <= packet.kind;
       q_pad <= 2'(-packet.length);
-      q_destination_qp <= {qp_low_sum[11] ? peer_high_next : port_config.peer_qp_base[23:11], qp_low_sum[10:0]};
+      q_destination_qp <= {qp_low_sum[11] ? peer_high_next : settings.peer_qp_base[23:11], qp_low_sum[10:0]};
       q_psn <= packet.psn;
       q_syndrome <= packet.syndrome;
       q_msn <= packet.msn;
@@ -287,13 +295,13 @@ module rsp_tx_build
       if (q_kind == PACKET_ATOMIC_ACKNOWLEDGE)
         p_low_word <= q_word;
       else
-        p_low_word <= pattern_word(q_word[63:6], q_base_low[2:0], port_config.seed);
+        p_low_word <= pattern_word(q_word[63:6], q_base_low[2:0], settings.seed);
       if (q_borrow) begin
-        p_high_word <= pattern_word(q_word[63:6], q_base_low[2:0], port_config.seed);
+        p_high_word <= pattern_word(q_word[63:6], q_base_low[2:0], settings.seed);
         p_next_high <= q_high_plus_one;
       end
       else begin
-        p_high_word <= pattern_word(q_high_plus_one, q_base_low[2:0], port_config.seed);
+        p_high_word <= pattern_word(q_high_plus_one, q_base_low[2:0], settings.seed);
         p_next_high <= q_high_plus_two;
       end
       p_base_low <= q_base_low;
@@ -310,7 +318,7 @@ module rsp_tx_build
     else if (advance && p_valid) begin
       if (p_kind != PACKET_ATOMIC_ACKNOWLEDGE)
         p_low_word <= p_high_word;
-      p_high_word <= pattern_word(p_next_high, p_base_low[2:0], port_config.seed);
+      p_high_word <= pattern_word(p_next_high, p_base_low[2:0], settings.seed);
       p_next_high <= 58'(add_power({6'd0, p_next_high}, 64'd0));
       p_beats_left <= p_beats_left - 7'd1;
       p_first <= 1'b0;
@@ -349,7 +357,7 @@ module rsp_tx_build
   end
 
   // ICRC over the beat as formed here; the same beat is formed again three stages later
-  assign crc_data = form_beat(beat_control, port_config);
+  assign crc_data = form_beat(beat_control, settings);
 
   rsp_icrc #(
     .COUNT_LOW(2'b01)
@@ -391,7 +399,7 @@ module rsp_tx_build
   always_comb begin
     out_control = skid_valid ? skid_control : c3_control;
     out_icrc = skid_valid ? skid_icrc : icrc;
-    out_data = form_beat(out_control, port_config);
+    out_data = form_beat(out_control, settings);
     for (int p = 0; p < 64; p++)
       for (int i = 0; i < 4; i++) begin
         if (out_control.crc_last && p >= i && 32'({out_control.icrc_offset, 2'b10}) == p - i)

@@ -67,8 +67,13 @@ reason = "Gray pointers of the request and descriptor FIFOs"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.counter_request", "u_pkt_counters.counter_acknowledge"]
-reason = "request and acknowledge of the four-phase counter handshake"
+from = ["u_regs.counter_request", "u_pkt_counters.counter_acknowledge", "u_pkt_counters.u_request_sync.stage"]
+reason = "request and acknowledge of the four-phase register handshake, and the request as the packet domain sees it, returned so that the core starts no request before the last one has fallen there"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_control.core_crossing_reset", "u_reset_control.pkt_crossing_reset"]
+reason = "each side's crossing hold, seen by the other side, whose FIFO write side waits for its end"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -96,13 +101,9 @@ reason = "test-mode bypass of the descriptor FIFO's storage array: the output re
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_pkt_counters.counter_value", "u_regs.counter_select"]
-reason = "counter select and value, held steady while the synchronized request or acknowledge is high"
+from = ["u_pkt_counters.counter_value", "u_regs.counter_select", "u_regs.counter_write_data"]
+reason = "select, write data and read value of the register handshake, held steady while the synchronized request or acknowledge is high; a setting write loads the packet-domain settings from them only while the synchronized request is high"
 
-[[crossing]]
-scheme = "static"
-from = ["u_regs.partition_key", "u_regs.template_byte", "u_regs.peer_qp_base", "u_regs.seed", "u_regs.mtu_log2"]
-reason = "packet-domain settings, changed only while no request or response is in flight (interface, Where requests meet)"
 
 
 # outputs and inputs left constant or unread by the interface

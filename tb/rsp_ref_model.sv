@@ -69,6 +69,14 @@ package rsp_ref_model;
     int unsigned tx_beats;
   } packet_counters_t;
 
+  // Packet-domain settings that one frame is built with
+  typedef struct {
+    bit [15:0] partition_key;
+    bit [23:0] peer_qp_base;
+    bit [63:0] seed;
+    bit [7:0] header_template[42];
+  } port_settings_t;
+
   localparam int NUM_COUNTERS = 12;
 
   localparam bit [7:0] OPCODE_READ_FIRST = 8'h0D;
@@ -215,6 +223,15 @@ package rsp_ref_model;
     return ~crc;
   endfunction
 
+  // Compute the ICRC over a frame's own bytes, all but its last four
+  function automatic bit [31:0] frame_icrc(ref bit [7:0] frame[$]);
+    bit [7:0] icrc_input[$];
+    for (int i = 0; i < 8; i++) icrc_input.push_back(8'hFF);
+    for (int i = 14; i < frame.size() - 4; i++)
+      icrc_input.push_back((i inside {15, 22, 24, 25, 40, 41, 46}) ? 8'hFF : frame[i]);
+    return crc32(icrc_input);
+  endfunction
+
   class rsp_model;
 
     // Per-port settings
@@ -251,12 +268,38 @@ package rsp_ref_model;
     endfunction
 
     function void reset_settings();
+      reset_core_settings();
+      reset_packet_settings();
+    endfunction
+
+    // A core reset alone resets only these
+    function void reset_core_settings();
       mtu_log2 = 2;
       ack_coalesce = 8;
+    endfunction
+
+    // Only both resets together reset these
+    function void reset_packet_settings();
       partition_key = 16'hFFFF;
       peer_qp_base = 0;
       seed = 0;
       foreach (header_template[i]) header_template[i] = 8'h00;
+    endfunction
+
+    function port_settings_t packet_settings();
+      port_settings_t settings;
+      settings.partition_key = partition_key;
+      settings.peer_qp_base = peer_qp_base;
+      settings.seed = seed;
+      settings.header_template = header_template;
+      return settings;
+    endfunction
+
+    function void use_packet_settings(port_settings_t settings);
+      partition_key = settings.partition_key;
+      peer_qp_base = settings.peer_qp_base;
+      seed = settings.seed;
+      header_template = settings.header_template;
     endfunction
 
     function void reset_core_counters();
@@ -522,7 +565,6 @@ package rsp_ref_model;
       int payload;
       int pad;
       bit [23:0] destination;
-      bit [7:0] icrc_input[$];
       bit [31:0] icrc;
       frame.delete();
       length = frame_length(r);
@@ -571,11 +613,9 @@ package rsp_ref_model;
       for (int i = 0; i < pad; i++) frame.push_back(8'h00);
 
       // Append the ICRC over the masked string
-      for (int i = 0; i < 8; i++) icrc_input.push_back(8'hFF);
-      for (int i = 14; i < frame.size(); i++)
-        icrc_input.push_back((i inside {15, 22, 24, 25, 40, 41, 46}) ? 8'hFF : frame[i]);
-      icrc = crc32(icrc_input);
-      for (int i = 0; i < 4; i++) frame.push_back(icrc[8*i+:8]);
+      for (int i = 0; i < 4; i++) frame.push_back(8'h00);
+      icrc = frame_icrc(frame);
+      for (int i = 0; i < 4; i++) frame[frame.size()-4+i] = icrc[8*i+:8];
       if (frame.size() != length) flag($sformatf("model frame length %0d, expected %0d", frame.size(), length));
     endfunction
 

@@ -171,6 +171,7 @@ module rsp_tb;
   bit rx_cut_pending = 0;
 
   // Egress monitor state
+  bit tx_hold = 0;
   int tx_ready_percent = 100;
   int tx_ready_burst = 0;
   bit [7:0] tx_frame[$];
@@ -211,6 +212,14 @@ module rsp_tb;
   bit capture_qp[int];
   frame_record captured[$];
 
+  // Settings written under traffic, in write order
+  port_settings_t settings_history[$];
+  int settings_index = 0;
+  int settings_limit = 0;
+  int settings_acknowledged = 0;
+  int settings_floor[int];
+  bit settings_live = 0;
+
   // Latency tracking
   longint unsigned accept_cycle[int];
   int latency_qp = -1;
@@ -245,25 +254,38 @@ module rsp_tb;
     return {$urandom(), $urandom()};
   endfunction
 
+  // Clock control
+  real core_half_period = 0.625;
+  real pkt_half_period = 0.625;
+  bit core_clock_stopped = 0;
+  bit pkt_clock_stopped = 0;
+
   // Parse plusargs and start the clocks
+  // A stopped clock ends its high phase and then stays low. A new half period takes effect at the next edge.
   initial begin : clocks
-    real half_period;
     real phase;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
-    half_period = period_ns / 2.0;
+    core_half_period = period_ns / 2.0;
+    pkt_half_period = period_ns / 2.0;
     phase = period_ns * 0.37;
     core_clk = 0;
     pkt_clk = 0;
     scan_clk = 0;
     fork
-      forever #(half_period) core_clk = ~core_clk;
+      forever begin
+        #(core_half_period);
+        if (core_clk || !core_clock_stopped) core_clk = ~core_clk;
+      end
       begin
         #(phase);
-        forever #(half_period) pkt_clk = ~pkt_clk;
+        forever begin
+          #(pkt_half_period);
+          if (pkt_clk || !pkt_clock_stopped) pkt_clk = ~pkt_clk;
+        end
       end
       forever #(5.0) scan_clk = ~scan_clk;
     join_none
@@ -310,6 +332,14 @@ module rsp_tb;
     pkt_rst_n = drive_pkt_rst_n;
   end
 
+  // Apply the resets at once, for a reset placed at a set time inside a cycle
+  event reset_now;
+
+  always @(reset_now) begin
+    core_rst_n = drive_core_rst_n;
+    pkt_rst_n = drive_pkt_rst_n;
+  end
+
   // Count cycles and reset lengths
   always @(posedge core_clk) begin
     core_cycle <= core_cycle + 1;
@@ -351,10 +381,10 @@ module rsp_tb;
     reg_ack_previous <= reg_ack;
   end
 
-  // Check that a clear or a packet counter read waits out a packet reset
+  // Check that an access to the packet domain waits out a packet reset
   always @(negedge core_clk) begin
     if (monitors_on && access_needs_packet && reg_ack && !reg_ack_previous && pkt_reset_cycles >= 8)
-      fail("reg_ack rose for an access to the packet counters while the packet domain was in reset");
+      fail("reg_ack rose for an access to the packet domain while the packet domain was in reset");
   end
 
   // Keep the packet counts of the last cycles, which the design may not have reached yet
@@ -378,6 +408,14 @@ module rsp_tb;
   // edges that the design's gated clocks follow by a few delta cycles.
   class rsp_bench;
 
+    // Settings held in the packet domain, reached through the counter handshake
+    function bit packet_setting(bit [31:0] address);
+      bit [29:0] word;
+      word = address[31:2];
+      return word == ADDR_PARTITION_KEY[31:2] || word == ADDR_PEER_QP_BASE[31:2] || word == ADDR_SEED_LO[31:2] ||
+             word == ADDR_SEED_HI[31:2] || (word >= ADDR_TEMPLATE[31:2] && word <= ADDR_TEMPLATE[31:2] + 10);
+    endfunction
+
     // Register port
     task reg_access(input bit write, input bit [31:0] address, input bit [31:0] data,
                               output bit [31:0] rdata, input bit immediate = 0);
@@ -389,8 +427,9 @@ module rsp_tb;
       drive_reg_write = write;
       drive_reg_addr = address;
       drive_reg_wdata = data;
-      access_needs_packet = write ? (address[31:2] == ADDR_COUNTER_CLEAR[31:2] && data[0]) :
-                                    (address[31:2] >= ADDR_RX_PACKETS[31:2] && address[31:2] <= ADDR_TX_BEATS[31:2]);
+      access_needs_packet = packet_setting(address) ||
+                            (write ? (address[31:2] == ADDR_COUNTER_CLEAR[31:2] && data[0]) :
+                                     (address[31:2] >= ADDR_RX_PACKETS[31:2] && address[31:2] <= ADDR_TX_BEATS[31:2]));
       settled_counts(access_settled);
       access_request_cycle = core_cycle;
       guard = 0;
@@ -593,6 +632,7 @@ module rsp_tb;
       r.index = accepted_total;
       accepted_total++;
       accept_cycle[r.index] = pkt_cycle;
+      if (settings_live) settings_floor[r.index] = settings_acknowledged;
       if (r.index == trigger_index) begin
         trigger_cycle = pkt_cycle;
         if (trigger_delay == 0) fire_trigger();
@@ -820,13 +860,34 @@ module rsp_tb;
       return (qpn < 2048) ? int'(qpn) : -1;
     endfunction
 
+    function string frame_summary(ref bit [7:0] frame[$]);
+      if (frame.size() < 54) return $sformatf("of %0d bytes", frame.size());
+      return $sformatf("of %0d bytes, opcode 0x%02h, destination QP 0x%02h%02h%02h, PSN 0x%02h%02h%02h", frame.size(),
+                       frame[42], frame[47], frame[48], frame[49], frame[51], frame[52], frame[53]);
+    endfunction
+
     // Score a complete egress frame against the QP's next response
     function void score_frame(ref bit [7:0] frame[$]);
       int qpn;
       response_t r;
+
+      // Check the ICRC against the frame's own bytes
+      if (frame.size() >= 18) begin
+        bit [31:0] icrc;
+        bit [31:0] carried;
+        icrc = frame_icrc(frame);
+        for (int i = 0; i < 4; i++) carried[8*i+:8] = frame[frame.size()-4+i];
+        if (carried != icrc)
+          fail($sformatf("egress frame %s carries ICRC 0x%08h, but its bytes give 0x%08h", frame_summary(frame),
+                         carried, icrc));
+      end
+      if (settings_live) begin
+        score_live_frame(frame);
+        return;
+      end
       qpn = frame_qpn(frame);
       if (qpn < 0) begin
-        fail($sformatf("egress frame of %0d bytes with an unknown destination QP", frame.size()));
+        fail($sformatf("egress frame %s with an unknown destination QP", frame_summary(frame)));
         return;
       end
       if (capture_qp.exists(qpn) || (reset_window && affected.exists(qpn))) begin
@@ -870,6 +931,120 @@ module rsp_tb;
       end
     endfunction
 
+    // Settings written under traffic
+
+    function void start_live_settings();
+      settings_history.delete();
+      settings_history.push_back(model.packet_settings());
+      settings_index = 0;
+      settings_limit = 0;
+      settings_acknowledged = 0;
+      settings_floor.delete();
+      settings_live = 1;
+    endfunction
+
+    // Build a response with one written set of settings
+    function void build_with_settings(response_t r, int k, ref bit [7:0] frame[$]);
+      port_settings_t current;
+      current = model.packet_settings();
+      model.use_packet_settings(settings_history[k]);
+      model.build_frame(r, frame);
+      model.use_packet_settings(current);
+    endfunction
+
+    // Score a frame built with one set. The set is no earlier than that of the frame before, nor than the last set
+    // acknowledged when the request came in, and no later than the newest set when the frame's first beat left.
+    function void score_live_frame(ref bit [7:0] frame[$]);
+      string differences;
+      if (frame.size() < 62) begin
+        fail($sformatf("egress frame %s, shorter than any response", frame_summary(frame)));
+        return;
+      end
+      for (int k = settings_index; k <= settings_limit; k++) begin
+        bit [23:0] qpn;
+        bit [7:0] want[$];
+        qpn = {frame[47], frame[48], frame[49]} - settings_history[k].peer_qp_base;
+        if (qpn >= 2048 || model.expected[qpn].size() == 0) continue;
+        if (settings_floor.exists(model.expected[qpn][0].request_index) &&
+            k < settings_floor[model.expected[qpn][0].request_index])
+          continue;
+        build_with_settings(model.expected[qpn][0], k, want);
+        if (frames_equal(want, frame)) begin
+          void'(model.pop(qpn));
+          settings_index = k;
+          return;
+        end
+      end
+
+      // Name the first differing byte against each set in reach
+      differences = "";
+      for (int k = (settings_index > 0) ? settings_index - 1 : 0;
+           k <= settings_limit + 1 && k < settings_history.size(); k++) begin
+        bit [23:0] qpn;
+        bit [7:0] want[$];
+        int position;
+        qpn = {frame[47], frame[48], frame[49]} - settings_history[k].peer_qp_base;
+        if (qpn >= 2048 || model.expected[qpn].size() == 0) begin
+          differences = {differences, $sformatf(" set %0d: no response due to that QP;", k)};
+          continue;
+        end
+        if (settings_floor.exists(model.expected[qpn][0].request_index) &&
+            k < settings_floor[model.expected[qpn][0].request_index])
+          differences = {differences, $sformatf(" set %0d: older than set %0d, acknowledged before the request;", k,
+                                                settings_floor[model.expected[qpn][0].request_index])};
+        build_with_settings(model.expected[qpn][0], k, want);
+        position = 0;
+        while (position < want.size() && position < frame.size() && want[position] == frame[position]) position++;
+        differences = {differences, $sformatf(" set %0d: byte %0d (%s) is 0x%02h, expected 0x%02h;", k, position,
+                                              model.field_name(model.expected[qpn][0], position),
+                                              (position < frame.size()) ? frame[position] : 8'h00,
+                                              (position < want.size()) ? want[position] : 8'h00)};
+      end
+      fail($sformatf("egress frame %s fits no set of settings from set %0d to %0d, written in that order:%s",
+                     frame_summary(frame), settings_index, settings_limit, differences));
+    endfunction
+
+    // Write one packet-domain setting, noting the set that it makes before the request rises
+    task write_live_setting(bit [31:0] address, bit [31:0] data);
+      port_settings_t next;
+      next = settings_history[settings_history.size() - 1];
+      if (address == ADDR_PARTITION_KEY) next.partition_key = data[15:0];
+      else if (address == ADDR_PEER_QP_BASE) next.peer_qp_base = data[23:0];
+      else if (address == ADDR_SEED_LO) next.seed[31:0] = data;
+      else if (address == ADDR_SEED_HI) next.seed[63:32] = data;
+      else
+        for (int b = 0; b < 4; b++)
+          if (address - ADDR_TEMPLATE + b < 42) next.header_template[address-ADDR_TEMPLATE+b] = data[8*b+:8];
+      settings_history.push_back(next);
+      reg_write32(address, data);
+      settings_acknowledged = settings_history.size() - 1;
+      model.use_packet_settings(next);
+    endtask
+
+    // Check that the frames after the last write used the last set
+    function void stop_live_settings(string where);
+      settings_live = 0;
+      $display("[%0t] %s: %0d sets written, the frames used them in order", $time, where, settings_history.size() - 1);
+      if (settings_index != settings_history.size() - 1)
+        fail($sformatf("%s: the last frames used set %0d, not the last one written, %0d", where, settings_index,
+                       settings_history.size() - 1));
+    endfunction
+
+    // Read back the packet-domain settings. Template bytes that are not stored read 0.
+    task check_packet_settings(string where);
+      reg_expect(ADDR_PARTITION_KEY, model.partition_key, {where, ": PARTITION_KEY"});
+      reg_expect(ADDR_PEER_QP_BASE, model.peer_qp_base, {where, ": PEER_QP_BASE"});
+      reg_expect(ADDR_SEED_LO, model.seed[31:0], {where, ": SEED_LO"});
+      reg_expect(ADDR_SEED_HI, model.seed[63:32], {where, ": SEED_HI"});
+      for (int k = 0; k < 11; k++) begin
+        bit [31:0] word;
+        word = 0;
+        for (int b = 0; b < 4; b++)
+          if (4 * k + b < 42 && !((4 * k + b) inside {16, 17, 38, 39})) word[8*b+:8] = model.header_template[4*k+b];
+        reg_expect(ADDR_TEMPLATE + 4 * k, word, $sformatf("%s: TEMPLATE%0d", where, k));
+      end
+    endtask
+
     // Egress monitor and tx_tready driver
     function void tx_beat();
       bit first;
@@ -893,6 +1068,7 @@ module rsp_tb;
         tx_frame.delete();
         tx_in_frame = 1;
         tx_frame_reset = 0;
+        settings_limit = settings_history.size() - 1;
       end else if (!tx_in_frame) begin
         fail("egress beat without the first-beat bit outside a packet");
         return;
@@ -915,7 +1091,9 @@ module rsp_tb;
         @(negedge pkt_clk);
 
         // Drive tx_tready for the next rising edge
-        if (tx_ready_burst > 0) begin
+        if (tx_hold) begin
+          drive_tx_tready = 0;
+        end else if (tx_ready_burst > 0) begin
           tx_ready_burst--;
         end else if (tx_ready_percent >= 100) begin
           drive_tx_tready = 1;
@@ -1454,7 +1632,8 @@ module rsp_tb;
         end
       join
       release_time = $time;
-      if (core) model.reset_settings();
+      if (core) model.reset_core_settings();
+      if (core && pkt) model.reset_packet_settings();
 
       // Access the register port in the first cycle after the release
       reg_access(0, ADDR_ACK_COALESCE, 0, value, 1);
@@ -1804,7 +1983,7 @@ module rsp_tb;
         end
       join
       reg_busy = 0;
-      model.reset_settings();
+      model.reset_core_settings();
       model.reset_core_counters();
 
       // Access the register port in the first cycle after the release
@@ -2001,6 +2180,277 @@ module rsp_tb;
         if (model.counter_value(k) == 0) fail($sformatf("%s: no %s event before the clear", where, counter_name(k)));
       counter_clear(1);
       check_counters({where, ", cleared after traffic"});
+    endtask
+
+    // Settings against traffic
+
+    // Write TEMPLATE, PEER_QP_BASE and PARTITION_KEY while one-beat sends on eight QPs are acknowledged at one a cycle
+    task settings_under_acknowledgements(int qps[$], int writes);
+      int next_qp;
+      string where;
+      where = "settings written under acknowledged sends";
+      wait_idle({where, ", before"});
+      start_live_settings();
+      next_qp = 0;
+      for (int w = 0; w < writes; w++) begin
+        int pick;
+        int word;
+
+        // Keep the ingress full between writes
+        repeat ($urandom_range(60, 10)) begin
+          @(negedge pkt_clk);
+          while (rx_queue.size() < 48) begin
+            send_single(make_request(OP_SEND_ONLY, qps[next_qp % qps.size()], $urandom_range(4, 0)));
+            next_qp++;
+          end
+        end
+
+        pick = $urandom_range(9, 0);
+        if (pick < 2) begin
+
+          // Let the ingress judge every request before the P_Key changes, while their ACKs still leave
+          `POLL(rx_queue.size() == 0 && rx_current == null)
+          repeat ($urandom_range(20, 12)) @(negedge pkt_clk);
+          write_live_setting(ADDR_PARTITION_KEY, $urandom());
+        end else if (pick < 4) begin
+          write_live_setting(ADDR_PEER_QP_BASE, $urandom());
+        end else begin
+          word = $urandom_range(10, 0);
+          write_live_setting(ADDR_TEMPLATE + 4 * word, $urandom());
+        end
+      end
+
+      // Send more after the last write, which must all use its set
+      for (int i = 0; i < 32; i++) send_single(make_request(OP_SEND_ONLY, qps[i % qps.size()], $urandom_range(4, 0)));
+      wait_idle(where);
+      stop_live_settings(where);
+      check_packet_settings(where);
+    endtask
+
+    // Write SEED_LO or SEED_HI while multi-packet read responses leave
+    task seed_under_reads(int qps[$], int reads);
+      string where;
+      where = "SEED written under read responses";
+      wait_idle({where, ", before"});
+      set_mtu(4);
+      start_live_settings();
+      for (int i = 0; i < reads; i++) send(make_request(OP_READ, qps[i % qps.size()], 0, $urandom_range(12288, 1)), 42);
+      `POLL(tx_tvalid)
+      for (int writes = 0; writes < 100 && model.outstanding > 4; writes++) begin
+        repeat ($urandom_range(150, 0)) @(negedge pkt_clk);
+        write_live_setting($urandom_range(1, 0) ? ADDR_SEED_HI : ADDR_SEED_LO, $urandom());
+      end
+      for (int i = 0; i < 4; i++) send(make_request(OP_READ, qps[i], 0, $urandom_range(8192, 1)), 42);
+      wait_idle(where);
+      stop_live_settings(where);
+      check_packet_settings(where);
+    endtask
+
+    // Change the MTU while reads that passed the context pipeline wait at the egress
+    task mtu_under_waiting_reads(int qps[$], int counted, int written, int length);
+      bit [31:0] value;
+      int guard;
+      string where;
+      where = $sformatf("MTU register %0d to %0d under waiting reads of %0d bytes", counted, written, length);
+      wait_idle({where, ", before"});
+      set_mtu(counted);
+      tx_hold = 1;
+      for (int i = 0; i < 8; i++) begin
+        send_single(make_request(OP_READ, qps[i % 4], 0, length));
+        repeat (20) @(negedge pkt_clk);
+      end
+
+      // Wait until REQUESTS shows every read, then check how far each context advanced
+      guard = 0;
+      do begin
+        reg_read32(ADDR_REQUESTS, value);
+        guard++;
+      end while (value != model.counters.requests && guard < 100);
+      if (value != model.counters.requests)
+        fail($sformatf("%s: REQUESTS reads %0d with the egress stopped, expected %0d", where, value,
+                       model.counters.requests));
+      for (int i = 0; i < 4; i++) begin
+        bit [63:0] word;
+        read_context(qps[i], word);
+        if (word != model.context_word[qps[i]])
+          fail($sformatf("%s: QP %0d context %s, expected %s", where, qps[i], describe_context(word),
+                         describe_context(model.context_word[qps[i]])));
+      end
+      set_mtu(written);
+      $display("[%0t] %s: reads counted at %0d bytes, MTU now %0d bytes", $time, where, 256 << counted,
+               model.mtu_bytes());
+      tx_hold = 0;
+      wait_idle(where);
+    endtask
+
+    // Assert a core reset while responses leave, with new settings in each round
+    task core_reset_under_responses(int qps[$], int round);
+      rsp_model snapshot;
+      int delay;
+      string where;
+      where = $sformatf("core reset under responses, round %0d", round);
+      wait_idle({where, ", before"});
+      set_port($urandom(), $urandom(), random64() | 64'h1, 1);
+      set_mtu(4);
+      set_coalesce(1);
+      snapshot = model.clone();
+      reset_case_begin(qps);
+      for (int i = 0; i < 3; i++) begin
+        send(make_request(OP_READ, qps[i], 0, 12288), 42);
+        send_single(make_request(OP_SEND_ONLY, qps[3 + i], 4));
+      end
+      `POLL(rx_queue.size() == 0 && rx_current == null)
+      delay = $urandom_range(200, 20);
+      repeat (delay) @(negedge pkt_clk);
+      $display("[%0t] %s: reset %0d cycles after the last request", $time, where, delay);
+      reset_case_assert();
+      hold_reset(1, 0);
+      release_time = $time;
+      rx_stop = 0;
+      model.reset_core_settings();
+      wait_egress_quiet(100);
+      reset_case_resolve(snapshot, 1, where);
+      check_packet_settings({where, ", after the reset"});
+      check_counters(where);
+    endtask
+
+    // Write a packet-domain setting while the packet reset is held
+    task setting_during_packet_reset(int qps[$]);
+      time released;
+      bit [31:0] value;
+      string where;
+      where = "PEER_QP_BASE written during a packet reset";
+      wait_idle({where, ", before"});
+      value = $urandom();
+      fork
+        begin
+          hold_reset(0, 1);
+          released = $time;
+        end
+        begin
+          repeat (8) @(negedge core_clk);
+          reg_write32(ADDR_PEER_QP_BASE, value);
+          model.peer_qp_base = value[23:0];
+        end
+      join
+      if (access_ack_time < released) fail($sformatf("%s: reg_ack rose before the reset ended", where));
+      $display("[%0t] %s: reset released at %0t, reg_ack seen at %0t", $time, where, released, access_ack_time);
+      check_packet_settings(where);
+      queue_mixed_traffic(qps, 8, 0);
+      wait_idle(where);
+    endtask
+
+    // Resets with a clock stopped or far from the other
+
+    task set_clock_periods(real core_ns, real pkt_ns);
+      core_half_period = core_ns / 2.0;
+      pkt_half_period = pkt_ns / 2.0;
+      fork
+        repeat (2) @(negedge core_clk);
+        repeat (2) @(negedge pkt_clk);
+      join
+      $display("[%0t] core_clk at %0.2f ns, pkt_clk at %0.2f ns", $time, core_ns, pkt_ns);
+    endtask
+
+    // Answer requests on the QPs until nothing is in flight
+    task answer_requests(int qps[$], string where);
+      for (int i = 0; i < 30; i++) begin
+        int q;
+        q = qps[i % qps.size()];
+        case (i % 3)
+          0: send_single(make_request(OP_SEND_ONLY, q, $urandom_range(8, 0)));
+          1: send_single(make_request(OP_READ, q, 0, $urandom_range(400, 1)));
+          default: send_single(make_request(model.context_word[q][55] ? OP_FETCH_ADD : OP_WRITE_ONLY, q, 4));
+        endcase
+      end
+      wait_idle({where, ", before"});
+    endtask
+
+    // Give a stale FIFO entry time to leave, then count exactly the requests sent
+    task expect_nothing_after_reset(bit core, string where);
+      if (core) begin
+        model.reset_core_settings();
+        model.reset_core_counters();
+      end
+      fork
+        repeat (64) @(negedge core_clk);
+        repeat (64) @(negedge pkt_clk);
+      join
+      check_counters(where);
+    endtask
+
+    // Stop the other domain's clock and assert the reset. Run the clock again inside the reset and hold it for the
+    // minimum length from there, or release the reset first, which leaves the FIFOs as they were.
+    task reset_with_clock_stopped(bit core, bit release_first, int qps[$]);
+      int stop_cycles;
+      int restart_cycles;
+      string where;
+      string restart;
+      if (core) where = "core reset with pkt_clk stopped";
+      else where = "packet reset with core_clk stopped";
+      if (release_first) where = {where, " throughout"};
+      answer_requests(qps, where);
+      stop_cycles = $urandom_range(50, 1);
+      restart_cycles = $urandom_range(10, 1);
+      if (release_first) restart = "after the release";
+      else restart = "later";
+      $display("[%0t] %s: reset %0d cycles after the stop, clock restarted %0d cycles %s", $time, where, stop_cycles,
+               restart_cycles, restart);
+      if (core) begin
+        @(negedge pkt_clk);
+        pkt_clock_stopped = 1;
+        repeat (stop_cycles) @(negedge core_clk);
+        drive_core_rst_n = 0;
+        if (release_first) begin
+          repeat (40) @(negedge core_clk);
+          drive_core_rst_n = 1;
+        end
+        repeat (restart_cycles) @(negedge core_clk);
+        pkt_clock_stopped = 0;
+      end else begin
+        @(negedge core_clk);
+        core_clock_stopped = 1;
+        repeat (stop_cycles) @(negedge pkt_clk);
+        drive_pkt_rst_n = 0;
+        if (release_first) begin
+          repeat (40) @(negedge pkt_clk);
+          drive_pkt_rst_n = 1;
+        end
+        repeat (restart_cycles) @(negedge pkt_clk);
+        core_clock_stopped = 0;
+      end
+      if (!release_first) begin
+        fork
+          repeat (32) @(negedge core_clk);
+          repeat (32) @(negedge pkt_clk);
+        join
+        @(negedge core_clk);
+        drive_core_rst_n = 1;
+        drive_pkt_rst_n = 1;
+      end
+      expect_nothing_after_reset(core, where);
+    endtask
+
+    // Assert one domain's reset for 32 cycles of the slower clock, a set time after a falling edge of that clock.
+    // Whether a stale entry could be taken depends on where the reset falls in the slow cycle.
+    task reset_with_clocks_apart(bit core, real core_ns, real pkt_ns, real offset_ns, int qps[$]);
+      string where;
+      where = $sformatf("reset with core_clk at %0.2f ns and pkt_clk at %0.2f ns, %0.2f ns into a slow cycle", core_ns,
+                        pkt_ns, offset_ns);
+      if (core) where = {"core ", where};
+      else where = {"packet ", where};
+      set_clock_periods(core_ns, pkt_ns);
+      answer_requests(qps, where);
+      if (core_ns < pkt_ns) @(negedge pkt_clk);
+      else @(negedge core_clk);
+      #(offset_ns);
+      $display("[%0t] %s", $time, where);
+      if (core) drive_core_rst_n = 0;
+      else drive_pkt_rst_n = 0;
+      -> reset_now;
+      hold_reset(core, !core, 1);
+      expect_nothing_after_reset(core, where);
+      set_clock_periods(period_ns, period_ns);
     endtask
 
     // Test bodies
@@ -2341,6 +2791,21 @@ module rsp_tb;
         end while (!started);
       end
       wait_idle("address carry");
+
+      phase("SEED written under read responses on twelve QPs");
+      begin
+        int readers[$];
+        for (int i = 0; i < 12; i++) begin
+          readers.push_back(1300 + i);
+          setup_qp(1300 + i);
+        end
+        seed_under_reads(readers, 36);
+      end
+
+      phase("MTU written while reads wait at the egress");
+      mtu_under_waiting_reads(qps, 0, 4, 1000);
+      mtu_under_waiting_reads(qps, 4, 0, 1000);
+      mtu_under_waiting_reads(qps, 1, 3, 1500);
 
       phase("final checks");
       check_counters("reads");
@@ -3066,6 +3531,16 @@ module rsp_tb;
       end
       check_counters("after reads against a clear");
 
+      phase("settings written under acknowledged sends on eight QPs");
+      begin
+        int senders[$];
+        for (int i = 0; i < 8; i++) begin
+          senders.push_back(1200 + i);
+          setup_qp(1200 + i);
+        end
+        settings_under_acknowledgements(senders, 60);
+      end
+
       phase("final checks");
       check_counters("registers");
       check_state("registers");
@@ -3124,6 +3599,7 @@ module rsp_tb;
       reg_write32(ADDR_SHADOW_LO, 32'h33);
       reg_write32(ADDR_SHADOW_HI, 32'h44);
       reg_write32(ADDR_PEER_QP_BASE, 32'h55);
+      model.peer_qp_base = 24'h55;
       fork
         hold_reset(1, 0);
         begin
@@ -3132,21 +3608,24 @@ module rsp_tb;
         end
       join
       if (value != 2) fail($sformatf("MTU read 0x%08h across a core reset, expected the reset value 2", value));
-      model.reset_settings();
+      model.reset_core_settings();
       model.reset_core_counters();
-      reg_expect(ADDR_PARTITION_KEY, 32'hFFFF, "PARTITION_KEY after a core reset");
-      reg_expect(ADDR_SEED_LO, 0, "SEED_LO after a core reset");
-      reg_expect(ADDR_TEMPLATE, 0, "TEMPLATE0 after a core reset");
+
+      // Expect the packet-domain settings kept
+      reg_expect(ADDR_PARTITION_KEY, model.partition_key, "PARTITION_KEY after a core reset");
+      reg_expect(ADDR_SEED_LO, model.seed[31:0], "SEED_LO after a core reset");
+      reg_expect(ADDR_TEMPLATE, {model.header_template[3], model.header_template[2], model.header_template[1],
+                                 model.header_template[0]}, "TEMPLATE0 after a core reset");
       reg_expect(ADDR_ACK_COALESCE, 8, "ACK_COALESCE after a core reset");
-      reg_expect(ADDR_PEER_QP_BASE, 0, "PEER_QP_BASE after a core reset");
-      reg_expect(ADDR_SEED_HI, 0, "SEED_HI after a core reset");
+      reg_expect(ADDR_PEER_QP_BASE, 32'h55, "PEER_QP_BASE after a core reset");
+      reg_expect(ADDR_SEED_HI, model.seed[63:32], "SEED_HI after a core reset");
       reg_expect(ADDR_CONTEXT_QPN, 0, "CONTEXT_QPN after a core reset");
       reg_expect(ADDR_CONTEXT_LO, 0, "CONTEXT_LO after a core reset");
       reg_expect(ADDR_CONTEXT_HI, 0, "CONTEXT_HI after a core reset");
       reg_expect(ADDR_SHADOW_INDEX, 0, "SHADOW_INDEX after a core reset");
       reg_expect(ADDR_SHADOW_LO, 0, "SHADOW_LO after a core reset");
       reg_expect(ADDR_SHADOW_HI, 0, "SHADOW_HI after a core reset");
-      for (int k = 0; k < 11; k++) reg_expect(ADDR_TEMPLATE + 4 * k, 0, "TEMPLATE after a core reset");
+      check_packet_settings("after a core reset");
       check_counters("after a quiet core reset");
       check_state("contexts after core resets");
 
@@ -3166,6 +3645,28 @@ module rsp_tb;
       queue_mixed_traffic(qps, 30, 5);
       wait_idle("after resets");
       check_counters("reset_core");
+
+      phase("core reset while responses leave");
+      begin
+        int six[$];
+        for (int i = 0; i < 6; i++) begin
+          six.push_back(1400 + i);
+          setup_qp(1400 + i);
+        end
+        for (int round = 0; round < 20; round++) core_reset_under_responses(six, round);
+      end
+
+      phase("core reset with pkt_clk stopped");
+      qps.push_back(500);
+      for (int i = 0; i < 8; i++) reset_with_clock_stopped(1, 0, qps);
+      for (int i = 0; i < 3; i++) reset_with_clock_stopped(1, 1, qps);
+
+      phase("core reset with pkt_clk at 20 ns");
+      for (int k = 0; k < 4; k++) reset_with_clocks_apart(1, period_ns, 20.0, 0.05 + 5.0 * k, qps);
+
+      phase("final checks");
+      check_counters("reset_core");
+      check_state("reset_core");
     endtask
 
     // Packet reset alone
@@ -3232,6 +3733,17 @@ module rsp_tb;
       phase("counter clear after a held packet reset, with packets counted in between");
       clear_after_packet_reset(qps);
 
+      phase("packet-domain setting written while the packet reset is held");
+      setting_during_packet_reset(qps);
+
+      phase("packet reset with core_clk stopped");
+      for (int i = 0; i < 8; i++) reset_with_clock_stopped(0, 0, qps);
+      for (int i = 0; i < 3; i++) reset_with_clock_stopped(0, 1, qps);
+
+      phase("packet reset with core_clk at 5 ns and 20 ns");
+      for (int k = 0; k < 20; k++) reset_with_clocks_apart(0, 5.0, period_ns, 0.05 + 0.25 * k, qps);
+      for (int k = 0; k < 4; k++) reset_with_clocks_apart(0, 20.0, period_ns, 0.05 + 5.0 * k, qps);
+
       phase("final checks");
       check_counters("reset_pkt");
       check_state("reset_pkt");
@@ -3268,7 +3780,8 @@ module rsp_tb;
       if (core) drive_core_rst_n = 1;
       if (pkt) drive_pkt_rst_n = 1;
       release_time = $time;
-      if (core) model.reset_settings();
+      if (core) model.reset_core_settings();
+      if (core && pkt) model.reset_packet_settings();
       rx_stop = 0;
       wait_egress_quiet(100);
       reset_case_resolve(snapshot, core, where);

@@ -6,8 +6,9 @@ module fifo_bypass;
 
   logic write_clk = 0;
   logic read_clk = 0;
-  logic write_reset = 1;
-  logic read_reset = 1;
+  logic write_hold = 1;
+  logic write_pointer_reset = 1;
+  logic read_hold = 1;
   logic write_valid = 0;
   logic [WIDTH-1:0] write_data = '0;
   logic write_ready;
@@ -63,8 +64,9 @@ module fifo_bypass;
   initial begin
     // reset both sides
     repeat (4) @(negedge write_clk);
-    write_reset = 0;
-    read_reset = 0;
+    write_hold = 0;
+    write_pointer_reset = 0;
+    read_hold = 0;
     repeat (4) @(negedge write_clk);
 
     // functional mode: fill every entry with a known word

@@ -68,7 +68,7 @@ progress "the copy that skips the beat count fails, as it must"
 
 # Check that the proof catches a clear that ignores the crossing reset
 progress "proving a copy whose clear ignores the crossing reset, which must fail"
-sed "s/ & ~crossing_reset & (counter_select == PKT_COUNT_CLEAR)/ \& (counter_select == PKT_COUNT_CLEAR)/" "$source" > "$out/no_crossing_reset.sv"
+sed "s/ & ~crossing_reset & (counter_select.code == PKT_COUNT_CLEAR)/ \& (counter_select.code == PKT_COUNT_CLEAR)/" "$source" > "$out/no_crossing_reset.sv"
 cmp -s "$source" "$out/no_crossing_reset.sv" && fail "the clear's crossing reset term was not found in $source"
 start=$SECONDS
 run no_crossing_reset "$out/no_crossing_reset.sv"

@@ -12,7 +12,7 @@ module pkt_counter_carry (
   input  logic count_tx_beat,
   input  logic request_synced,
   input  logic counter_acknowledge,
-  input  logic [2:0] counter_select,
+  input  rsp_pkg::pkt_access_t counter_select,
   input  logic [31:0] rx_packets,
   input  logic [31:0] rx_icrc_drops,
   input  logic [31:0] rx_unsupported_drops,
@@ -35,7 +35,7 @@ module pkt_counter_carry (
   // Decode the clear from the handshake rather than take the counter's own term, so that a wrong
   // clear condition in the source is caught as well.
   assign clear_taken = request_synced & ~counter_acknowledge & ~crossing_reset
-                       & (counter_select == rsp_pkg::PKT_COUNT_CLEAR);
+                       & (counter_select.code == rsp_pkg::PKT_COUNT_CLEAR);
 
   // sample the next value of each counter
   always_ff @(posedge clk) begin
