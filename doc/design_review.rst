@@ -481,3 +481,82 @@ cases of the R13 findings through it.
      - The texts are rewritten, and the proof covers the clear: each counter is 0 after a clear cycle, and holds or
        steps by its event otherwise.
      - ``make formal-counter-carry``, seen to fail on a copy whose clear leaves the beat count
+
+Review of the packet-domain settings
+------------------------------------
+
+The packet domain read the per-port settings live across the crossing, and a reset of one domain alone with the
+other clock slow or stopped let the other side take a stale FIFO entry. The change that followed (specification,
+Resets, Register handshake and Packet-domain settings) was given with the requirements, the specification and the
+interface document to a reviewer who had no part in it. The reviewer ran the proposed FIFOs and reset control in a
+simulation of their own, with resets swept over clock stops, slow clocks and overlaps, raced a core reset against a
+setting access with wire skew on the select and data, and compared a synthesis of the proposal with the previous
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The proposal zeroed a side's own pointers once it saw the other side's hold. With ``pkt_clk`` restarted 0.7
+       to 3.8 ns before a core reset of 100 ns ended, the packet side zeroed its read pointer while the core side
+       kept its write pointer at 30, and 30 old descriptors were sent again. The mirror case took 14 old requests
+       again, and a 40 ns reset with the other clock at 20 ns took 16 old descriptors or 14 old requests. Without
+       limits on the clocks, 8 of 300 swept cases failed.
+     - critical
+     - A held read side discards every entry by following the synchronized write pointer, and a write side stays
+       held until it has seen the other side's hold end. The pointers are zeroed only while both resets are seen
+       together. The reviewer's sweep then failed in none of 300 cases.
+     - ``+test=reset_core`` (core resets with ``pkt_clk`` stopped, and with it at 20 ns), ``+test=reset_pkt``
+       (packet resets with ``core_clk`` stopped, and with it at 5 and 20 ns)
+   * - P2
+     - The proposal added about 150 flops, and its settings words held their values through a multiplexer on every
+       flop, so the floorplan started at 53.1% against 53%.
+     - major
+     - Each settings word is clocked through a gate of its own, hung on the register tree like the FIFO words, so
+       its flops need no hold multiplexer.
+     - ``make floorplan-start``
+   * - P3
+     - A core reset with ``pkt_clk`` stopped ended a TEMPLATE4 write while the packet side still saw its request
+       high. The next access, a SEED_LO write, loaded its select and data under that old request, and with 400 ps
+       of skew between the select and the data the packet side could write the TEMPLATE4 value into SEED_LO and
+       acknowledge it.
+     - major
+     - The core raises a request only once the packet side's synchronized request, returned through a two-stage
+       synchronizer, is low, and loads the select and data only in the cycle in which a request rises.
+     - reasoning and the crossing check (the select and data are qualified by the synchronized request). No bench
+       run reaches it, since it needs wire skew that a zero-delay simulation does not have.
+   * - P4
+     - With ``pkt_clk`` stopped throughout a core reset, the request in the core side's output register was lost,
+       against the proposal's statement that such a reset keeps every FIFO entry.
+     - minor
+     - None in the logic. The interface states what such a reset does: the core side empties the request FIFO,
+       its output register included, and the descriptor FIFO keeps its entries.
+     - ``+test=reset_core`` (core reset with ``pkt_clk`` stopped throughout)
+   * - P5
+     - Both resets overlapping for only a few cycles can zero a write pointer after the other side's read side has
+       stopped following it, and the read side then takes old entries again.
+     - minor
+     - None in the logic. The interface requires overlapping resets to be asserted together for 8 cycles of the
+       slower clock, which the specification derives (Resets), and states that the outcome of a shorter overlap is
+       not defined. The staggered phases of ``+test=reset_both`` overlap by 12 and 20 cycles.
+     - none (a stated limit)
+   * - P6
+     - A setting write waits for a frame boundary, so it waits without limit while ``tx_tready`` stays low, and it
+       waits like a packet counter read during a packet reset or with ``pkt_clk`` stopped. The register port takes
+       no other access meanwhile.
+     - minor
+     - The interface (Registers) and the integration notes state the waits.
+     - ``+test=registers`` (settings written under acknowledged sends), ``+test=reset_pkt`` (a setting written
+       while the packet reset is held)
+   * - P7
+     - The read engine decoded a READ's MTU code after its load multiplexer, whose select depends on the arbiter's
+       grant, so the decode lay in series on the grant's path into the engine's length compare.
+     - minor
+     - Both inputs of the multiplexer, the waiting entry and the pushed descriptor, are decoded before it.
+     - reasoning; setup of the engine's paths is judged by sign-off on the layout

@@ -14,7 +14,7 @@ Registers) is part of the RTL, and the layout was built again from it with spare
 (specification, Spare cells). For the chip's top:
 
 * The pins, their order, the outline, the macros and the power grid are those of release 1.2, and no port or
-  register of the interface changed. The pin table is generated from the same port list and die, and ``make
+  register address changed. The pin table is generated from the same port list and die, and ``make
   do-handoff`` compares it with ``doc/pin_order.csv``.
 * The netlist ``rsp.v`` holds 33 clusters of spare cells, named ``spare_*``: gates and flops with every input on a
   tie cell of their cluster and every output open. The spare flops are sinks of their domain's clock tree and sit on
@@ -24,9 +24,13 @@ Registers) is part of the RTL, and the layout was built again from it with spare
   release 1.2. The candidate's ``core_clk`` tree misses the skew and insertion limits (101.6 and 355.1 ps at SS),
   so its clock pin latencies differ from release 1.2's, and the candidate is not signed off (README).
 * Hold at FF is at least +6 ps in every mode from the base flow itself, as in release 1.2.
+* PARTITION_KEY, PEER_QP_BASE, SEED_LO, SEED_HI and TEMPLATE0 to 10 are held in the packet domain. A core reset
+  alone leaves them, and only both resets together return them to their reset values. Their reads and writes wait
+  for the packet domain as a packet counter read does, and a write also waits for the egress to finish the frames
+  that it has taken (interface, Registers).
 
-Software that reads the packet counters or writes COUNTER_CLEAR keeps the order of accesses given in the interface
-around a packet reset.
+Software that reads the packet counters, writes COUNTER_CLEAR or accesses the packet-domain settings keeps the order
+of accesses given in the interface around a packet reset.
 
 Views
 -----
@@ -195,8 +199,16 @@ release layout. Balance your tree to the arrivals in the constraint files rather
 Resets
 ------
 
-``core_rst_n`` and ``pkt_rst_n`` are asynchronous and active low. Hold each low for at least 32 cycles of both fast
-clocks (40 ns at 800 MHz). The partition synchronizes them itself, in its own domain and in the other one.
+``core_rst_n`` and ``pkt_rst_n`` are asynchronous and active low. The partition synchronizes them itself, in its own
+domain and in the other one. Hold each low for at least 32 cycles of its own clock, and for 32 cycles of both fast
+clocks (40 ns at 800 MHz) where a reset of one domain alone must empty both crossing FIFOs. Either clock may stop and
+run again. If the two resets overlap, keep them asserted together for at least 8 cycles of the slower clock. The outcome
+of a shorter overlap is not defined.
+
+At power-up, hold both resets together with both PLLs running, and release ``pkt_rst_n`` with ``pkt_clk`` running
+before the control plane writes PARTITION_KEY, PEER_QP_BASE, SEED or TEMPLATE. An access to the packet domain waits
+while the packet domain is in reset or ``pkt_clk`` is stopped, and the register port takes no other access
+meanwhile. A core reset ends such a wait (interface, Clocks and resets and Registers).
 
 Test
 ----
@@ -207,8 +219,8 @@ connect ``scan_in[15:0]`` and ``scan_out[15:0]`` to the chip's scan router:
 ============ ========== ================
 Chains       Clock      Flops a chain
 ============ ========== ================
-0 to 10      pkt_clk    857 or 858
-11 to 15     core_clk   638 or 639
+0 to 11      pkt_clk    about 830
+12 to 15     core_clk   about 710
 ============ ========== ================
 
 The chains invert, because the ASAP7 scan flop has only an inverted output. ``scan_en`` drives the scan enable of
@@ -229,14 +241,15 @@ A launch-off-capture pattern runs as follows, in the sequence that the OCC pulse
 #. Wait at least 40 ns, then raise ``scan_en`` and shift the result out while the next pattern shifts in.
 #. To leave test mode, drop ``scan_en`` and then ``test_mode``.
 
-The descriptor FIFO's storage array (2,512 flops on ``core_clk``) is not on the chains. It holds its contents while
+The descriptor FIFO's storage array (2,560 flops on ``core_clk``) is not on the chains. It holds its contents while
 ``scan_en`` is high, and in test mode the FIFO's output register bypasses it, so no pattern sees an unknown from it.
 The scan patterns do not cover the array, its word gates, its decode and its read multiplexer (about 10% of the
 cells). Cover them in the chip's functional test, by traffic through the port whose responses are checked.
 
-Each request FIFO word is clocked through a gate whose test enable is ``scan_en``, so that shift pulses pass. In your
-shift-mode constraints leave ``scan_en`` free, as the hand-off constraints do. Held at 1 by case analysis, it stops
-the clock at those gates in OpenSTA and leaves 1,344 chain flops untimed.
+Each word of the request FIFO and of the packet-domain settings is clocked through a gate whose test enable is
+``scan_en``, so that shift pulses pass. In your shift-mode constraints leave ``scan_en`` free, as the hand-off
+constraints do. Held at 1 by case analysis, it stops the clock at those gates in OpenSTA and leaves 1,752 chain flops
+untimed.
 
 Transmit scheduler
 ------------------
@@ -245,6 +258,9 @@ A packet reset of the partition can cut an egress packet without ``tx_tlast``. T
 drop an unfinished packet when a new first beat arrives, which is marked by ``tx_tuser[8]`` (Hartland-RSP interface,
 Clocks and resets and Egress side band). The IPv4 header checksum of every egress frame is taken from the template as
 it was loaded, and the transmit scheduler recomputes it.
+
+A write of a packet-domain setting is applied between frames and acknowledged after that, so while the transmit
+scheduler holds ``tx_tready`` low, the control plane's write, and every register access behind it, waits.
 
 Reading the views
 -----------------

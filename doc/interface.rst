@@ -62,41 +62,62 @@ lies in beat ``j / 64`` at byte position ``j mod 64``. Multi-byte header fields 
 Clocks and resets
 -----------------
 
-``core_clk`` and ``pkt_clk`` are asynchronous to each other. Both may run at any period down to 1.25 ns. The testbench
-runs them at 1.25 ns with a phase offset.
+``core_clk`` and ``pkt_clk`` are asynchronous to each other. Both may run at any period down to 1.25 ns. Either clock
+may stop and run again, also while a reset is asserted. The testbench runs them at 1.25 ns with a phase offset.
 
-Each reset is synchronized in its own domain and also into the other domain. While either reset is asserted, both
-sides of the request FIFO, the descriptor FIFO and the counter handshake are held in reset, so a reset of either
-domain alone empties both FIFOs.
+Each reset is synchronized in its own domain and also into the other domain. While a domain sees either reset, its side
+of the request FIFO, the descriptor FIFO and the register handshake is held. A held side discards every entry of the
+FIFO that it reads, and a side that writes a FIFO takes no write while it is held or still sees the other side's hold.
+So no FIFO entry is taken twice, and none is taken after a reset has discarded it.
 
-Hold each reset low for at least 32 cycles of ``core_clk`` and 32 cycles of ``pkt_clk`` (40 ns at 800 MHz). This
-covers the two-stage synchronizers in both domains, the 10-cycle drain of the core pipeline and the clearing of both
-FIFO sides. The two resets may be asserted and released in any order and at any time.
+Hold each reset low for at least 32 cycles of its own clock. This covers the two-stage synchronizers, the 10-cycle drain
+of the core pipeline and the clearing of the domain's own logic. A reset of either domain alone that also lasts 32
+cycles of the other clock (40 ns in all with both clocks at 800 MHz) holds the other domain's side too and empties both
+FIFOs. The two resets may be asserted and released in any order. If they overlap, they must be asserted together for at
+least 8 cycles of the slower clock, which empties both FIFOs and returns the packet-domain settings (PARTITION_KEY,
+PEER_QP_BASE, SEED_LO, SEED_HI and TEMPLATE0 to 10) to their reset values, as at power-up. The outcome of a shorter
+overlap is not defined.
+
+A reset of one domain alone may last fewer than 32 cycles of the other clock, because that clock is slow or stopped.
+The FIFO that the other domain reads may then keep some or all of its entries, which are delivered once and in order
+when that clock runs.
+
+* With ``pkt_clk`` stopped throughout a core reset, the packet side never holds. The descriptor FIFO keeps its
+  entries, whose responses are sent when ``pkt_clk`` runs again, and the core side empties the request FIFO, the
+  request in its output register included. The reset still ends a register access that waits for the packet domain
+  (see `Registers`_).
+* With ``core_clk`` stopped throughout a packet reset, the core side never holds. The request FIFO keeps its
+  requests, which are served when ``core_clk`` runs again, and the packet side empties the descriptor FIFO.
 
 Core reset alone (``core_rst_n`` low)
   The core stops taking requests. Every request already granted in the context pipeline finishes its context and
   atomic write-backs, and the posted writes reach the SRAMs, within 10 ``core_clk`` cycles. Then the core logic is
   reset. Descriptors produced during this drain are discarded, so their responses are lost, but the contexts and
   atomic words stay consistent, and a retried request is answered as a duplicate. The SRAMs keep their contents.
-  The per-port settings and core counters return to their reset values. ``reg_ack`` is low and ``reg_req`` is
-  ignored while the core is in reset. A ``reg_req`` that is high in the first cycle after the reset ends is served.
+  Every core register returns to its reset value. The packet-domain settings keep their values, so the responses
+  that the packet domain holds across the reset are built with the settings written before it, and each read
+  response among them is segmented at the MTU that counted it. ``reg_ack`` is low and ``reg_req`` is ignored while
+  the core is in reset. A ``reg_req`` that is high in the first cycle after the reset ends is served.
   The packet domain keeps running and sends the responses that it already holds, but ``rx_tready`` stays low
-  until both FIFO sides are out of reset. A request whose last beat was taken shortly before the reset and had not
+  while the packet domain sees the reset. A request whose last beat was taken shortly before the reset and had not
   yet entered the request FIFO is lost, and so may be a packet whose last beat is taken while ``core_rst_n`` is low
   (it is still counted in RX_PACKETS). A packet whose last beat is taken after the reset has ended is always served.
 
 Packet reset alone (``pkt_rst_n`` low)
   The packet domain is reset: ingress state, read engines, ACK generator, packet builder and the pkt-domain counters.
-  A packet being received is lost. An egress packet being sent is cut off without ``tx_tlast``. The transmit
-  scheduler must drop an unfinished packet when a new first beat (``tx_tuser[8]``) arrives. Responses in flight are
-  lost, and the requester's retries are answered as duplicates. ``rx_tready`` is low while the packet domain or
-  either FIFO side is in reset, and ``tx_tvalid`` is low while the packet domain is in reset. After the reset, the ingress discards beats until it sees a beat
-  with the first-beat bit (``rx_tuser[8]``) set. The contexts are not changed by a packet reset.
+  The packet-domain settings keep their values. A packet being received is lost. An egress packet being sent is cut
+  off without ``tx_tlast``. The transmit scheduler must drop an unfinished packet when a new first beat
+  (``tx_tuser[8]``) arrives. Responses in flight are lost, and the requester's retries are answered as duplicates.
+  ``rx_tready`` is low while the packet domain sees either reset, and ``tx_tvalid`` is low while the packet domain
+  is in reset. After the reset, the ingress discards beats until it sees a beat with the first-beat
+  bit (``rx_tuser[8]``) set. The contexts are not changed by a packet reset.
 
 Both resets
-  Both of the above. At power-up, hold both resets for the minimum length with both clocks running. The SRAM
-  contents are undefined at power-up, so load the context of every QP and the atomic words of every shadow index that
-  the traffic uses before sending requests.
+  Both of the above, and the packet-domain settings return to their reset values. At power-up, hold both resets
+  together for the minimum length with both clocks running, and release ``pkt_rst_n`` with ``pkt_clk`` running
+  before you write the packet-domain settings, whose writes wait for the packet domain. The SRAM contents are
+  undefined at power-up, so load the context of every QP and the atomic words of every shadow index that the
+  traffic uses before sending requests.
 
 Ingress
 -------
@@ -107,8 +128,10 @@ Ingress side band
 =========== =========== ===========================================================================
 Bits        Beat        Meaning
 =========== =========== ===========================================================================
-6:0         first       byte offset of the BTH in the first beat, 0 to 88
-7           last        ICRC good: the parser found the packet's ICRC correct
+6:0         first       byte offset of the BTH from the first byte of the packet, 0 to 88; ignored on other
+                        beats
+7           last        ICRC good: the parser found the packet's ICRC correct; ignored on other
+                        beats
 8           every       first beat of a packet
 31:9                    ignored
 =========== =========== ===========================================================================
@@ -161,10 +184,14 @@ packet shorter than offset, headers, pad and 4 ICRC bytes             RX_UNSUPPO
 a first beat arrives before the last beat of the packet in progress   RX_UNSUPPORTED_DROPS (for the cut packet)
 ===================================================================== ==========================
 
-The ICRC check takes precedence over the other cases. Every other packet is accepted: RX_PACKETS is incremented and
-the request enters the request FIFO when its last beat has been taken. For write and send packets,
-RX_PAYLOAD_BYTES is incremented by the payload length, which is the packet's byte count less the BTH offset, the BTH,
-the RETH if present, the pad count and the 4 ICRC bytes. The payload itself is dropped.
+The ICRC check takes precedence over the other cases. Every other packet is accepted. A packet is judged and counted 6
+``pkt_clk`` cycles after its last beat, unless judging waits for the request FIFO. RX_PACKETS, or the counter of its
+drop, holds the new count from the sixth rising edge after the one that takes the beat, and an accepted request enters
+the request FIFO at that edge. A packet cut by a first beat is counted 5 ``pkt_clk`` cycles after that first beat. While
+the request FIFO is full, judging waits, so up to six packets whose last beats have been taken may not yet be counted in
+RX_PACKETS, RX_PAYLOAD_BYTES, RX_ICRC_DROPS and RX_UNSUPPORTED. For write and send packets, RX_PAYLOAD_BYTES is
+incremented by the payload length, which is the packet's byte count less the BTH offset, the BTH, the RETH if present,
+the pad count and the 4 ICRC bytes. The payload itself is dropped.
 
 A request packet carries at most 4,096 bytes of payload, the largest MTU. A beat without the first-beat bit that
 arrives outside a packet is discarded without being counted.
@@ -201,8 +228,9 @@ PSN arithmetic is modulo 2^24. For a request with PSN ``p`` and a context with e
 ``d = (p - e) mod 2^24``. The request is expected when ``d = 0``, ahead (a sequence error) when ``1 <= d < 2^23``, and
 a duplicate when ``d >= 2^23``.
 
-In the rules below, ``N`` is the ACK_COALESCE register (0 is taken as 1) and ``MTU = 256 << mtu_log2``. A READ of
-DMA length ``L`` takes ``n = max(1, ceil(L / MTU))`` response packets.
+In the rules below, ``N`` is the ACK_COALESCE register (0 is taken as 1) and ``MTU = 256 << m``, where ``m`` is the
+MTU register when the context pipeline grants the READ (values above 4 are taken as 4). A READ of DMA length ``L``
+takes ``n = max(1, ceil(L / MTU))`` response packets.
 
 Expected requests clear the NAK state and then act as follows.
 
@@ -215,7 +243,7 @@ Expected requests clear the NAK state and then act as follows.
      - Response
    * - write or send First or Middle
      - PSN + 1, count + 1; count cleared if a response is sent
-     - ACK if the new count reaches ``N`` or AckReq is set
+     - ACK if the new count is ``N`` or more, or AckReq is set
    * - write or send Last or Only
      - PSN + 1, MSN + 1, count 0
      - ACK
@@ -312,11 +340,12 @@ read response Last       0x0F     AETH                      len + pad       62 +
 The AETH holds the syndrome in its first byte and the MSN in the next three. The syndrome is 0x1F for an ACK (credit
 count invalid), and 0x60 or 0x62 for a NAK as given above. The AtomicAckETH holds the original value, big-endian.
 
-A READ of length ``L`` at virtual address ``V`` and PSN ``p`` gives ``n`` packets. Packet ``i`` has PSN
+A READ of length ``L`` at virtual address ``V`` and PSN ``p`` gives ``n`` packets, segmented at the MTU with which the
+context pipeline counted them, even if the MTU register has been written since. Packet ``i`` has PSN
 ``(p + i) mod 2^24``, starts at address ``V + i * MTU`` and carries ``min(MTU, L - i * MTU)`` payload bytes. A single
 packet is an Only; otherwise the first is a First, the last a Last and the rest Middle. A READ of length 0 gives one
-Only packet without payload. The payload of a packet is followed by ``pad = (4 - len mod 4) mod 4`` zero bytes, and
-the pad count in the BTH gives ``pad``.
+Only packet without payload. The payload of a packet is followed by ``pad = (4 - len mod 4) mod 4`` zero bytes, and the
+pad count in the BTH gives ``pad``.
 
 Payload function
 ~~~~~~~~~~~~~~~~
@@ -365,74 +394,94 @@ Registers
 The register port uses a four-phase handshake. Raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
 steady. The responder raises ``reg_ack`` when the access is done, with ``reg_rdata`` valid for a read. Then lower
 ``reg_req``, and the responder lowers ``reg_ack``. Start the next access only after ``reg_ack`` is low. An access may
-take many cycles, since context and atomic operations pass through the context pipeline and counter reads cross to the
-packet domain.
+take many cycles, since context and atomic operations pass through the context pipeline and accesses to the packet
+domain cross between the clocks.
 
-Addresses are byte addresses of 32-bit registers. Bits 1:0 are ignored. A read of an unmapped address returns 0, and
-a write to one is acknowledged and ignored. Reads of write-only registers return 0. ``reg_rdata`` is 0 after a
-write.
+Addresses are byte addresses of 32-bit registers. Bits 1:0 are ignored. A read returns a field as written and 0 in the
+other bits. A read of an unmapped address returns 0, and a write to one is acknowledged and ignored. A write to a
+read-only register is acknowledged and ignored, so a write never changes a counter. Reads of write-only registers
+return 0. ``reg_rdata`` is 0 after a write.
 
-======= ================= ===== ======= ============================================================================
-Address Name              Type  Reset   Function
-======= ================= ===== ======= ============================================================================
-0x000   ID                RO    see     0x52535001
-0x004   ENGINES           RO    see     NUM_READ_ENGINES
-0x010   MTU               RW    2       bits 2:0, log2(MTU) - 8; values above 4 are taken as 4 (4096 bytes)
-0x014   ACK_COALESCE      RW    8       bits 5:0, the coalescing threshold N; 0 is taken as 1
-0x018   PARTITION_KEY     RW    0xFFFF  bits 15:0, the P_Key that requests must carry and responses carry
-0x01C   PEER_QP_BASE      RW    0       bits 23:0, added to the QP number to give the destination QP of responses
-0x020   SEED_LO           RW    0       payload seed bits 31:0
-0x024   SEED_HI           RW    0       payload seed bits 63:32
-0x040   TEMPLATE0 to 10   RW    0       header template, at 0x040 + 4k; byte 4k + b of the frame in bits 8b+7:8b;
-                                        bytes 16, 17, 38, 39, 42 and 43 are not stored and read as 0
-0x100   CONTEXT_QPN       RW    0       bits 10:0, the QP of the next context operation
-0x104   CONTEXT_LO        RW    0       context bits 31:0
-0x108   CONTEXT_HI        RW    0       context bits 63:32
-0x10C   CONTEXT_COMMAND   WO            1: load CONTEXT_HI and CONTEXT_LO into the QP's context;
-                                        2: read the QP's context into CONTEXT_HI and CONTEXT_LO
-0x110   SHADOW_INDEX      RW    0       bits 7:0, the shadow index of the next atomic word operation
-0x114   SHADOW_LO         RW    0       word bits 31:0
-0x118   SHADOW_HI         RW    0       word bits 63:32
-0x11C   SHADOW_COMMAND    WO            1: load the target word; 2: load the saved original;
-                                        3: read the target word; 4: read the saved original
-0x200   REQUESTS          RO    0       requests taken from the request FIFO into the context pipeline
-0x204   ACKS              RO    0       ACK responses produced
-0x208   NAKS              RO    0       NAK responses produced
-0x20C   READS             RO    0       read responses produced (one per READ request, not per packet)
-0x210   ATOMICS           RO    0       atomic acknowledges produced
-0x214   DUPLICATES        RO    0       duplicate requests
-0x280   RX_PACKETS        RO    0       accepted request packets
-0x284   RX_ICRC_DROPS     RO    0       packets dropped for a bad ICRC
-0x288   RX_UNSUPPORTED    RO    0       packets dropped as unsupported
-0x28C   RX_PAYLOAD_BYTES  RO    0       write and send payload bytes
-0x290   TX_PACKETS        RO    0       egress packets completed
-0x294   TX_BEATS          RO    0       egress beats
-0x2F0   COUNTER_CLEAR     WO            bit 0: 1 clears all twelve counters; 0 is acknowledged and does nothing
-======= ================= ===== ======= ============================================================================
+The Domain column gives the clock domain that holds each register. Core registers return to their reset values on a
+core reset, and the packet counters on a packet reset. The packet-domain settings (PARTITION_KEY, PEER_QP_BASE,
+SEED_LO, SEED_HI and TEMPLATE0 to 10) return to theirs only while both resets are asserted together, and a reset of
+one domain alone leaves them (see `Clocks and resets`_).
 
-The counters are 32 bits wide and wrap. The counters at 0x200 to 0x214 are in the core domain and count when the
-context pipeline produces the response (including responses later discarded by a reset). The counters at 0x280 to
-0x294 are in the packet domain and are read through a handshake between the domains. Counter values are reset by the
-reset of their own domain only.
+======= ================= ===== ====== ======= ======================================================================
+Address Name              Type  Domain Reset   Function
+======= ================= ===== ====== ======= ======================================================================
+0x000   ID                RO    core   see     0x52535001
+0x004   ENGINES           RO    core   see     NUM_READ_ENGINES
+0x010   MTU               RW    core   2       bits 2:0, log2(MTU) - 8; values above 4 are taken as 4 (4096 bytes)
+0x014   ACK_COALESCE      RW    core   8       bits 5:0, the coalescing threshold N; 0 is taken as 1
+0x018   PARTITION_KEY     RW    pkt    0xFFFF  bits 15:0, the P_Key that requests must carry and responses carry
+0x01C   PEER_QP_BASE      RW    pkt    0       bits 23:0, added to the QP number to give the destination QP of
+                                               responses
+0x020   SEED_LO           RW    pkt    0       payload seed bits 31:0
+0x024   SEED_HI           RW    pkt    0       payload seed bits 63:32
+0x040   TEMPLATE0 to 10   RW    pkt    0       header template, at 0x040 + 4k; byte 4k + b of the frame in bits
+                                               8b+7:8b; bytes 16, 17, 38, 39, 42 and 43 are not stored and read as 0
+0x100   CONTEXT_QPN       RW    core   0       bits 10:0, the QP of the next context operation
+0x104   CONTEXT_LO        RW    core   0       context bits 31:0
+0x108   CONTEXT_HI        RW    core   0       context bits 63:32
+0x10C   CONTEXT_COMMAND   WO    core           1: load CONTEXT_HI and CONTEXT_LO into the QP's context;
+                                               2: read the QP's context into CONTEXT_HI and CONTEXT_LO
+0x110   SHADOW_INDEX      RW    core   0       bits 7:0, the shadow index of the next atomic word operation
+0x114   SHADOW_LO         RW    core   0       word bits 31:0
+0x118   SHADOW_HI         RW    core   0       word bits 63:32
+0x11C   SHADOW_COMMAND    WO    core           1: load the target word; 2: load the saved original;
+                                               3: read the target word; 4: read the saved original
+0x200   REQUESTS          RO    core   0       requests taken from the request FIFO into the context pipeline
+0x204   ACKS              RO    core   0       ACK responses produced
+0x208   NAKS              RO    core   0       NAK responses produced
+0x20C   READS             RO    core   0       read responses produced (one per READ request, not per packet)
+0x210   ATOMICS           RO    core   0       atomic acknowledges produced
+0x214   DUPLICATES        RO    core   0       duplicate requests
+0x280   RX_PACKETS        RO    pkt    0       accepted request packets
+0x284   RX_ICRC_DROPS     RO    pkt    0       packets dropped for a bad ICRC
+0x288   RX_UNSUPPORTED    RO    pkt    0       packets dropped as unsupported
+0x28C   RX_PAYLOAD_BYTES  RO    pkt    0       write and send payload bytes
+0x290   TX_PACKETS        RO    pkt    0       egress packets completed
+0x294   TX_BEATS          RO    pkt    0       egress beats
+0x2F0   COUNTER_CLEAR     WO    both           bit 0: 1 clears all twelve counters; 0 is acknowledged and does
+                                               nothing
+======= ================= ===== ====== ======= ======================================================================
+
+A read of a packet counter, a read or write of a packet-domain setting and a COUNTER_CLEAR write of 1 are carried to
+the packet domain by a handshake, and ``reg_ack`` rises once the packet domain has answered. A read returns the value
+that the packet domain holds. Such an access waits with ``reg_ack`` low while the packet domain is in reset, and is
+completed after the reset has ended. One made with ``pkt_clk`` stopped waits until the clock runs again. A core reset
+ends the wait without an acknowledge, also while ``pkt_clk`` stays stopped throughout the reset, and the next access
+to the packet domain then waits until ``pkt_clk`` runs. No other register access can be made during a wait. So while
+a packet reset is held, load the core registers first, and access the packet domain after the reset. Assert
+``pkt_rst_n`` only while no such access is outstanding if the register port must not wait.
+
+A write of a core register takes effect when ``reg_ack`` rises. MTU and ACK_COALESCE apply to the requests that the
+context pipeline grants after that (see `Where requests meet`_).
+
+A write of a packet-domain setting is applied between frames. While the write waits, the egress takes no new frame, and
+the write is applied once the frames that it has already taken (at most two) have been formed. ``reg_ack`` rises after
+the write is applied. So every egress frame is built from one set of settings, from its first byte to its ICRC. Frames
+taken before the write carry the old value, and every frame whose first beat is presented on ``tx_tdata`` after
+``reg_ack`` rises carries the new one. While ``tx_tready`` is high the write waits at most for two frames of the largest
+MTU and a few cycles, and while ``tx_tready`` stays low it waits until the egress moves. The ingress compares a packet's
+P_Key with PARTITION_KEY once, a few ``pkt_clk`` cycles after the packet's first beat, so every packet whose first beat
+is taken after ``reg_ack`` rises is checked against the new key. The ingress sees the reset value of PARTITION_KEY only
+after both resets have been asserted together, as at power-up.
+
+The counters are 32 bits wide and wrap. The core counters (0x200 to 0x214) count when the context pipeline produces
+the response (including responses later discarded by a reset). A packet reset leaves the packet counters at 0.
 
 A write of 1 in bit 0 of COUNTER_CLEAR clears the twelve counters without resetting anything else. The core counters
 are cleared in the second ``core_clk`` cycle of the access. The packet counters are cleared in the ``pkt_clk`` cycle in
-which the packet domain takes the request of the counter handshake, the same handshake that carries a packet counter
-read, and ``reg_ack`` rises after the handshake's acknowledge has crossed back. So every counter is cleared at one
-cycle of its own domain between the rise of ``reg_req`` and the rise of ``reg_ack``, and a read after the write's
-acknowledge returns the count of the events after that cycle. An event in the cycle in which its counter is cleared is
-not counted.
-
-A COUNTER_CLEAR write of 1 and a packet counter read need the packet domain, so make them only while ``pkt_rst_n`` is
-high and ``pkt_clk`` runs. An access made while the packet domain is in reset waits with ``reg_ack`` low until the
-reset has ended and is then completed, and one made with ``pkt_clk`` stopped waits until the clock runs again. A core
-reset also ends the wait, without an acknowledge. No other register access can be made during the wait. So while a
-packet reset is held, load the core registers first, and clear or read the packet counters after the reset. Assert
-``pkt_rst_n`` only while no such access is outstanding if the register port must not wait. A packet reset leaves the
-packet counters at 0 in any case.
+which the packet domain takes the request of the handshake, and ``reg_ack`` rises after the handshake's acknowledge
+has crossed back. So every counter is cleared at one cycle of its own domain between the rise of ``reg_req`` and the
+rise of ``reg_ack``, and a read after the write's acknowledge returns the count of the events after that cycle. An
+event in the cycle in which its counter is cleared is not counted.
 
 A write of CONTEXT_COMMAND or SHADOW_COMMAND is acknowledged when the operation has passed the context pipeline, so
 a read of CONTEXT_LO or SHADOW_LO after it returns the result. A command value not listed is acknowledged and ignored.
+Context and shadow operations need no room in the descriptor FIFO, so they complete while the egress is stalled.
 
 Where requests meet
 -------------------
@@ -440,44 +489,67 @@ Where requests meet
 ============================================= ==========================================================================
 Case                                          Outcome
 ============================================= ==========================================================================
-back-to-back requests to one QP               processed in arrival order, each seeing the context that the one before
-                                              it left, with one request per cycle
-consecutive requests to different QPs of one  the second waits one core cycle (QPs share a bank when their numbers
-bank                                          agree in bits 1:0)
-a context load or read against traffic on     the operation takes effect at one point in the QP's request sequence;
-the same QP                                   requests before it see the old context and requests after it the new one.
+back-to-back requests to one QP               processed in arrival order, each seeing the context that the one before it
+                                              left, with one request per cycle
+consecutive requests to different QPs of one  the second waits one core cycle (QPs share a bank when their numbers agree
+bank                                          in bits 1:0)
+a context load or read against traffic on the the operation takes effect at one point in the QP's request sequence;
+same QP                                       requests before it see the old context and requests after it the new one.
                                               Which requests fall before it is free, since the register port and the
                                               ingress are in different clock domains
 an atomic word load or read against atomics   as for contexts, at one point in the sequence of atomics on the index
 two QPs given one shadow index                both act on one target word and one saved original, in pipeline order; a
                                               duplicate atomic on either returns the value saved by the last atomic on
                                               the index, whichever QP it came from
+an MTU write against READs                    a READ granted in the context pipeline before the write is counted and
+                                              segmented at the old MTU, even if its response leaves after the write, and
+                                              every READ granted after ``reg_ack`` rises at the new MTU
+an ACK_COALESCE write against writes and      every request granted after ``reg_ack`` rises uses the new ``N``. A
+sends                                         request already in the context pipeline may use either value
+a setting write against responses in flight   every frame is built from one value of each setting, so its header,
+                                              payload and ICRC agree. Frames that the egress took before the write carry
+                                              the old value and later frames the new one, and every frame whose first
+                                              beat is presented after ``reg_ack`` rises carries the new one. Which
+                                              frames in flight fall before the write is free
+a PARTITION_KEY write against the ingress     each packet is checked against the old or the new key. Every packet whose
+check                                         first beat is taken after ``reg_ack`` rises is checked against the new key
 a counter read while it counts                returns the value at one cycle between the rise of ``reg_req`` and the
                                               rise of ``reg_ack``
-a counter clear while the counter counts      the counter is cleared at one cycle of its own domain between the rise
-                                              of ``reg_req`` and the rise of ``reg_ack``. An event in that cycle is not
+a counter clear while the counter counts      the counter is cleared at one cycle of its own domain between the rise of
+                                              ``reg_req`` and the rise of ``reg_ack``. An event in that cycle is not
                                               counted, and every later event is
-a counter read and a counter clear            never overlap, since the register port takes one access at a time. A
-                                              read after the clear's acknowledge returns only the events after the
-                                              clear's cycle in the counter's domain
-a counter clear or a packet counter read      waits with ``reg_ack`` low until the packet reset has ended, then
-during a packet reset                         completes. A clear then takes effect after the reset's end, and the
-                                              core counters were cleared at its start (see Registers)
-a counter clear or a packet counter read      waits with ``reg_ack`` low until ``pkt_clk`` runs again, or until a
-with ``pkt_clk`` stopped                      core reset ends the access
+a counter read and a counter clear            never overlap, since the register port takes one access at a time. A read
+                                              after the clear's acknowledge returns only the events after the clear's
+                                              cycle in the counter's domain
+an access to the packet domain during a       waits with ``reg_ack`` low until the packet reset has ended, then
+packet reset                                  completes. A clear or a setting write then takes effect after the reset's
+                                              end, and the core counters were cleared at its start (see Registers)
+an access to the packet domain with           waits with ``reg_ack`` low until ``pkt_clk`` runs again, or until a core
+``pkt_clk`` stopped                           reset ends the access
 a packet reset during a counter clear         if the packet domain has taken the clear before the reset reaches the
-                                              handshake, the access is acknowledged, possibly while the packet reset
-                                              is still asserted, and the reset leaves the packet counters at 0.
-                                              Otherwise the access waits until the reset has ended and repeats the
-                                              handshake, which clears them once more
-a core reset during a counter clear           ends the access. ``reg_ack`` can rise for one cycle before the reset
-                                              takes effect. The core counters are reset. The packet counters are
-                                              cleared if the packet domain took the request before the reset reached
-                                              the handshake, and never after that. A ``reg_req`` still high after the
-                                              reset is served as a new access and clears again
-a reset in mid-transfer                       see `Clocks and resets`_: the FIFOs are emptied, responses in flight are
-                                              lost, the ingress resynchronizes on the first-beat bit, and a cut egress
-                                              packet has no ``tx_tlast``
+                                              handshake, the access is acknowledged, possibly while the packet reset is
+                                              still asserted, and the reset leaves the packet counters at 0. Otherwise
+                                              the access waits until the reset has ended and repeats the handshake,
+                                              which clears them once more
+a packet reset during a setting write         the packet domain applies the write before the reset reaches the
+                                              handshake, after the reset has ended, or both. The setting holds the new
+                                              value when ``reg_ack`` rises
+a core reset during a counter clear           ends the access. ``reg_ack`` can rise for one cycle before the reset takes
+                                              effect. The core counters are reset. The packet counters are cleared if
+                                              the packet domain took the request before the reset reached the handshake,
+                                              and never after that. A ``reg_req`` still high after the reset is served
+                                              as a new access and clears again
+a core reset during a setting write           ends the access, and ``reg_ack`` can rise for one cycle before the reset
+                                              takes effect. The write may still take effect, since the packet domain may
+                                              already have taken it. The next access to the packet domain waits until
+                                              the packet domain has seen this request fall, so with ``pkt_clk`` stopped
+                                              it waits until the clock runs. A ``reg_req`` still high after the reset is
+                                              served as a new access and writes again
+a reset in mid-transfer                       see `Clocks and resets`_: a reset that lasts 32 cycles of both clocks
+                                              empties both FIFOs, a core reset alone lets the packet domain send the
+                                              responses that it holds, a packet reset loses them, the ingress
+                                              resynchronizes on the first-beat bit, and a cut egress packet has no
+                                              ``tx_tlast``
 ============================================= ==========================================================================
 
 Performance

@@ -17,10 +17,11 @@ Clocks and modes
 ============ ========= ========== ==========================================================================
 Clock        Period    Source     Contents
 ============ ========= ========== ==========================================================================
-core_clk     1.25 ns   core PLL   request FIFO read side, context pipeline, atomic unit, registers,
+core_clk     1.25 ns   core PLL   request FIFO read side, context pipeline, atomic unit, register block,
                        via OCC A  descriptor FIFO write side
 pkt_clk      1.25 ns   port PLL   ingress, decoder, request FIFO write side, descriptor FIFO read side,
-                       via OCC B  dispatcher, read engines, ACK generator, arbiter, packet builder with ICRC
+                       via OCC B  dispatcher, read engines, ACK generator, arbiter, packet builder with ICRC,
+                                  packet-domain settings and counters
 scan_clk     10 ns     test pin   scan shift only, through both OCCs
 ============ ========= ========== ==========================================================================
 
@@ -51,21 +52,45 @@ Resets
 
 ``core_rst_n`` and ``pkt_rst_n`` are asynchronous active-low inputs. Each is synchronized by ``rsp_reset_sync`` in its
 own domain and drives synchronous resets only, because no ASAP7 scan flop has an asynchronous reset. Each is also
-synchronized into the other domain. ``rsp_reset_control`` derives five resets:
+synchronized into the other domain. ``rsp_reset_control`` derives these resets:
 
 ======================= ========== ==========================================================================
 Reset                   Clock      Asserted while
 ======================= ========== ==========================================================================
 core_halt               core_clk   ``core_rst_n`` (synchronized) is low; the context pipeline grants nothing
+                                   and the register block is held
 core_reset              core_clk   ``core_rst_n`` is low and the context pipeline has drained
-core_crossing_reset     core_clk   either reset is low (core side of both FIFOs and the counter handshake)
+core_crossing_reset     core_clk   either reset is seen in the core domain (hold of the request FIFO's read
+                                   side and the register handshake's request)
+core_write_hold         core_clk   ``core_crossing_reset``, or ``pkt_crossing_reset`` seen through a two-stage
+                                   synchronizer (descriptor FIFO write side)
+core_pointer_reset      core_clk   both resets are seen in the core domain (descriptor FIFO write pointer)
 pkt_reset               pkt_clk    ``pkt_rst_n`` (synchronized) is low
-pkt_crossing_reset      pkt_clk    either reset is low (packet side of both FIFOs and the counter handshake)
+pkt_crossing_reset      pkt_clk    either reset is seen in the packet domain (hold of the descriptor FIFO's
+                                   read side, the register handshake's acknowledge and the ingress)
+pkt_write_hold          pkt_clk    ``pkt_crossing_reset``, or ``core_crossing_reset`` seen through a two-stage
+                                   synchronizer (request FIFO write side)
+pkt_pointer_reset       pkt_clk    both resets are seen in the packet domain (request FIFO write pointer and
+                                   the packet-domain settings)
 ======================= ========== ==========================================================================
 
-Both sides of both crossings are held in reset while either reset is asserted. So a reset of one domain alone
-empties both FIFOs, ``rx_tready`` stays low and the descriptor reader stays idle until both sides are out of reset,
-and no Gray pointer is ever compared with a pointer that was reset on the other side alone.
+Each side of each crossing is held while its domain sees either reset. A held read side discards every entry. Its read
+pointer follows the synchronized write pointer, and its output register is dropped. A held write side takes no write,
+and it stays held until it has also seen the end of the other side's crossing reset, so no entry is written while the
+read side may still discard. The pointers therefore only move forward. No side ever sees the other's pointer jump back,
+and neither side can take an entry that a reset emptied, whatever order the synchronizers of the reset and of the
+pointers resolve in. The pointers are zeroed only while both resets are seen together, as at power-up, and the read
+sides follow the zeroed write pointers.
+
+A rule that cleared one side's pointers while the other side was still running fails when the reset and the other
+side's pointer reach a side through two synchronizers that resolve in either order. With ``pkt_clk`` restarted just
+before a core reset ended, the packet side zeroed its read pointer while the core side kept its write pointer at 30,
+and 30 old descriptors were sent again (design review, finding P1). Following the write pointer needs no such order.
+
+A reset of one domain alone that lasts 32 cycles of both clocks therefore empties both FIFOs, ``rx_tready`` stays low
+while the packet domain sees it, and the descriptor reader takes nothing while it is held. If the other clock is stopped
+throughout the reset, that side never holds, and the FIFO that it reads keeps its entries for when the clock runs
+(interface, Clocks and resets).
 
 A core reset must not leave a request half done, because the SRAMs keep their contents. A fetch-add whose context
 write-back (cycle 4) has happened but whose shadow write-back (cycle 6) has not would advance the expected PSN and lose
@@ -73,8 +98,12 @@ the result, and its retry would be answered as a duplicate with the previous ato
 it grants no new request, lets every granted request finish its context and shadow write-backs, and lets the
 posted-write registers drain. The pipeline is six cycles deep and a posted write drains in the cycle after the last
 read, so the drain takes at most 10 ``core_clk`` cycles. Only then is ``core_reset`` asserted. Descriptors written
-during the drain go to a FIFO side that is already in reset and are lost. The requester's retry finds consistent
-state.
+during the drain go to a write side that is already held and are lost. The requester's retry finds consistent state.
+
+The packet-domain settings are reset by ``pkt_pointer_reset``, so a reset of one domain alone leaves them, and the
+responses that the packet domain holds across a core reset are built with the settings written before it. MTU and
+ACK_COALESCE are core registers and return to their reset values on a core reset, but every READ already counted
+carries its own MTU code (see Packet-domain settings).
 
 A packet reset alone loses the packet in progress on both buses. The ingress then discards beats until a first beat
 (``rx_tuser[8]``), so the rest of a cut packet is never taken for a request. An egress packet cut by the reset has no
@@ -83,8 +112,8 @@ A packet reset alone loses the packet in progress on both buses. The ingress the
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-Each reset must stay low for at least 32 cycles of both ``core_clk`` and ``pkt_clk``. The longest chain that a reset
-must complete before it is released is the core halt:
+Each reset must stay low for at least 32 cycles of its own clock, and it empties both FIFOs if it also lasts 32
+cycles of the other clock. The longest chain that a reset must complete before it is released is the core halt:
 
 ==================================================================== ===================
 Step                                                                 core_clk cycles
@@ -95,10 +124,15 @@ pipeline drain and posted-write drain                                10
 margin for the release to be seen after the clear                    2
 ==================================================================== ===================
 
-That is 16 cycles. The crossing sides of the other domain see the reset after three of their own cycles and must
-hold their pointers at zero for at least one cycle while both sides are in reset. Doubling the 16 cycles covers a
-ratio of up to two between the two clocks' actual periods during bring-up. The testbench applies every reset at
-exactly this minimum.
+That is 16 cycles. The other domain's side sees the reset after three of its own cycles, and its read side then
+empties its FIFO within the two cycles that the write pointer takes through the synchronizer. Doubling the 16 cycles
+covers a ratio of up to two between the two clocks' actual periods during bring-up. When both resets overlap, a write
+side sees both within three of its own cycles and zeroes its pointer one cycle later, and the read side sees the zero
+within three of its own cycles, while its hold lasts at least two of its cycles past the later release. An overlap of
+4 write-side cycles and one read-side cycle is therefore enough, and the interface asks for 8 cycles of the slower
+clock. A shorter overlap can release a read side before the zeroed write pointer reaches it, so its outcome is not
+defined. The testbench applies every reset at exactly this minimum, and
+also resets of one domain alone with the other clock stopped or slowed to 5 or 20 ns.
 
 Units
 -----
@@ -114,23 +148,28 @@ rsp_async_fifo      both   request FIFO (pkt to core, 8 entries) and descriptor 
 rsp_ctx_pipe        core   bank scheduler, context read-modify-write on four banks, posted writes, forwarding, PSN
                            check, NAK state, ACK coalescing, MSN, descriptor credit, halt and drain
 rsp_atomic          core   64-bit fetch-add and compare-swap on the shadow macros, replay from the saved original
-rsp_regs            core   four-phase register port, per-port settings, context and shadow operations, counters
-rsp_pkt_counters    pkt    packet-domain counters and the packet side of the counter handshake
+rsp_regs            core   four-phase register port, MTU and ACK_COALESCE, context and shadow operations, core
+                           counters, core side of the register handshake
+rsp_pkt_counters    pkt    packet-domain counters and the packet side of the register handshake
+rsp_pkt_settings    pkt    PARTITION_KEY, PEER_QP_BASE, SEED and TEMPLATE, a clock gate for each word
 rsp_egress          pkt    groups the egress units below
 rsp_dispatch        pkt    issue of descriptors to read engines and the ACK generator under the per-QP order rule
-rsp_read_engine     pkt    one QP at a time, a queue of two, reads segmented at the MTU (NUM_READ_ENGINES instances)
+rsp_read_engine     pkt    one QP at a time, a queue of two, reads segmented at the MTU of their descriptor
+                           (NUM_READ_ENGINES instances)
 rsp_ack_gen         pkt    ACK, NAK and atomic acknowledge packets
 rsp_tx_arb          pkt    packet arbitration, the ACK generator first, engines round robin, decided a cycle ahead
-rsp_tx_build        pkt    header from the template, payload at 512 bits a cycle, ICRC (``rsp_icrc``), output register
+rsp_tx_build        pkt    header from the template, payload at 512 bits a cycle, ICRC (``rsp_icrc``), output
+                           register, frame boundary for a setting write
 rsp_occ             each   on-chip clock controller
-rsp_reset_control   both   reset synchronization, halt and drain, crossing resets
+rsp_reset_control   both   reset synchronization, halt and drain, crossing resets, write holds, pointer resets
 wrappers                   rsp_sram_256x64, rsp_clock_gate, rsp_sync, rsp_reset_sync
 =================== ====== ===========================================================================================
 
 Request FIFO entries carry only what the core needs: the request class (4 bits), QPN (11), PSN (24), AckReq (1) and
 128 bits of data that hold either the virtual address and DMA length of a read or the two operands of an atomic.
-Descriptors carry the kind (2), QPN (11), PSN (24), MSN (24), syndrome (8) and 96 bits of data that hold either the
-address and length of a read or the original value of an atomic. The types are in ``rsp_pkg``.
+Descriptors carry the kind (2), QPN (11), PSN (24), MSN (24), the MTU code of a read (3) and 96 bits of data that
+hold the address and length of a read, the original value of an atomic or the syndrome of a NAK, 160 bits in all.
+The types are in ``rsp_pkg``.
 
 Memories
 --------
@@ -144,8 +183,9 @@ shadow 0                    target word of each shadow index        shadow index
 shadow 1                    saved original of each shadow index     shadow index
 =========================== ======================================= ======================================
 
-The context word layout is given in the interface document (section Request processing). Per-port settings (MTU,
-coalescing threshold, seed, P_Key, template, peer QP base) are registers, not context fields.
+The context word layout is given in the interface document (section Request processing). Per-port settings are
+registers, not context fields: MTU and the coalescing threshold in the core domain, and the seed, P_Key, template and
+peer QP base in the packet domain (see Packet-domain settings).
 
 The kit's simulation model of ``fakeram_256x64`` ORs a write into the old word, so the project has its own model
 (``models/fakeram_256x64.sv``) with the macro's pin names: a synchronous read of one cycle, a write that replaces the
@@ -159,7 +199,8 @@ A request is processed in six ``core_clk`` cycles after it leaves the request FI
 ======= ===================================================================================================
 Cycle   Work
 ======= ===================================================================================================
-C1      FIFO output register, bank and row decode, grant, context macro address and enable
+C1      FIFO output register, bank and row decode, grant, context macro address and enable; a READ's packet
+        count and MTU code from the MTU register
 C2      context read data registered (the macro's 218 ps clock-to-output, 240 ps with the 10% derate)
 C3      forwarding loop: the newest context among C4 to C6 of the same QP, else the C2 data; PSN check and
         update of expected PSN, MSN, coalescing count and NAK state; shadow macro address
@@ -177,7 +218,9 @@ these holds:
 * the request granted in the previous cycle was to the same bank and a different QP (the drain slot);
 * it is an atomic or a shadow operation, and the request granted in the previous cycle was an atomic or a shadow
   operation on a different QP (the shadow drain slot);
-* the descriptor FIFO has no free entry for every request in C1 to C6 (descriptor credit);
+* it is a request, and the descriptor FIFO has no free entry for it and for every request in C2 to C6 that may
+  write a descriptor (descriptor credit). A register operation needs no entry, so context and shadow operations
+  complete while the egress is stalled;
 * the core is halting for a reset.
 
 A request granted in the cycle after a request of the same QP does not read its macro, because its context will be
@@ -211,42 +254,103 @@ Context and shadow loads and reads from the register port enter C1 as operations
 on the same QP or shadow index is pipeline order. A context load replaces the context in C3. A shadow load enters the
 shadow posted-write register in C6. Reads return the forwarded value.
 
+Register handshake
+~~~~~~~~~~~~~~~~~~
+
+Reads of the packet counters, reads and writes of the packet-domain settings and the counter clear cross to the
+packet domain by one four-phase handshake. The core side (``rsp_regs``) holds the request, a six-bit select of a
+write flag and a five-bit code, and a 32-bit write data register. The packet side (``rsp_pkt_counters``) synchronizes
+the request in two stages and holds the acknowledge and a 32-bit value.
+
+========= ====================================================
+Code      Register
+========= ====================================================
+0 to 5    RX_PACKETS to TX_BEATS
+7         COUNTER_CLEAR, with the write flag set
+8 to 11   PARTITION_KEY, PEER_QP_BASE, SEED_LO, SEED_HI
+16 to 26  TEMPLATE0 to TEMPLATE10
+========= ====================================================
+
+The core side raises a request only while its synchronized acknowledge is low and the packet side's synchronized
+request, returned to the core through a second two-stage synchronizer, is low too. It loads the select and the write
+data in the cycle in which the request rises, and in no other, so they stay steady for as long as the packet side can
+still see that request. A core reset drops the request while the packet side may still see it high for two of its
+cycles, or for as long as ``pkt_clk`` is stopped. Without the returned request, the next access could load a new select
+and write data under that old request, so that a SEED_LO write could take a TEMPLATE4 value (design review, finding P3).
+The request is held low by ``core_crossing_reset``, so a reset of either domain ends it, and an access still in progress
+raises it again after the reset.
+
+In the cycle in which the packet side first sees the synchronized request with its acknowledge low and its hold
+released, it loads the value register with the counter or setting that the code selects, or with 0 for a write, and
+raises the acknowledge. A setting write waits there for a frame boundary (see Packet-domain settings) and is applied
+in the cycle in which the acknowledge rises. The core side completes the access when it sees the synchronized
+acknowledge, loads ``reg_rdata`` with the value and raises ``reg_ack``.
+
+The select, the write data and the value are qualified crossings. Each is steady while the synchronized request or
+acknowledge that qualifies it is high, and is bounded like a FIFO word (see Crossings).
+
+Packet-domain settings
+~~~~~~~~~~~~~~~~~~~~~~
+
+PARTITION_KEY, PEER_QP_BASE, SEED_LO, SEED_HI and TEMPLATE0 to 10 are read by the ingress P_Key check, the packet
+builder and its payload generator, all on ``pkt_clk``, so they are held in the packet domain (``rsp_pkt_settings``).
+No packet-domain flop reads a core register. The 15 words hold 408 flops, since the template bytes that the builder
+fills for every packet (16, 17, 38 and 39) are not stored. Each word is clocked through a clock gate of its own,
+opened by a write of that word or by the reset, so its flops need no hold multiplexer. The flops are on the scan
+chains, and the gates' test enable is ``scan_en``, as for the request FIFO's words.
+
+The builder forms each beat twice from the settings, once for the ICRC and again at the output (see ICRC), and the
+payload generator reads the seed for every beat, so a setting may change only between frames. While a setting write
+waits, the builder takes no packet into stage Q. The write is applied once no packet is in stages Q and P and no
+first beat is in stages C1 to C3 or the skid register, since those beats are formed again at the output. So each
+frame takes its template, P_Key, destination QP and seed from one set of settings, from its first beat to its ICRC.
+Stage Q holds the next packet while stage P sends one, so the wait lasts until both have passed stage P and the
+last first beat has reached the output register, at most two frames of the largest MTU and a few cycles while
+``tx_tready`` is high.
+
+The ingress reads PARTITION_KEY once for each packet, when the header is decoded, four ``pkt_clk`` cycles after its
+first beat is taken when the beats arrive back to back.
+
+MTU and ACK_COALESCE stay core registers, read only by the context pipeline. A READ's packet count is taken in C1
+from the MTU register, and its MTU code (0 to 4, register values above 4 taken as 4) travels with it to the
+descriptor. The read engine segments the READ at that code, never at the register, so its packets always match the
+PSN advance that the context pipeline counted, and an MTU write reaches the READs granted after its acknowledge. The
+engine decodes the code of both inputs of its load multiplexer, the waiting entry and the pushed descriptor, before
+the multiplexer, whose select depends on the arbiter's grant.
+
 Counter clear
 ~~~~~~~~~~~~~
 
-COUNTER_CLEAR clears the six core counters and the six packet counters. It adds no flop and uses the
-counter handshake that already crosses to the packet domain. The counter select has eight codes, of which reads use
-0 to 5, and code 7 asks the packet domain to clear its counters.
+COUNTER_CLEAR clears the six core counters and the six packet counters. It uses the register handshake with code 7
+and the write flag set.
 
 ============= ========================================================================================================
 Cycle         Action
 ============= ========================================================================================================
 core, IDLE    the address 0x2F0 is decoded into the register number REG_COUNTER_CLEAR (20)
-core, ACCESS  for a write with bit 0 set: the six core counters are cleared, the select is loaded with 7, ``reg_rdata``
-              with 0, and the access moves to the COUNTER state instead of acknowledging; a write with bit 0 clear is
-              acknowledged at once
-core, COUNTER the request of the handshake is raised, as for a packet counter read
+core, ACCESS  for a write with bit 0 set: the six core counters are cleared, and the access moves to the PACKET state
+              instead of acknowledging; a write with bit 0 clear is acknowledged at once
+core, PACKET  once the synchronized acknowledge and the returned request are low, the request of the handshake is
+              raised, and the select is loaded with the write flag and code 7 in the same cycle
 pkt           in the cycle in which the synchronized request is first seen with the acknowledge low and the
-              handshake out of reset, code 7 clears the six packet counters, and the acknowledge rises in the next
+              handshake out of its hold, code 7 clears the six packet counters, and the acknowledge rises in the next
               cycle with a value of 0
-core, COUNTER the synchronized acknowledge completes the access with ``reg_rdata`` 0 and raises ``reg_ack``
+core, PACKET  the synchronized acknowledge completes the access with ``reg_rdata`` 0 and raises ``reg_ack``
 ============= ========================================================================================================
 
 The clear is a term of the counters' synchronous reset (``reset | clear``), so synthesis joins it to each
-counter's reset once, ahead of the reset's buffer tree, and adds no gate per counter bit. Code 7 enters the select
-through the read's load path, as the word bits ORed with the write flag. The select is a qualified crossing: it is loaded in the core
-domain one cycle before the request rises and stays steady until the acknowledge has been seen, and the packet
-domain reads it only under the synchronized request. Its new path into the packet counters' reset term is bounded by
-the same maximum delay as its path into the value register.
+counter's reset once, ahead of the reset's buffer tree, and adds no gate per counter bit. Its path from the select
+into the packet counters' reset term is bounded by the same maximum delay as the select's path into the value
+register.
 
 The packet clear also needs ``pkt_crossing_reset`` low. A core reset drops the acknowledge through that reset while
 the request can still be high in the synchronizer, and without the term the counters would be cleared again after
 the access had been acknowledged.
 
-No flop is added for the clear. In shift mode its gates sit between scan flops and are not seen. In capture mode the clear is ordinary logic between scan flops of
-one domain, or a crossing that is not pulsed in the same pattern, as every other crossing. Resets follow the counter
-handshake: a core reset ends the clear, and a packet reset holds both sides of the handshake, after which the core
-raises the request again and the clear is repeated (interface, Where requests meet).
+In shift mode the clear's gates sit between scan flops and are not seen. In capture mode the clear is ordinary logic
+between scan flops of one domain, or a crossing that is not pulsed in the same pattern, as every other crossing.
+Resets follow the handshake: a core reset ends the clear, and a packet reset holds both sides of the handshake, after
+which the core raises the request again and the clear is repeated (interface, Where requests meet).
 
 Descriptors and latency
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -286,7 +390,7 @@ The goal for this stream is at least 990 acknowledged requests per 1,000 core cy
 messages whose QPs rotate over the four banks (so that no two consecutive requests meet in one bank), both clocks at
 1.25 ns and ``tx_tready`` high. An acknowledgement is one beat (62 bytes with the ICRC), so the egress keeps up.
 
-The 16 entries of 157 bits do not fit on the chains (see Test), so the descriptor FIFO's storage array is the one
+The 16 entries of 160 bits do not fit on the chains (see Test), so the descriptor FIFO's storage array is the one
 group of functional flops outside the scan chains.
 
 Response order
@@ -330,7 +434,8 @@ polynomial has its top bit set. Each 512-bit update is split into four partial X
 The ICRC is ready three pipeline advances after the last beat. The builder does not delay the 512-bit data for that
 time. It delays the 257-bit description of each beat instead and forms the beat a second time at the output, where
 the ICRC is inserted into the last beat or a beat of its own. This saves about 760 flops on ``pkt_clk`` against a
-three-beat data delay.
+three-beat data delay. Both forms read the same settings, which a write changes only between frames (see
+Packet-domain settings).
 
 Payload
 -------
@@ -409,10 +514,13 @@ Crossings
 
 Gray pointers, synchronizer inputs and FIFO words between ``core_clk`` and ``pkt_clk`` are bounded by
 ``set_max_delay -ignore_clock_latency`` of one period (1.25 ns), with ``set_false_path -hold``. A Gray pointer then
-changes at most one bit within a period of the reading clock, and a FIFO word is stable for at least two reading
-cycles before the synchronized pointer that qualifies it arrives. A word is written through its own clock gate, whose
-flops the clock tree stage brings to the registers' mean arrival, so the word may land up to the tree's skew after its
-pointer changes. That leaves over 1 ns of the bound.
+changes at most one bit within a period of the reading clock, and a FIFO word is stable for at least two reading cycles
+before the synchronized pointer that qualifies it arrives. A word is written through its own clock gate, whose flops the
+clock tree stage brings to the registers' mean arrival, so the word may land up to the tree's skew after its pointer
+changes. That leaves over 1 ns of the bound. The select, write data and value of the register handshake are bounded the
+same way. The select and write data change only with a rising request, and the packet side samples them at least two of
+its cycles after it, under the synchronized request. No setting crosses between the domains outside the handshake, and
+the MTU crosses only inside the descriptor.
 
 Clock tree
 ~~~~~~~~~~
@@ -433,17 +541,17 @@ total                                                       350
 An LVT tree of this size gives about 300 ps, which with the OCC and trunk exceeds the cap (finding R8), so the clock
 script names SLVT cells for the clock buffers and the OCC.
 
-The tree builder would put the FIFO word gates on a tree of their own beside the registers' tree, behind a split
-buffer and delay buffers, which added about 75 ps to every register's insertion delay. ``flow/word_gates.tcl``
-removes that tree and the split, takes the middle level out of each word's own tree, gives the gates the OCC gates'
-cell (ICGx2, SLVT), and clocks each FIFO's gates from a buffer of their own, hung on the register tree at the net whose arrival brings the words' flops closest to the
-registers' mean arrival. The gates' branch still spreads the ``core_clk`` arrivals: in the release 1.1 run its skew
-was 77.0 ps and its insertion delay 335.6 ps at SS, against 27.2 and 283.0 ps in release 1.0, so the margin under the
-table above was about 14 ps. The release 1.3 candidate, rebuilt with the spare flops as sinks, misses both limits on
-``core_clk``: 101.6 ps of skew and 355.1 ps of insertion at SS, between the register block's flops next to the root
-and the clock pin of the bank 3 SRAM at the east end, although its global route estimated 59.6 ps (Runs, release
-1.3). The flow's Vt order is LVT, RVT, SLVT, so flops and hold
-buffers are LVT, and SLVT stays well below the 32% limit.
+The tree builder would put the word gates of the FIFOs and of the packet-domain settings on a tree of their own beside
+the registers' tree, behind a split buffer and delay buffers, which added about 75 ps to every register's insertion
+delay. ``flow/word_gates.tcl`` removes that tree and the split, takes the middle level out of each word's own tree,
+gives the gates the OCC gates' cell (ICGx2, SLVT), and clocks each unit's gates (the request FIFO, the descriptor FIFO
+and the settings) from a buffer of their own, hung on the register tree at the net whose arrival brings the words' flops
+closest to the registers' mean arrival. The gates' branch still spreads the ``core_clk`` arrivals: in the release 1.1
+run its skew was 77.0 ps and its insertion delay 335.6 ps at SS, against 27.2 and 283.0 ps in release 1.0, so the margin
+under the table above was about 14 ps. The release 1.3 candidate, rebuilt with the spare flops as sinks, misses both
+limits on ``core_clk``: 101.6 ps of skew and 355.1 ps of insertion at SS, between the register block's flops next to the
+root and the clock pin of the bank 3 SRAM at the east end, although its global route estimated 59.6 ps (Runs, release
+1.3). The flow's Vt order is LVT, RVT, SLVT, so flops and hold buffers are LVT, and SLVT stays well below the 32% limit.
 
 Sizing
 ------
@@ -453,9 +561,10 @@ The plan's estimate was 50,000 cells and 14,300 flops. The planned size is the t
 shifters, the payload generator and the enable multiplexers of the wide registers. An estimate is not a limit. The
 locked ceiling is 100,000 cells.
 
-The first synthesis set ``NUM_READ_ENGINES``. The flop caps come from the scan limit of 900 flops a chain: 11 chains
-on ``pkt_clk`` (9,900 scan flops) and 5 on ``core_clk`` (4,500). The 30 OCC control flops and the descriptor FIFO's
-storage array stay off the chains and are not counted against the caps.
+The first synthesis set ``NUM_READ_ENGINES``. The flop caps come from the scan limit of 900 flops a chain: 12 chains
+on ``pkt_clk`` (10,800 scan flops) and 4 on ``core_clk`` (3,600). The rows of the table below were measured against
+the earlier split of 11 and 5 chains (9,900 and 4,500). The 30 OCC control flops and the descriptor FIFO's storage
+array stay off the chains and are not counted against the caps.
 
 ==================== ========= ============= ================= ================= ==================================
 Synthesis            Cells     Area (um2)    core_clk scan     pkt_clk scan      Run
@@ -468,14 +577,20 @@ descriptor FIFO                                                                 
 gated FIFO words     86,043    11,506        3,194             9,432             synthesis of release 1.1
 ==================== ========= ============= ================= ================= ==================================
 
-Each read engine costs about 2,800 cells and 456 flops, mostly its two waiting descriptors. At 8 engines the
-``pkt_clk`` domain exceeds its cap by 1,322 flops, and 5 engines would leave only about 50 flops of margin, so
-``NUM_READ_ENGINES`` is 4, the only value with margin under both caps. Four engines carry the egress goal: long reads
-on four QPs keep the egress at 1,000 beats per 1,000 cycles in the workload run.
+Each read engine costs about 2,800 cells and 456 flops, mostly its two waiting descriptors. At 8 engines the ``pkt_clk``
+domain exceeds its cap of the time by 1,322 flops, and 5 engines would leave only about 50 flops of margin, so
+``NUM_READ_ENGINES`` is 4, the only value with margin under both caps. Four engines carry the egress goal: long reads on
+four QPs keep the egress at 1,000 beats per 1,000 cycles in the workload run.
 
 Before the descriptor credit change the ``core_clk`` domain was 46 flops under its cap. To get there, the descriptor
 carries the NAK syndrome in its data field, and the four template bytes that the builder fills for every packet are
 not stored. The 16-entry descriptor FIFO adds 7,153 cells, of which 2,512 are its plain storage flops.
+
+The packet-domain settings moved about 400 flops from ``core_clk`` to ``pkt_clk``, and the MTU code widened the
+descriptor to 160 bits, so the storage array holds 2,560 flops. Synthesis of that RTL gives about 5,400 ``core_clk``
+flops, of which 13 are in its OCC and 2,560 in the storage array, and about 9,950 ``pkt_clk`` flops, of which 13 are
+in its OCC. That is about 2,830 and 9,940 scan flops. The ``pkt_clk`` count passes the earlier cap of 9,900, so the
+chains are split 12 and 4, which leaves about 860 flops of margin on ``pkt_clk`` and 770 on ``core_clk``.
 
 Floorplan
 ---------
@@ -499,12 +614,15 @@ rose to 55.0% (release 1.0) against the 53% that the outline was sized for. A ta
 (``make area-table``, from a synthesis that keeps the hierarchy) showed the descriptor FIFO at 1,824 um2, 13% of the
 standard-cell area and more than any unit but the ingress and the packet builder, and about a third of it in the
 hold multiplexers of its storage flops. With a clock gate on every word of both crossing FIFOs the flops need no hold
-multiplexer, and the floorplan starts at 52.9%.
+multiplexer, and the floorplan starts at 52.9%. Moving the per-port settings to the packet domain added about 150
+flops (the write data register, the MTU code in the descriptor and the engines, and the synchronizers), and the first
+synthesis of that RTL started at 53.1%. The settings words are clocked through gates of their own for the same reason,
+and the floorplan starts at 52.8% (85,188 cells, 11,482.7 um2).
 
 The descriptor FIFO's words, their gates and its output register are placed in a region of the middle band
 (x 150 to 210 um, y 58 to 86 um, ``flow/fifo_region.tcl``), between the context pipeline's descriptor write above
 and the dispatcher below. Left free, the placer spread each word along the macro row after the context pipeline's
-bits (x 58 to 254 um), which made every word's gated clock net span the block and carried the 157-bit read data far
+bits (x 58 to 254 um), which made every word's gated clock net span the block and carried the read data far
 to its readers.
 
 The macros form one row along the north edge in five pairs, from west to east: bank 0, bank 1, shadow 0 and 1,
@@ -530,7 +648,10 @@ Spare cells
 
 The layout carries spare gates and flops, so that a functional fix after the masks are made can be made in metal and
 via layers alone. Such an ECO reconnects spare inputs from their tie net to the fix's nets and spare outputs to
-its loads, and leaves every cell where it stands. Sign-off then judges it with a ``[frozen]`` table that keeps
+its loads, and leaves every cell where it stands. Its route is incremental, and like the base route and the
+post-route fix-up it fails while the router leaves any violation (``flow/route_check.tcl`` and
+``require_clean_route`` in ``flow/eco_procs.tcl``), because sign-off's DRC and LVS need not catch what the router
+left. Sign-off then judges it with a ``[frozen]`` table that keeps
 ``base_layers`` and names the spares that it used under ``except``. Every spare cell and tie cell has a name that
 begins with ``spare_``, then its cluster and its kind (``spare_regs0_NAND2x1_2``, ``spare_fill3_flop_pkt``,
 ``spare_ack0_tie_1``).
@@ -571,9 +692,9 @@ places, and a cluster is placed at the centre of each group:
 =============================================== ======== ========= ===============================================
 Registers                                       Kind     Clusters  Reason
 =============================================== ======== ========= ===============================================
-register block control and core counters        register 4         register decode, core counters, counter
-(``u_regs``: state, access, ``reg_*``, counters,                    handshake; the setting arrays are left out
-operation)
+register block control and core counters        register 4         register decode, core counters, register
+(``u_regs``: state, access, ``reg_*``,                              handshake
+counters, operation)
 packet counters (``u_pkt_counters``)            register 2         the counters and their reset tree
 ingress decoder (``u_rx_decode``)               logic    1         request classification
 ingress alignment (``u_rx_align``)              logic    1         header alignment control
@@ -629,37 +750,37 @@ Test
 ----
 
 Every functional flop except the descriptor FIFO's storage array is a scan flop. Synthesis maps flops to DFFHQN
-(DFFHQx4, which has no scan twin, is barred), and ``flow/scan_swap.tcl`` swaps each for SDFH by odb, with ``scan_en``
-on every SE pin. The 16 chains (11 on
-``pkt_clk``, 5 on ``core_clk``, at most 900 flops each) are stitched by location in the project's own odb script,
-because the flow's scan insertion adds no lockup latches. SDFH has only QN, so the chains invert. No chain ends on a
-synchronizer stage or on a source register of a crossing listed in the sign-off configuration, since the scan output
-would add a load to the stage or a path that the crossing check judges under that crossing's scheme. Crossings whose
-destinations leave out ``scan_out`` are exempt. Both the stitching and the reorder after the clock tree move the
-nearest allowed flop to the end, and either stage fails if a chain still ends on such a register. The OCC control
-flops run on the raw PLL clocks and stay off the chains.
+(DFFHQx4, which has no scan twin, is barred), and ``flow/scan_swap.tcl`` swaps each for SDFH by odb, with ``scan_en`` on
+every SE pin. The 16 chains (12 on ``pkt_clk``, 4 on ``core_clk``, at most 900 flops each) are stitched by location in
+the project's own odb script, because the flow's scan insertion adds no lockup latches. SDFH has only QN, so the chains
+invert. No chain ends on a synchronizer stage or on a source register of a crossing listed in the sign-off
+configuration, since the scan output would add a load to the stage or a path that the crossing check judges under that
+crossing's scheme. Crossings whose destinations leave out ``scan_out`` are exempt. Both the stitching and the reorder
+after the clock tree move the nearest allowed flop to the end, and either stage fails if a chain still ends on such a
+register. The OCC control flops run on the raw PLL clocks and stay off the chains.
 
-The descriptor FIFO's storage array (16 entries of 157 bits, 2,512 flops on ``core_clk``) stays plain DFFHQN, each
-word behind its own clock gate with the test enable tied low. The
-chains hold at most 14,400 flops, and the scan flops already numbered 13,851 with the plan's 8 entries, of which the
-array took 1,256. With the whole array off the chains, ``core_clk`` has 3,198 scan flops and ``pkt_clk`` 9,397.
+The descriptor FIFO's storage array (16 entries of 160 bits, 2,560 flops on ``core_clk``) stays plain DFFHQN, each
+word behind its own clock gate with the test enable tied low. The chains hold at most 14,400 flops, and the scan
+flops already numbered 13,851 with the plan's 8 entries of 157 bits, of which the array took 1,256. With the whole
+array off the chains, the RTL has about 2,830 scan flops on ``core_clk`` and 9,940 on ``pkt_clk`` (see Sizing).
 
-Two rules keep the array from spoiling the patterns. The array is not written while ``scan_en`` is high, so the
-word gates stay closed in shift, which leaves the contents alone and does not toggle them. In test mode the FIFO's output register loads the write-side word
-(the descriptor that C6 presents) in place of the array's word. Without this bypass, a ``pkt_clk`` capture that loads
-the output register would take an unknown word, and the first pulse would carry X into the dispatcher's decode and
-every engine queue behind it. The write-side word comes from ``core_clk`` scan flops, which stay still in a
-``pkt_clk`` capture because the two OCCs never pulse in one pattern. The crossing timing of the bypass is the
-functional bound of one period.
+Two rules keep the array from spoiling the patterns. The array is not written while ``scan_en`` is high, so the word
+gates stay closed in shift, which leaves the contents alone and does not toggle them. In test mode the FIFO's output
+register loads the write-side word (the descriptor that C6 presents) in place of the array's word. Without this bypass,
+a ``pkt_clk`` capture that loads the output register would take an unknown word, and the first pulse would carry X into
+the dispatcher's decode and every engine queue behind it. The write-side word comes from ``core_clk`` scan flops, which
+stay still in a ``pkt_clk`` capture because the two OCCs never pulse in one pattern. The crossing timing of the bypass
+is the functional bound of one period.
 
 The scan patterns therefore do not cover the array, its word gates, its write-enable decode, its 16-to-1 read
-multiplexer, or the descriptor bits whose only load is the array. The FIFO holds 8,927 cells in the synthesis that
-keeps the hierarchy, about 10% of its 91,392 cells, and nearly all of them are in that gap. Descriptors of every kind pass through the array in normal
-operation, so the chip's own traffic tests exercise it, but those tests are not graded for fault coverage. The gap is
-listed in the README.
+multiplexer, or the descriptor bits whose only load is the array. The FIFO holds 8,927 cells in the synthesis that keeps
+the hierarchy, about 10% of its 91,392 cells, and nearly all of them are in that gap. Descriptors of every kind pass
+through the array in normal operation, so the chip's own traffic tests exercise it, but those tests are not graded for
+fault coverage. The gap is listed in the README.
 
-The only functional clock gates are the word gates of the two crossing FIFOs (8 on ``pkt_clk``, 16 on ``core_clk``).
-A request FIFO word is on the chains, so its gate's test enable is ``scan_en`` and every shift pulse passes. Note that
+The only functional clock gates are the word gates of the two crossing FIFOs (8 on ``pkt_clk``, 16 on ``core_clk``)
+and of the packet-domain settings (15 on ``pkt_clk``). The words of the request FIFO and of the settings are on the
+chains, so their gates' test enable is ``scan_en`` and every shift pulse passes. Note that
 holding ``scan_en`` at 1 by case analysis stops the clock at those gates in OpenSTA, so the shift constraints leave
 ``scan_en`` free. The other wide registers load only on a handshake without a gate, since a gate per group would add
 skew and delay inside the 80 ps and 350 ps clock targets. The OCCs hold four more clock gates. Every gate is an ICG
@@ -682,16 +803,20 @@ workload            sustained traffic; ``requests_per_kcycle``, ``acked_requests
                     QPs of one bank; the activity for power
 reads               reads at MTUs 256, 1,024 and 4,096, first, middle, last and only packets, pad, zero length,
                     PSN wrap inside a read, a first address step that carries from the MTU bit up to bit 63 on
-                    every engine at once
+                    every engine at once, SEED written under read responses, MTU written while reads wait at
+                    the egress
 writes              write and send messages, coalesced ACKs every N packets and at message end, AckReq, N of 0 and 1
 atomics             fetch-add, compare-swap hit and miss, duplicates, atomic enable clear, a shared shadow index,
                     R1, R6 and R12
 sequence            PSN wrap at 2^24, one NAK per gap, NAK state exit, duplicates of every kind
 drops               ICRC-bad, unsupported and malformed packets, a packet cut by a first beat
 backpressure        random ``tx_tready`` and ingress gaps on both buses
-registers           every register, context and shadow loads and reads, counters, loads against traffic
-reset_core          core reset alone in mid-traffic at the minimum length, access in the first cycle after it
-reset_pkt           packet reset alone, mid-packet on both buses, resynchronization on the first-beat bit
+registers           every register, context and shadow loads and reads, counters, loads against traffic,
+                    settings written under acknowledged sends
+reset_core          core reset alone in mid-traffic at the minimum length, access in the first cycle after it,
+                    core resets while responses leave, with ``pkt_clk`` stopped and with it at 20 ns
+reset_pkt           packet reset alone, mid-packet on both buses, resynchronization on the first-beat bit, a
+                    setting written while the reset is held, with ``core_clk`` stopped and with it at 5 and 20 ns
 reset_both          both resets, overlapping, from a random state, swept over each cycle of a crossing
 pipeline            pipeline hazards: QPs 0, 1, 2, 3 and 0, same-QP and same-bank runs, model counterexamples
 =================== ==========================================================================================
@@ -719,7 +844,7 @@ pulse count, the four-state reset run and the scan flush pass on it, and the ben
 99.1% of its branches. A later RTL change needs a reason from a report, a review finding or a failing test, written
 in its commit message.
 
-The RTL has changed five times since the freeze, each for a reason from a report or a review:
+The RTL has changed six times since the freeze, each for a reason from a report or a review:
 
 * The descriptor FIFO has 16 entries with its storage array off the chains (review finding S5 and the review of
   that change), because the acknowledged message stream reached only 727 requests per 1,000 cycles.
@@ -734,3 +859,9 @@ The RTL has changed five times since the freeze, each for a reason from a report
 * The counter clear (COUNTER_CLEAR), which release 1.2 added as an ECO on the release 1.1 layout, is part of the RTL
   from release 1.3. A block that goes into a further tape-out carries its ECOs in its RTL, so release 1.2's ECO is
   folded in as the next base. The behaviour in the interface document is unchanged.
+* The per-port settings other than MTU and ACK_COALESCE are held in the packet domain and written through the
+  register handshake at a frame boundary, each READ carries the MTU code that counted it, and a held read side of
+  either FIFO follows the write pointer instead of clearing its own. The packet domain had read the settings live
+  across the crossing, so a write or a core reset could give a frame whose ICRC or payload did not match its bytes,
+  and a reset of one domain alone with the other clock slow or stopped let the other side take a stale FIFO entry
+  (review of the packet-domain settings, findings P1 to P7).
