@@ -87,5 +87,9 @@ set spare_macro_clearance 5.0
 set spare_fifo_region {148.0 56.0 212.0 88.0}
 
 # Expected result, checked by the stage and by scripts/check_spares.tcl
-set spare_cluster_count 33
+# The anchors' and the fill's clusters are fixed in number. A channel outside
+# the north pins adds one where the placement leaves logic in it, so the two
+# such channels give at most two more.
+set spare_cluster_count 32
+set spare_channel_clusters_max 2
 set spare_cluster_size {16.0 8.0}

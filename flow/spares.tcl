@@ -320,8 +320,10 @@ foreach area {south channels} {
 if {$farthest(south) > $spare_reach} {
   error "spares: a standard cell below the macro row lies $farthest(south) um from the nearest cluster, more than $spare_reach um"
 }
-if {[llength $clusters] != $spare_cluster_count} {
-  error "spares: the plan gives $spare_cluster_count clusters, the floorplan [llength $clusters]"
+set channel_clusters [llength [lsearch -all -regexp -index 0 $clusters {^channel}]]
+if {[llength $clusters] - $channel_clusters != $spare_cluster_count || $channel_clusters > $spare_channel_clusters_max} {
+  error "spares: the plan gives $spare_cluster_count clusters and at most $spare_channel_clusters_max in channels,\
+    the floorplan [expr {[llength $clusters] - $channel_clusters}] and $channel_clusters"
 }
 
 # Choose each cluster's flops from the domains of the registers around it

@@ -61,8 +61,10 @@ note "[llength $cluster_names] clusters, [llength [concat {*}[dict values $membe
 
 # Count each cluster's cells
 note "check 1: clusters and their cells"
-if {[llength $cluster_names] != $spare_cluster_count} {
-  miss "[llength $cluster_names] clusters, the plan gives $spare_cluster_count"
+set channel_clusters [llength [lsearch -all -regexp $cluster_names {^channel}]]
+if {[llength $cluster_names] - $channel_clusters != $spare_cluster_count || $channel_clusters > $spare_channel_clusters_max} {
+  miss "[expr {[llength $cluster_names] - $channel_clusters}] clusters and $channel_clusters in channels, the plan gives\
+    $spare_cluster_count and at most $spare_channel_clusters_max in channels"
 }
 set register_units {}
 foreach {unit kind pattern count} $spare_anchors {
