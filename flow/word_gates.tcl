@@ -73,6 +73,46 @@ proc word_gate_mean {registers} {
   return [expr {$sum / [llength $registers]}]
 }
 
+# Tell a buffer or inverter whose loads are only dummy loads, which the tree
+# builder leaves without an output net
+proc dummy_branch {inst} {
+  if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    return 1
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && ![dummy_branch [$iterm getInst]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Remove a dummy branch, and return the number of cells removed
+proc destroy_branch {inst} {
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  if {$output ne "NULL"} {
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+  }
+  set count 1
+  foreach load $loads {
+    incr count [destroy_branch $load]
+  }
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL"} {
+    odb::dbNet_destroy $output
+  }
+  return $count
+}
+
 # Take the middle level out of a word's tree
 # The tree builder gives each word three levels of buffers below its gate. The
 # top buffer, made strong, drives the word's leaf buffers itself.
@@ -222,6 +262,20 @@ proc hang_word_gates {domain merge} {
       incr removed
       set changed 1
     }
+  }
+
+  # Remove the branches that end only in the tree builder's dummy loads
+  # With the settings' gates the builder hung a delay chain ending in a dummy
+  # load on the root. Left there, it kept the split buffer in every register's
+  # path below.
+  set branches {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal] && [dummy_branch [$iterm getInst]]} {
+      lappend branches [$iterm getInst]
+    }
+  }
+  foreach branch $branches {
+    incr removed [destroy_branch $branch]
   }
 
   # Drive the register tree from the root again
