@@ -124,66 +124,45 @@ proc tree_sinks {net} {
 
 # Clock each SRAM from a buffer of its own at its clock pin
 # The macro's clock pin is 25 fF, too much to hang on a leaf net. Its buffer
-# takes the net that feeds a leaf buffer, so that it stands at the same level
-# of the tree as the leaves. Of those nets it takes the one whose driver is
-# nearest the pin: the leaf of the nearest flop can hang on a net whose driver
-# is 110 um away at the east end, where the SRAM's branch came 35 ps late once
-# routed. Where that driver is still over 40 um away, the buffer stands midway,
-# so that the wire is split between the driver and the buffer rather than hung
-# whole on the driver's net. The pins were taken off before the tree was built
-# (flow/clock_prepare.tcl), which also found each OCC's OR gate.
-set taps_of {}
+# takes the input of the leaf buffer of the nearest flop, so that it stands at
+# the same level of the tree as that leaf. The pins were taken off before the
+# tree was built (flow/clock_prepare.tcl), which also found each OCC's OR gate.
+set sinks_of {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst domain
-  if {![dict exists $taps_of $domain]} {
-    set taps {}
-    foreach sink [tree_sinks [[[lindex [occ_parts $domain] 1] findITerm Y] getNet]] {
-      set leaf_buffer [driver_of [$sink getNet]]
-      if {$leaf_buffer eq "NULL" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
-        utl::error FLW 954 "[[$sink getInst] getName] has no leaf buffer"
-      }
-      set tap [[$leaf_buffer findITerm A] getNet]
-      set tap_driver [driver_of $tap]
-      if {$tap_driver ne "NULL" && ![dict exists $taps [$tap getName]]} {
-        dict set taps [$tap getName] [list $tap $tap_driver]
-      }
-    }
-    dict set taps_of $domain [dict values $taps]
+  if {![dict exists $sinks_of $domain]} {
+    dict set sinks_of $domain [tree_sinks [[[lindex [occ_parts $domain] 1] findITerm Y] getNet]]
   }
   set pin [$inst findITerm clk]
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best {}
+  set best "NULL"
   set best_distance 0
-  foreach candidate [dict get $taps_of $domain] {
-    set box [[lindex $candidate 1] getBBox]
+  foreach sink [dict get $sinks_of $domain] {
+    set box [$sink getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
-    if {![llength $best] || $distance < $best_distance} {
-      set best $candidate
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $sink
       set best_distance $distance
     }
   }
-  if {![llength $best]} {
-    utl::error FLW 951 "no leaf buffer of u_occ_$domain for the clock pin of [$inst getName]"
+  if {$best eq "NULL"} {
+    utl::error FLW 951 "no flop of u_occ_$domain for the clock pin of [$inst getName]"
   }
-  lassign $best tap tap_driver
+  set leaf_buffer [driver_of [$best getNet]]
+  if {$leaf_buffer eq "NULL" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    utl::error FLW 954 "[[$best getInst] getName] has no leaf buffer"
+  }
   set name [string map {\\/ _ \\[ _ \\] _} [$inst getName]]
-  set buffer_x $pin_x
-  set buffer_y [expr {$pin_y - 2 * 270}]
-  if {$best_distance > 40 * $dbu} {
-    set box [$tap_driver getBBox]
-    set buffer_x [expr {($pin_x + ([$box xMin] + [$box xMax]) / 2) / 2}]
-    set buffer_y [expr {($buffer_y + ([$box yMin] + [$box yMax]) / 2) / 2}]
-  }
-  set buffer [place_cell BUFx8_ASAP7_75t_SL ${name}_clock_buffer $buffer_x $buffer_y]
+  set buffer [place_cell BUFx8_ASAP7_75t_SL ${name}_clock_buffer $pin_x [expr {$pin_y - 2 * 270}]]
   set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $tap
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  puts [format "post_cts: %s clocked from %s (driver %s, %.1f um from its pin)" [$inst getName] [$tap getName] \
-    [$tap_driver getName] [expr {double($best_distance) / $dbu}]]
+  puts [format "post_cts: %s clocked beside %s (%.1f um from its pin)" [$inst getName] [$leaf_buffer getName] \
+    [expr {double($best_distance) / $dbu}]]
 }
 detailed_placement
 

@@ -1,0 +1,99 @@
+Packet-domain settings, one-domain resets and router violations
+===============================================================
+
+Three faults of the release 1.3 candidate (7d7335d) were mended together, and the block was laid out once for all of
+them. The per-port settings were ``core_clk`` registers that the packet domain read live at several stages of a frame,
+so a write or a core reset could give a frame two sets of settings and a READ two MTUs. A reset of one domain alone
+could let the other side take a stale FIFO entry when its crossing reset arrived a cycle after the other side's zero
+pointer. And the post-route stages counted the router's violations without failing on them. The specification and
+the interface give the mended rules (specification, Packet-domain settings and Resets; interface, Registers and Clocks
+and resets).
+
+Bench
+-----
+
+Each new check was first run on the candidate's RTL, where it failed, and then on the mended RTL, where every run of
+the bench passed (12 runs, 11.9 s). The first failure of each on the candidate's RTL:
+
+=========================================== ===================================================================
+Phase (run)                                  Failure on the candidate's RTL
+=========================================== ===================================================================
+settings written under acknowledged sends    ``egress frame of 62 bytes, opcode 0x11, ... carries ICRC 0xf74647b3,
+(registers)                                  but its bytes give 0xdde00b38``
+SEED written under read responses (reads)    ``egress frame of 4158 bytes, opcode 0x0d ... fits no set of settings``
+MTU written while reads wait (reads)         ``QP 178: egress frame of 4158 bytes, expected 318 for READ ... length=256``
+core reset while responses leave             ``egress frame of 4154 bytes, opcode 0x0e ... with an unknown destination
+(reset_core)                                 QP``
+core reset with ``pkt_clk`` stopped          ``QP 54: unexpected egress frame, opcode 0x12 PSN 0x608903``
+(reset_core)
+core reset with ``pkt_clk`` at 20 ns         ``QP 54: unexpected egress frame, opcode 0x12 PSN 0x6088f9``
+(reset_core)
+packet reset with ``core_clk`` stopped       ``REQUESTS: register 0x200 read 0x0000001f, expected 0x0000001e``
+(reset_pkt)
+packet reset with ``core_clk`` at 5 and      ``... 2.55 ns into a slow cycle: REQUESTS ... read 0x0000014b, expected
+20 ns (reset_pkt)                            0x0000014a``
+=========================================== ===================================================================
+
+A run stops at its first failure, so the later checks of a run were shown failing on copies of the bench that run
+each check alone after the same setup. At 5 ns only one of the 20 reset positions, 0.25 ns apart, met the old fault,
+so the positions are swept. ``make ci-bench`` on the mended RTL passed: coverage 99.6% of lines and 99.1% of branches
+by the bench alone, mutants 93.3% and 85.0% (survivors below).
+
+Review of the mend
+------------------
+
+A reviewer who had no part in the mend worked cases through the first version (design review, P1 to P7). Two
+findings changed the design before any layout. The first version cleared each FIFO side's pointers once the other
+side was seen holding; with ``pkt_clk`` restarted 0.7 to 3.8 ns before a core reset ended, the packet side cleared its
+read pointer while the core side's hold had already ended with its write pointer at 30, and 30 old descriptors were
+sent again. The read side now follows the write pointer while it is held, and pointers are zeroed only while both
+resets are held. And the first version started at 53.1% utilization.
+
+Area
+----
+
+The first synthesis of the mended RTL gave 86,406 cells and 11,580.2 um2, and the floorplan check read::
+
+    utilization: 53.1% (floorplan; target 53% at the floorplan)
+    FAIL: starting utilization 53.1% is not between 51.5% and 53.0%
+
+``make area-table`` put the change at +9.4 um2 by module (12,903.8 against 12,913.2 um2), so most of the 79 um2 of the
+flat synthesis was synthesis variation. The settings moved 408 flops from the register block (719.9 to 401.2 um2)
+into ``rsp_pkt_settings`` (355.1 um2), where a hold multiplexer (AO32) and an inverter served every bit. Clocking
+each of the 15 settings words through a gate of its own, as the FIFO words are, took the multiplexers out: a
+synthesis of the module alone went from 231.2 to 172.3 um2. The next synthesis gave 85,188 cells and 11,482.7 um2,
+and the floorplan started at 52.8%.
+
+Clock tree trials
+-----------------
+
+The flow of the mended RTL ran to the clock tree in the working build. The clock tree check with placement estimates
+(``scripts/clock_tree.tcl`` on ``4_cts.odb``, SS) read:
+
+=================================== ================== ================== ================== ==================
+Change                              ``core_clk`` skew  ``core_clk``       ``pkt_clk`` skew   ``pkt_clk``
+                                                       insertion (shift)                     insertion (shift)
+=================================== ================== ================== ================== ==================
+first trial                         62.3 ps            295.4 ps           46.3 ps            343.8 ps
+dummy branch removed, SRAM buffer   75.8 ps            308.8 ps           45.5 ps            310.0 ps
+midway to the nearest driver
+SRAM taps by arrival                see below
+=================================== ================== ================== ================== ==================
+
+In the first trial the tree builder had hung a delay chain ending in dummy loads (``clkload`` cells without an output
+net) on the settings' word gates. The word gate stage removed only buffers without loads, so the chain stayed on
+``pkt_clk``'s root, and the split buffer ``clkbuf_regs_3_pkt_clk`` stayed in every register's path::
+
+    clkbuf_regs_3_pkt_clk   BUFx8_ASAP7_75t_SL   arr  88.4  net pkt_clock (3 pins)
+    clkbuf_0_pkt_clock      BUFx8_ASAP7_75t_SL   (load on pkt_clock: delaybuf_1, delaybuf_2, clkbuf_1_1__f, clkbuf_leaf_5, clkload129)
+
+Branches that end only in dummy loads are now removed, the split buffer is bypassed (17 buffers removed against 5),
+and the register mean fell from 334.2 to 298.4 ps.
+
+The latest ``core_clk`` sink was the clock pin of ``ctx_ram_b3_m1`` (287.2 ps against a register mean of 256.8 ps).
+Its buffer hung on the leaf-level net of the nearest flop, whose driver ``clkbuf_4_12__f_core_clock_regs`` stood
+110.6 um away, on a net of 11 pins spanning 110.8 by 51.3 um. The placement leaves 11 cells in the bank 3 channel
+(release 1.3: over 100), so no leaf-level driver stands nearer. Placing the SRAM's buffer midway to that driver made
+it worse: 75.8 ps of skew and 110.9 ps of clock pin slew at the SRAM. Each SRAM's buffer now stands at its pin and
+takes the tree net within 120 um whose arrival brings the pin to the registers' mean, measured after placement
+estimates and corrected once, as the word gates' buffers do.
