@@ -511,7 +511,8 @@ RTL.
      - critical
      - A held read side discards every entry by following the synchronized write pointer, and a write side stays
        held until it has seen the other side's hold end. The pointers are zeroed only while both resets are seen
-       together. The reviewer's sweep then failed in none of 300 cases.
+       together. The reviewer's own model of that fix, without the write side's wait, failed in none of 300 swept
+       cases.
      - ``+test=reset_core`` (core resets with ``pkt_clk`` stopped, and with it at 20 ns), ``+test=reset_pkt``
        (packet resets with ``core_clk`` stopped, and with it at 5 and 20 ns)
    * - P2

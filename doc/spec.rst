@@ -543,7 +543,9 @@ script names SLVT cells for the clock buffers and the OCC.
 
 The tree builder would put the word gates of the FIFOs and of the packet-domain settings on a tree of their own beside
 the registers' tree, behind a split buffer and delay buffers, which added about 75 ps to every register's insertion
-delay. ``flow/word_gates.tcl`` removes that tree and the split, takes the middle level out of each word's own tree,
+delay. ``flow/word_gates.tcl`` removes that tree and the split, with any branch of it that ends only in the tree
+builder's dummy loads (one such delay chain, left on the root, kept the split buffer in every ``pkt_clk`` register's
+path, about 27 ps), takes the middle level out of each word's own tree,
 gives the gates the OCC gates' cell (ICGx2, SLVT), and clocks each unit's gates (the request FIFO, the descriptor FIFO
 and the settings) from a buffer of their own, hung on the register tree at the net whose arrival brings the words' flops
 closest to the registers' mean arrival. The gates' branch still spreads the ``core_clk`` arrivals: in the release 1.1

@@ -74,10 +74,11 @@ The flow of the mended RTL ran to the clock tree in the working build. The clock
 Change                              ``core_clk`` skew  ``core_clk``       ``pkt_clk`` skew   ``pkt_clk``
                                                        insertion (shift)                     insertion (shift)
 =================================== ================== ================== ================== ==================
-first trial                         62.3 ps            295.4 ps           46.3 ps            343.8 ps
+first trial (a333c6a)               62.3 ps            295.4 ps           46.3 ps            343.8 ps
 dummy branch removed, SRAM buffer   75.8 ps            308.8 ps           45.5 ps            310.0 ps
 midway to the nearest driver
-SRAM taps by arrival                see below
+SRAM taps by arrival                not measured       not measured       not measured       not measured
+release run (a1d5a96)               62.3 ps            295.4 ps           45.5 ps            310.0 ps
 =================================== ================== ================== ================== ==================
 
 In the first trial the tree builder had hung a delay chain ending in dummy loads (``clkload`` cells without an output
@@ -94,6 +95,10 @@ The latest ``core_clk`` sink was the clock pin of ``ctx_ram_b3_m1`` (287.2 ps ag
 Its buffer hung on the leaf-level net of the nearest flop, whose driver ``clkbuf_4_12__f_core_clock_regs`` stood
 110.6 um away, on a net of 11 pins spanning 110.8 by 51.3 um. The placement leaves 11 cells in the bank 3 channel
 (release 1.3: over 100), so no leaf-level driver stands nearer. Placing the SRAM's buffer midway to that driver made
-it worse: 75.8 ps of skew and 110.9 ps of clock pin slew at the SRAM. Each SRAM's buffer now stands at its pin and
-takes the tree net within 120 um whose arrival brings the pin to the registers' mean, measured after placement
-estimates and corrected once, as the word gates' buffers do.
+it worse: 75.8 ps of skew and 110.9 ps of clock pin slew at the SRAM. A third version kept the buffer at the pin and
+took the tree net within 120 um whose arrival brings the pin to the registers' mean, measured on placement estimates
+and corrected once, as the word gates' buffers do. Its choices jumped between tree nets
+100 um apart, and after the correction the SRAM pins lay from -37.7 to +37.4 ps of the registers' mean (264.6 ps),
+against 287.2 ps for the latest one with the release 1.3 taps. The SRAM buffers therefore went back to the net of the
+nearest flop's leaf, as in release 1.3 (a1d5a96), and the release run below measures that tree once routed. The
+dummy-branch removal stays.
