@@ -32,6 +32,11 @@ Registers) is part of the RTL, and the layout was built again from it with spare
 Software that reads the packet counters, writes COUNTER_CLEAR or accesses the packet-domain settings keeps the order
 of accesses given in the interface around a packet reset.
 
+The figures above are those of the release 1.3 candidate's layout. The RTL at the head adds the packet-domain
+settings, the MTU carried with each READ and the one-domain reset mend (interface, Registers and Clocks and resets).
+Its layout has not yet been completed and signed off, so no hand-off views of it exist; the README says how far its
+run reached.
+
 Views
 -----
 
@@ -175,26 +180,17 @@ partition. The targets for the insertion delay from the clock pin through the OC
 are 350 ps or less, with skew of 80 ps or less, in every mode at every corner.
 
 The port budgets count from the mean clock arrival at the partition's registers, so clock the neighbouring slices'
-port registers at that arrival. Each constraint file lists the arrival that its port delays assume, and each Liberty
-view gives the range as its clock pins' clock tree paths. The measured arrivals, midway between early and late, are:
+port registers at that arrival. The arrivals change with every layout, so they are not repeated here: the head of
+each hand-off constraint file lists the early and late arrival that its port delays assume, for its own mode and
+corner, and each Liberty view gives the range as its clock pins' clock tree paths. Take them from the views of the
+release that you integrate. In shift both domains are clocked by ``scan_clk``.
 
-======= ======== ============================== ======== ============================== ========
-Corner  Mode     core_clk domain, earliest to   Skew     pkt_clk domain, earliest to    Skew
-                 latest (ps)                    (ps)     latest (ps)                    (ps)
-======= ======== ============================== ======== ============================== ========
-SS      func     243.4 to 270.7                 27.2     262.1 to 285.4                 23.3
-SS      capture  243.4 to 270.7                 27.2     262.1 to 285.4                 23.3
-SS      shift    255.8 to 283.0                 27.2     268.1 to 291.4                 23.3
-TT      func     187.1 to 207.9                 20.7     204.3 to 224.1                 19.8
-TT      capture  187.1 to 207.9                 20.7     204.3 to 224.1                 19.8
-TT      shift    198.7 to 219.4                 20.7     208.9 to 228.7                 19.8
-FF      func     156.5 to 174.7                 18.2     173.6 to 191.8                 18.2
-FF      capture  156.5 to 174.7                 18.2     173.6 to 191.8                 18.2
-FF      shift    167.8 to 186.0                 18.2     177.4 to 195.6                 18.2
-======= ======== ============================== ======== ============================== ========
-
-In shift both domains are clocked by ``scan_clk``. Both domains meet both targets in every mode and corner of the
-release layout. Balance your tree to the arrivals in the constraint files rather than to the 350 ps target.
+``make clock-tree`` measures skew and insertion delay in every mode and corner of the final layout. Release 1.2, the
+signed-off release, meets both targets: at SS its worst figures are 77.2 ps of skew and 335.7 ps of insertion on
+``core_clk`` and 48.9 and 317.2 ps on ``pkt_clk``. The release 1.3 candidate misses both on ``core_clk``, with 101.6 ps
+of skew and 355.1 ps of insertion at SS (insertion in shift), between the register block's flops next to the root and
+the clock pin of the bank 3 SRAM at the east end. While that miss stands, balance your tree to the arrivals in the
+constraint files of the views that you take rather than to the 350 ps target.
 
 Resets
 ------
