@@ -63,13 +63,15 @@ module rsp_async_fifo #(
 
   // Count the free entries from the next write pointer, so that a write is seen at once and
   // a read one cycle late.
-  // A held write side takes nothing and keeps its pointer, which is zeroed only at power-up.
+  // A held write side takes nothing and keeps its pointer, which is zeroed only at power-up. The zero comes first,
+  // so that synthesis gives the pointer a plain synchronous reset, which a four-state simulation resolves.
   always_ff @(posedge write_clk) begin
-    if (write_hold) begin
-      if (write_pointer_reset) begin
-        write_pointer <= '0;
-        write_gray <= '0;
-      end
+    if (write_pointer_reset) begin
+      write_pointer <= '0;
+      write_gray <= '0;
+      write_space <= '0;
+      write_ready <= 1'b0;
+    end else if (write_hold) begin
       write_space <= '0;
       write_ready <= 1'b0;
     end else begin
