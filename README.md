@@ -7,26 +7,29 @@ payload and atomic acknowledgements leave on a second 512-bit bus with their ICR
 `rsp` (top module `rsp_top`), in ASAP7 with OpenROAD-flow-scripts, with ten `fakeram_256x64` macros, closed at 800 MHz
 in the modes func, shift and capture.
 
-![Routed layout of release 1.3](runs/rsp_final.png)
+![Routed layout of the release 1.3 candidate](runs/rsp_final.png)
 
-The picture is the release 1.3 layout (`make picture-final`), with each of the 33 spare-cell clusters drawn as a black
-square of 4 um (the pin rows on the south and north edges are drawn black too).
+The picture is the release 1.3 candidate's layout (4b6531a, `make picture-final`), with each of its 33 spare-cell
+clusters drawn as a black square of 4 um (the pin rows on the south and north edges are drawn black too). The run of
+release 1.3 had not reached its final layout when this README was written.
 
 ## Releases
 
 | Release | Commit | Verdict | Run that gave its figures |
 |---|---|---|---|
 | 1.0 | 51d9747 | SIGNOFF PASS (`--release`, 28 passed) | a clean build of 6459b64, then the ECO, final report, GDS and sign-off again at e966946 (`runs/release_run.rst`) |
-| 1.1 | 652ef99 | SIGNOFF PASS (28 passed, lock included; `--release`, 29 passed) | `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` in a fresh clone of 4857710 with an empty `build/` and the locked limits beside it (SIGNOFF FAIL on one net's slew and one hold pin), then again in the same clone at 652ef99, which adds the post-route fix-up: every stage up to the ECO kept its database, and the fix-up, final report, GDS, sign-off and own checks ran (`runs/release_1_1.rst`) |
-| 1.1, rebuilt | d92b654 | SIGNOFF PASS (29 passed, lock and record included); every own check passed | a plain `make signoff` in a fresh clone of d92b654, which pins the thread count to 12 and changes nothing else, with an empty `build/` and the locked limits beside it: 167 minutes, one uninterrupted run, every figure equal to release 1.1's (`runs/release_1_2.rst`) |
-| 1.2 | 2e0cc59 | SIGNOFF PASS rsp (28 passed) and SIGNOFF PASS rsp-counter_clear (29 passed), lock included in both; every own check passed | `make signoff SIGNOFF_ARGS=--record` in a fresh clone of 2e0cc59 with an empty `build/` and the locked limits beside it: 243 minutes, one uninterrupted run at the Makefile's 12 threads, base flow, ECO, both sign-off configurations and the own checks (`runs/release_1_2.rst`) |
-| 1.3 candidate | 4b6531a | not signed off: SIGNOFF PASS rsp (28 passed, lock included), but the own clock tree check fails on `core_clk` (skew 101.6 ps, insertion 355.1 ps); every other own check passed | `make signoff SIGNOFF_ARGS=--record` in a fresh clone of e187ea2 with an empty `build/` and the locked limits beside it, through the filled layout; the post-route repair stopped (EST-0104), and the same clone went on from it at 8586c8b, and from the fix-up at 4b6531a, so the figures are not from one uninterrupted run (`runs/release_1_3.rst`) |
+| 1.1 | 652ef99 | SIGNOFF PASS (28 passed, lock included; `--release`, 29 passed) | a fresh clone of 4857710, then the fix-up and later stages again in the same clone at 652ef99 (`runs/release_1_1.rst`) |
+| 1.1, rebuilt | d92b654 | SIGNOFF PASS (29 passed, lock and record included); every own check passed | one uninterrupted `make signoff` in a fresh clone of d92b654 (`runs/release_1_2.rst`) |
+| 1.2 | 2e0cc59 | SIGNOFF PASS rsp (28 passed) and SIGNOFF PASS rsp-counter_clear (29 passed), lock included in both; every own check passed | one uninterrupted `make signoff SIGNOFF_ARGS=--record` in a fresh clone of 2e0cc59 (`runs/release_1_2.rst`) |
+| 1.3 candidate | 4b6531a | not signed off: SIGNOFF PASS rsp, but the own clock tree check fails on `core_clk` (101.6 ps, 355.1 ps) | a fresh clone of e187ea2 through the filled layout, resumed twice in the same clone (`runs/release_1_3.rst`) |
+| 1.3 | a1d5a96 (layout), 225dabf (RTL at the head) | not signed off yet: its run had not reached sign-off when this README was written | `make signoff SIGNOFF_ARGS=--record` in a fresh clone of a1d5a96 with an empty `build/` and the locked limits beside it, at the Makefile's 12 threads, still running (`runs/settings_crossing.rst`) |
 
-Release 1.2 (2e0cc59) stays the signed-off release. Release 1.3 is the next base: the counter clear in the RTL and
-spare cells for a metal-only fix. Its candidate at 4b6531a passes sign-off and every own check but one: the
-`core_clk` tree misses the specification's skew and insertion limits, and the figures come from a run that was
-resumed twice in one clone. It is not signed off until one uninterrupted `make signoff` of a commit that closes the
-tree passes. Commits after 4b6531a change only documents, the run record and the layout picture.
+Release 1.2 (2e0cc59) stays the signed-off release. Release 1.3 is the next base: the counter clear in the RTL,
+spare cells for a metal-only fix, and the mends of the packet-domain settings, the one-domain resets and the router
+violations (`runs/settings_crossing.rst`). Its run, a fresh clone of a1d5a96, had passed synthesis, the clock tree, global and detailed routing (0 router violations) and was in the post-route repair when this README was written, so release 1.3 has no sign-off verdict yet. The head adds one RTL
+change after a1d5a96, the FIFO write pointer's power-up zero taking priority over the hold (225dabf), which that layout
+does not have; it changes no behaviour and lets the four-state reset check resolve the pointer. Commits after 225dabf
+change only documents and the run record.
 
 Release 1.2 stays buildable from its own commit: `git checkout 2e0cc59 && make signoff` builds the release 1.1 base
 and the counter clear ECO on it, with the ECO's patches, scripts and `signoff/rsp_eco.toml` as they were. None of
@@ -34,107 +37,98 @@ them is at the head any more.
 
 ## Targets and results
 
-The figures are those of the release 1.3 candidate from the run named above, with release 1.2's (its ECO layout) in
-brackets where they moved. Figures that rest on the SRAM's typical-only model (its timing at SS and FF, its 2.5 mW) are estimates.
+The figures are those of the release 1.3 run of a1d5a96 as far as it reached, from the stage named, with the release
+1.3 candidate's sign-off figures (4b6531a) in brackets. Figures that rest on the SRAM's typical-only model (its timing at
+SS and FF, its 2.5 mW) are estimates, and so are all figures before extraction.
 
 | Target | Specification | Measured |
 |---|---|---|
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** rsp: 28 passed (lock included); N/A: frozen, antenna, rebuilt, levels, faults, record (a `--record` run writes it). Not signed off: the own clock tree check fails (below) |
-| starting utilization | 53% | **52.9%** at the floorplan (85,944 cells synthesized); 54.76% final, 54.53% without the spares (54.39%) |
-| cells | planned 87,618 (trial synthesis), locked ceiling 100,000 | 85,944 synthesized (86,043 for release 1.1's RTL), 89,902 routed (88,413) |
-| standard-cell area | no target | 12,948 um2 routed (12,812), of which 85 um2 spares and about 51 um2 more hold buffers (4,196 against 3,500) |
-| spare cells | about 1% of the cells, from the block's ECOs | 33 clusters, 845 cells (1.0% of the synthesized cells), 85.1 um2, 44 spare flops (14 `core_clk`, 30 `pkt_clk`); `make spare-check` passes |
-| scan flops, pkt_clk / core_clk | 9,900 / 4,500 | 9,432 / 3,194, plus 2,512 plain storage flops and 44 spare flops off the chains |
-| scan chains | 16, at most 900 flops | 11 x 857-858 (pkt_clk), 5 x 638-639 (core_clk), flushed on the final netlist |
-| die, aspect | at most 38,500 um2, about 2.2 to 1 | 38,481.6 um2 (287.928 x 133.650 um), 2.15 |
-| setup WNS func / capture (SS) | 0 | +32.7 ps (+10.8) |
-| hold WNS (FF), func and capture / shift | 0; the block keeps 6 ps for a flat top (integration notes) | +8.1 / +8.1 ps (+10.1 / +6.7) |
-| slew, capacitance, fanout | Liberty and 0.32 ns | no pin over |
-| core_clk skew, insertion, every mode and corner | 80 ps, 350 ps | **missed: 101.6 ps, 355.1 ps** (77.2, 335.7), at SS, insertion in shift |
-| pkt_clk skew, insertion, every mode and corner | 80 ps, 350 ps | 52.5 ps, 310.4 ps (48.9, 317.2), at SS |
-| clock pin slew (TT) | 60 ps | 37.1 ps (44.7) |
-| SLVT share | 32% | 7.1% (7.0%) |
-| DRC, LVS | clean | pass, pass; the router ended with no violation after the repair and the fix-up |
-| IR drop, power | 3% | pass (0.46%), 75.6 mW (75.4), estimates |
-| requests, acknowledged requests per 1,000 core cycles | 990 | 1,000, 1,000 |
-| egress beats per 1,000 pkt cycles | 990 | 1,000 |
-| coverage, lines / branches | 90% / 90% | 99.9% / 99.6% |
-| mutants caught, all / control | 85% / 70% | 29 of 30 / 19 of 20; the two survivors have proofs (`make formal`) |
-| OCC pulses, four-state reset, scan flush | counts as specified, no X, every chain | pass on the final netlist, as do the cell count, SLVT share, floorplan checks, FIFO bypass, the spare check and both proofs |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 1,182 s (20 min) on commit 7a0bd9b, run beside the hand-off checks; 1,014 s on 519d505 |
+| sign-off | SIGNOFF PASS | not reached (the candidate: SIGNOFF PASS rsp, 28 passed, clock tree own check failed) |
+| starting utilization | 53% | **52.8%** at the floorplan (85,188 cells synthesized); 53.0% for the head's RTL (85,675 cells), by `make floorplan-start` in the working build |
+| cells | planned 87,618 (trial synthesis), locked ceiling 100,000 | 85,188 synthesized (85,944) |
+| scan chains | 16, at most 900 flops | 12 x 824-825 on `pkt_clk` and 4 x about 710 on `core_clk`, stitched (11 x 857-858 and 5 x 638-639) |
+| setup WNS func / capture (SS) | 0 | +1.95 ps after the repair at global route (flow estimate); -21.7 ps on the extracted routed layout before the post-route repair, which repairs it ((+32.7 ps signed off)) |
+| hold (FF) | 0; 6 ps kept for a flat top | 307 hold buffers at global route to a 12 ps margin; -3.3 ps before the post-route repair ((+8.1 ps)) |
+| core_clk skew, insertion | 80 ps, 350 ps | 62.3 ps, 295.4 ps at the clock tree stage on placement estimates (**101.6 ps, 355.1 ps** routed, missed) |
+| pkt_clk skew, insertion | 80 ps, 350 ps | 45.5 ps, 310.0 ps at the clock tree stage on placement estimates (52.5, 310.4 routed) |
+| DRC | clean | the router ended with 0 violations (`flow/route_check.tcl`); sign-off's DRC not reached |
+| coverage, lines / branches | 90% / 90% | 99.6% / 99.1% by the bench alone (`make ci-bench` on a333c6a) |
+| mutants caught, all / control | 85% / 70% | 93.3% / 85.0%; survivors below |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passed in 1,435 s on a1d5a96, run at low priority beside the release run |
 
 ## What is closed and what is open
 
-Done in the release 1.3 candidate (`runs/release_1_3.rst`):
+Done in release 1.3 (`runs/settings_crossing.rst`):
 
-- The counter clear is part of the RTL (specification, Counter clear and RTL freeze), written as a term of each
-  counter's synchronous reset. The folded RTL synthesizes to 85,944 cells and the floorplan starts at 52.9%, so no
-  cell had to be recovered. The bench, the reference model and the counter proof carry the clear, and the release
-  1.2 patches, ECO stages and ECO configuration have left the head.
-- `equiv` proves the layout against a plain synthesis of `rtl/`, the flow's own; the spliced reference and its
-  generator are gone.
-- The four gaps of the clear's tests are closed (design review, after C6): a late core clear fails `+test=registers`,
-  the packet counts taken as cleared are read before the clear instead of assumed after 24 cycles, `+test=reset_pkt`
-  clears after a held packet reset once its queued packets are counted, and `+test=reset_both` sweeps both resets
-  over a clear. Each new check failed on a copy of the RTL that the release 1.2 bench passes.
-- Spare cells for a metal-only ECO (specification, Spare cells): 33 clusters from the data flow and the bands,
-  845 cells and 85 um2, placed by `flow/spares.tcl` after the scan chains and before the clock tree, with every input
-  tied, every output open and every spare flop a sink of its domain's tree. `make spare-check` holds the final
-  layout to the plan, and `make spare-check-bad` shows it failing on three broken copies and accepting spares that
-  `SPARES_USED` names as used by an ECO.
-- Hold at FF comes from the base flow: the post-route repair takes hold to 10 ps with a 60 ps setup guard
-  (`flow/eco_procs.tcl`), and the stage `shift-hold` (`flow/shift_hold.tcl`) swaps the shift mode's short input
-  paths to regular threshold after the fix-up.
-- The repeated code of the post-route scripts is in one file of procedures, `flow/eco_procs.tcl`, which
-  `flow/eco.tcl` and `flow/eco_fixup.tcl` source.
-- The design review holds the release 1.3 plan's findings S1 to S5 and the spare-cell review's R13-1 to R13-7, each
-  with the test or run that covers it.
+- The per-port settings cross safely and every frame is built from one set. PARTITION_KEY, PEER_QP_BASE, SEED and
+  TEMPLATE are held in the packet domain (`rtl/rsp_pkt_settings.sv`), read and written through the register
+  handshake of the packet counters, and applied between frames of the packet builder. A core reset alone leaves
+  them; both resets together return them to their reset values. Each READ carries the MTU that counted its PSNs and
+  is segmented at it. The `static` crossing exemption and its SDC reason are gone, and sign-off's crossing check
+  passed without them on the placed database of the working build, 16 of 16 (interface, Registers; specification,
+  Packet-domain settings).
+- A reset of one domain alone can no longer let the other side take a stale FIFO entry: a held read side follows the
+  write pointer, a write side waits until it has seen the other side's hold end, and the pointers are zeroed only
+  while both resets are held. The interface states that either clock may stop and run again, and what a reset that
+  does not last 32 cycles of the other clock leaves (interface, Clocks and resets).
+- The route, post-route repair and fix-up stages fail while the router leaves any violation (`flow/route_check.tcl`,
+  `make route-check-bad`).
+- The bench has new phases in four of its twelve runs for each fault; each failed on the release 1.3 candidate's RTL
+  and passes on this one, and every frame's ICRC is now checked against its own bytes.
+- A reviewer who had no part in the mend worked cases through its first version (design review, P1 to P7); the
+  stale-entry case that it still had and its area were fixed before layout.
+- The settings words are clocked through gates of their own, which kept the starting utilization at 52.8%, and
+  the word gate stage removes the tree builder's dummy branches, which took about 27 ps off every `pkt_clk`
+  register's insertion delay.
+- The interface's eleven open or false statements on the ingress counters, the ACK rule, register operations,
+  read-back, read-only registers, the side band, a core reset and stopped clocks are corrected, and the integration
+  notes take the clock arrivals from the views' constraint files instead of release 1.0's table.
 
-Closed in earlier releases: COUNTER_CLEAR as an ECO with its review C1 to C6 (1.2, `runs/release_1_2.rst`); the
-starting utilization of 53% in the frozen outline (1.1, `runs/area_recovery.rst`); the two-stage post-route repair
-(1.1, `runs/release_1_1.rst`).
+Closed in earlier releases: the counter clear in the RTL and spare cells (1.3 candidate, `runs/release_1_3.rst`);
+COUNTER_CLEAR as an ECO with its review C1 to C6 (1.2, `runs/release_1_2.rst`); the starting utilization of 53% in
+the frozen outline (1.1, `runs/area_recovery.rst`); the two-stage post-route repair (1.1, `runs/release_1_1.rst`).
 
 Open:
 
-- **The `core_clk` tree misses its limits**: 101.6 ps of skew against 80 and 355.1 ps of insertion against 350 at SS
-  (`signoff/pending`, `clock_tree`). The routed tree read 100.0 ps before the post-route repair, against 59.6 ps
-  estimated at global route; the latest sink is the bank 3 SRAM's clock pin at the east end and the earliest the
-  register block's flops next to the root. Against release 1.2's tree, the descriptor words' gate buffer hangs behind
-  the root buffer, and the branch that feeds the bank 2 and 3 SRAM clocks sits 9.5 um further north without its
-  balancing load. This is the first attempt on the new base, and which input moved the tree builder is not
-  established (`runs/release_1_3.rst`).
-- Release 1.3 has no uninterrupted release run: its run stopped at the post-route repair (EST-0104 after a clock
-  leaf swap), and the repair and then the fix-up's hold margin were changed before it went on in the same clone.
-- The channels under the north pins (x 75 to 208 um) take no spare cluster, as the plan requires, so the 10,400
-  cells there, mostly the context pipeline's and the atomic unit's, lie up to 66 um from a spare (95% within 48 um).
-  A fix in the forwarding logic there pays the longer wire (design review, R13-2).
-- A spare 20 um from a change's ideal place costs up to about 27 ps at SS on a 2-input gate, so a change on the
-  register port's paths must take the register block's clusters (R13-5).
-- A spare flop that a metal-only fix uses stays off the scan chains unless the fix re-stitches one.
-- The candidate has 4,196 hold buffers against release 1.2's 3,500, and the trial already needed 371 more after the
-  clock tree; the cause was not traced.
-- The bench does not see a clear issued during a held packet reset, because the interface gives no order between the
-  ingress opening and the repeated handshake, and the lower bounds of the packet counts in traffic still allow 24
-  `pkt_clk` cycles for a packet to be counted (design review, after C6). C3 rests on `make formal-counter-carry`, not
-  on the bench.
+- **The `core_clk` tree** missed its limits in the release 1.3 candidate: 101.6 ps of skew against 80 and 355.1 ps of
+  insertion against 350 at SS (`signoff/pending`, `clock_tree`). Its latest sink is the bank 3 SRAM's clock pin at the
+  east end, whose buffer hangs on a leaf-level net whose driver stands 110 um away. Three changes of the SRAM taps were
+  tried at the clock tree stage of this release and none improved it (`runs/settings_crossing.rst`); the release run
+  keeps release 1.3's taps and estimates 62.3 ps, which the candidate's routing turned into 101.6. This is the second
+  attempt; whether the routed tree meets the limit is not known yet.
+- **Release 1.3 has no sign-off verdict yet.** Its run of a1d5a96 had not finished when this README was written; the
+  next step is one `make signoff SIGNOFF_ARGS=--record` of the head in a fresh clone, which takes about four hours
+  (detailed routing alone took 60 minutes in this run).
+- `make reset-xcheck` fails on the netlist of a1d5a96: synthesis expressed the descriptor FIFO write pointer's
+  power-up zero as Q AND NOT Q, which is zero in silicon but unknown in a four-state simulation, and `tx_tvalid` went
+  unknown after the release. The head (225dabf) gives the zero priority, and the check passes on its synthesis, but
+  no layout of it exists yet.
+- Three mutants survive (`make ci-bench`): the packet hold's synchronizer in the core domain cut to one stage (a write
+  side released a cycle earlier, which no reachable input shows in simulation), the handshake's select and write data
+  loaded in every cycle (it changes only whether a setting write cut by a core reset lands, which the interface
+  leaves free), and the ingress shift term of earlier releases, which `make formal` covers. The mutant bars pass.
+- The bench does not test a setting write that waits on a held-low `tx_tready`, a core reset that ends a waiting
+  setting access, an access in flight when a one-domain reset meets a stopped or slow clock, or the handshake hazard
+  of design review P3 (which needs 400 ps of wire skew); P3 rests on reasoning and the crossing check. Its PARTITION_KEY
+  writes are made while the ingress is quiet, so the exact packet at which the ingress switches keys is only loosely
+  tested, and its reset positions in the slow-clock phases are fixed, not random.
+- The bench does not see a counter clear issued during a held packet reset, the lower bounds of the packet counts in
+  traffic still allow 24 `pkt_clk` cycles for a packet to be counted, and C3 rests on `make formal-counter-carry`
+  (design review, after C6).
+- The hand-off views were not rebuilt from this layout; those of release 1.2 (2e0cc59) and of the 1.3 candidate are
+  the only ones built and read back.
+- The channels under the north pins (x 75 to 208 um) take no spare cluster, and the bank 3 channel now holds too little
+  logic to take one, so cells in the macro row's channels lie up to 58 um from a spare (design review, R13-2). A spare
+  20 um from a change's ideal place costs up to about 27 ps at SS (R13-5). A spare flop that a metal-only fix uses
+  stays off the scan chains unless the fix re-stitches one.
 - The order of accesses around a packet reset is the software's to keep (interface; design review, C5).
-- Why the incremental route of release 1.1's ECO stalled at 293 violations is not known (`runs/release_1_2.rst`); the
-  base's post-route repair routes every data net again and does not depend on it.
-- The descriptor FIFO's storage array, its word gates and its multiplexers (about 10% of the cells) are not covered by
-  the scan patterns (specification, Test).
+- The descriptor FIFO's storage array (2,560 flops), its word gates and its multiplexers are not covered by the scan
+  patterns (specification, Test).
 - The SRAM of the kit has no layout, so `rsp.gds` holds ten empty SRAM cells that the chip's DRC and LVS need replaced
   (integration notes, Estimates).
+- Why the incremental route of release 1.1's ECO stalled at 293 violations is not known; the base's post-route repair
+  routes every data net again, and every route stage now fails while any violation remains.
 - `signoff/pending` holds the one row `clock_tree`; there is no `tool:` row.
-
-There is one level, `rsp`, so no flat timing across levels is needed. The RTL has changed since the freeze for the
-reasons listed in the specification (RTL freeze).
-
-The hand-off views were built from the release 1.3 candidate's final layout in its run's clone (`make handoff`,
-1,183 s, each mode and corner in an OpenROAD session of its own). `make handoff-readback` passed (336 s) and timed
-`rsp.v` at SS, TT and FF to sign-off's worst slacks in every mode (setup +32.7 ps at SS, hold +8.1 ps at FF).
-`make handoff-constraints` passed in all 3 modes at SS, TT and FF, with every port path's slack within 0.001 ps of
-the project's constraints. The views of release 1.2 are those of its own commit; the integration notes say what changes for the chip's
-top.
 
 ## Using the repository
 
