@@ -15,24 +15,18 @@ Bench
 Each new check was first run on the candidate's RTL, where it failed, and then on the mended RTL, where every run of
 the bench passed (12 runs, 11.9 s). The first failure of each on the candidate's RTL:
 
-=========================================== ===================================================================
-Phase (run)                                  Failure on the candidate's RTL
-=========================================== ===================================================================
-settings written under acknowledged sends    ``egress frame of 62 bytes, opcode 0x11, ... carries ICRC 0xf74647b3,
-(registers)                                  but its bytes give 0xdde00b38``
-SEED written under read responses (reads)    ``egress frame of 4158 bytes, opcode 0x0d ... fits no set of settings``
-MTU written while reads wait (reads)         ``QP 178: egress frame of 4158 bytes, expected 318 for READ ... length=256``
-core reset while responses leave             ``egress frame of 4154 bytes, opcode 0x0e ... with an unknown destination
-(reset_core)                                 QP``
-core reset with ``pkt_clk`` stopped          ``QP 54: unexpected egress frame, opcode 0x12 PSN 0x608903``
-(reset_core)
-core reset with ``pkt_clk`` at 20 ns         ``QP 54: unexpected egress frame, opcode 0x12 PSN 0x6088f9``
-(reset_core)
-packet reset with ``core_clk`` stopped       ``REQUESTS: register 0x200 read 0x0000001f, expected 0x0000001e``
-(reset_pkt)
-packet reset with ``core_clk`` at 5 and      ``... 2.55 ns into a slow cycle: REQUESTS ... read 0x0000014b, expected
-20 ns (reset_pkt)                            0x0000014a``
-=========================================== ===================================================================
+================================================= ===============================================================
+Phase (run)                                       Failure on the candidate's RTL
+================================================= ===============================================================
+settings written under sends (registers)          ``frame ... carries ICRC 0xf74647b3, but its bytes give 0xdde00b38``
+SEED written under read responses (reads)         ``egress frame of 4158 bytes ... fits no set of settings``
+MTU written while reads wait (reads)              ``QP 178: egress frame of 4158 bytes, expected 318``
+core reset while responses leave (reset_core)     ``egress frame of 4154 bytes ... with an unknown destination QP``
+core reset, ``pkt_clk`` stopped (reset_core)      ``QP 54: unexpected egress frame, opcode 0x12 PSN 0x608903``
+core reset, ``pkt_clk`` at 20 ns (reset_core)     ``QP 54: unexpected egress frame, opcode 0x12 PSN 0x6088f9``
+packet reset, ``core_clk`` stopped (reset_pkt)    ``REQUESTS: register 0x200 read 0x0000001f, expected 0x0000001e``
+packet reset, ``core_clk`` at 5 ns (reset_pkt)    ``REQUESTS ... read 0x0000014b, expected 0x0000014a``
+================================================= ===============================================================
 
 A run stops at its first failure, so the later checks of a run were shown failing on copies of the bench that run
 each check alone after the same setup. At 5 ns only one of the 20 reset positions, 0.25 ns apart, met the old fault,
@@ -102,3 +96,51 @@ and corrected once, as the word gates' buffers do. Its choices jumped between tr
 against 287.2 ps for the latest one with the release 1.3 taps. The SRAM buffers therefore went back to the net of the
 nearest flop's leaf, as in release 1.3 (a1d5a96), and the release run below measures that tree once routed. The
 dummy-branch removal stays.
+
+A later synthesis of the working build showed ``make reset-xcheck`` failing: ``tx_tvalid`` and ``tx_tlast`` went
+unknown 21 ns after both resets were released. The descriptor FIFO's write pointer had stayed unknown from power-up,
+although its Gray copy was zeroed::
+
+    \u_descriptor_fifo/write_gray[0]     QN  x at 0 ns, 1 at 8.1 ns
+    \u_descriptor_fifo/write_pointer[0]  QN  x at 0 ns, x at 62 ns
+
+With the zero nested under the hold, synthesis gave the pointer an enable and a reset that met in
+``D = (QN | A) & B``, which under the reset is Q AND NOT Q: zero for any value that a flop can power up with, but
+unknown in a four-state simulation. The zero now takes priority (225dabf), and the check passes on a synthesis of that
+RTL, whose floorplan starts at 53.0%. The release run below had already passed synthesis and does not have it.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of a1d5a96 with an empty ``build/``, the locked limits
+beside it and the Makefile's 12 threads. It ran through the detailed route and into the post-route repair, whose full route of the data nets was still running when this record was written at the end of the session, so the run has no final layout, sign-off or own checks. The early stages shared the machine with CI for about 25 minutes.
+
+=============== ========== ==================================================================================
+Stage           Time (s)   Result
+=============== ========== ==================================================================================
+synthesis       289        85,188 cells, 11,482.7 um2
+floorplan       144        52.8% starting utilization
+global place    617
+placement       176
+scan            8          12 chains of 824 or 825 flops on ``pkt_clk``, 4 of 710 on ``core_clk``
+spare cells     23         32 clusters, 816 cells, 81.0 um2, 38 spare flops
+clock tree      534        ``core_clk`` 62.3 / 295.4 ps, ``pkt_clk`` 45.5 / 310.0 ps (skew / insertion, SS,
+                           placement estimates, worst mode)
+global route    887        no overflow; setup +1.95 ps by the flow's estimate after repair; 307 hold buffers
+detailed route  3,583      0 router violations (``route_check.txt``)
+fill            47
+post-route      running    before: setup -21.7 ps, hold -3.3 ps, 17 slew misses; 401 cells added and 5
+repair                     resized; setup +4.5 ps and hold +10.0 ps by the repairs' estimate; full route of the
+                           data nets at its third iteration (36,383 and 3,717 violations after the first two)
+=============== ========== ==================================================================================
+
+The detailed route took 3,583 s against 2,611 s for the release 1.3 candidate, its iterations about 17 minutes each
+at first, and the post-route repair's full route was as slow. The settings now sit in the south band beside the
+packet builder (x 118 to 147 um, y 15 to 30 um), where the builder reads them in both of its beat formations, so that
+band carries more wire than in the candidate, whose settings sat in the register block to the north. This was read
+from the placement and the router's log, not measured.
+
+The post-route repair began from -21.7 ps of setup at SS, on the forwarding loop and the register read path, and
+from two clock leaves over 60 ps of slew at TT (92.0 ps on ``clkbuf_leaf_108_core_clock_regs``), which it swapped to
+BUFx16f as in the candidate's run. Whether the routed ``core_clk`` tree meets its limits, and every sign-off figure,
+are not known from this run.
