@@ -619,7 +619,9 @@ hold multiplexers of its storage flops. With a clock gate on every word of both 
 multiplexer, and the floorplan starts at 52.9%. Moving the per-port settings to the packet domain added about 150
 flops (the write data register, the MTU code in the descriptor and the engines, and the synchronizers), and the first
 synthesis of that RTL started at 53.1%. The settings words are clocked through gates of their own for the same reason,
-and the floorplan starts at 52.8% (85,188 cells, 11,482.7 um2).
+and the floorplan starts at 52.8% (85,188 cells, 11,482.7 um2). Giving the FIFO write pointer's power-up zero priority
+over the hold, a change of a few gates, moved the synthesis to 85,675 cells and 11,530.4 um2 and the start to 53.0%,
+with no margin left under the target.
 
 The descriptor FIFO's words, their gates and its output register are placed in a region of the middle band
 (x 150 to 210 um, y 58 to 86 um, ``flow/fifo_region.tcl``), between the context pipeline's descriptor write above

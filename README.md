@@ -77,7 +77,8 @@ Done in release 1.3 (`runs/settings_crossing.rst`):
   and passes on this one, and every frame's ICRC is now checked against its own bytes.
 - A reviewer who had no part in the mend worked cases through its first version (design review, P1 to P7); the
   stale-entry case that it still had and its area were fixed before layout.
-- The settings words are clocked through gates of their own, which kept the starting utilization at 52.8%, and
+- The settings words are clocked through gates of their own, which took the starting utilization from 53.1% to 52.8%
+  (53.0% with the head's later FIFO change, with no margin left), and
   the word gate stage removes the tree builder's dummy branches, which took about 27 ps off every `pkt_clk`
   register's insertion delay.
 - The interface's eleven open or false statements on the ingress counters, the ACK rule, register operations,
