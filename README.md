@@ -104,6 +104,8 @@ Open:
   power-up zero as Q AND NOT Q, which is zero in silicon but unknown in a four-state simulation, and `tx_tvalid` went
   unknown after the release. The head (225dabf) gives the zero priority, and the check passes on its synthesis, but
   no layout of it exists yet.
+- The head's RTL starts at 53.0% against the 53% target, with no margin: the flat synthesis moved by 47.7 um2 for a
+  change of a few gates, so any later RTL change needs `make floorplan-start` before its release run.
 - Three mutants survive (`make ci-bench`): the packet hold's synchronizer in the core domain cut to one stage (a write
   side released a cycle earlier, which no reachable input shows in simulation), the handshake's select and write data
   loaded in every cycle (it changes only whether a setting write cut by a core reset lands, which the interface
