@@ -113,7 +113,7 @@ Release run
 -----------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of a1d5a96 with an empty ``build/``, the locked limits
-beside it and the Makefile's 12 threads. It ran through the detailed route and into the post-route repair, whose full route of the data nets was still running when this record was written at the end of the session, so the run has no final layout, sign-off or own checks. The early stages shared the machine with CI for about 25 minutes.
+beside it and the Makefile's 12 threads. It ran through the detailed route and the post-route repair, and was in the fix-up when the session ended, so the run has no final layout, sign-off or own checks. The early stages shared the machine with CI for about 25 minutes, and the post-route repair with a second CI run.
 
 =============== ========== ==================================================================================
 Stage           Time (s)   Result
@@ -129,18 +129,25 @@ clock tree      534        ``core_clk`` 62.3 / 295.4 ps, ``pkt_clk`` 45.5 / 310.
 global route    887        no overflow; setup +1.95 ps by the flow's estimate after repair; 307 hold buffers
 detailed route  3,583      0 router violations (``route_check.txt``)
 fill            47
-post-route      running    before: setup -21.7 ps, hold -3.3 ps, 17 slew misses; 401 cells added and 5
-repair                     resized; setup +4.5 ps and hold +10.0 ps by the repairs' estimate; full route of the
-                           data nets at its third iteration (36,383 and 3,717 violations after the first two)
+post-route      5,066      before: setup -21.7 ps, hold -3.3 ps, 17 slew misses; 401 cells added and 5
+repair                     resized; full route of the data nets with 0 router violations; after: setup +9.2 ps,
+                           hold -0.8 ps, 8 slew misses
+fix-up          running    at the end of the session
 =============== ========== ==================================================================================
 
 The detailed route took 3,583 s against 2,611 s for the release 1.3 candidate, its iterations about 17 minutes each
-at first, and the post-route repair's full route was as slow. The settings now sit in the south band beside the
-packet builder (x 118 to 147 um, y 15 to 30 um), where the builder reads them in both of its beat formations, so that
-band carries more wire than in the candidate, whose settings sat in the register block to the north. This was read
-from the placement and the router's log, not measured.
+at first, and the post-route repair's full route was as slow (5,066 s for the whole stage, against 3,207 s). The
+settings now sit in the south band beside the packet builder (x 118 to 147 um, y 15 to 30 um), where the builder
+reads them in both of its beat formations, so that band carries more wire than in the candidate, whose settings sat
+in the register block to the north. This was read from the placement and the router's log, not measured.
 
 The post-route repair began from -21.7 ps of setup at SS, on the forwarding loop and the register read path, and
 from two clock leaves over 60 ps of slew at TT (92.0 ps on ``clkbuf_leaf_108_core_clock_regs``), which it swapped to
-BUFx16f as in the candidate's run. Whether the routed ``core_clk`` tree meets its limits, and every sign-off figure,
-are not known from this run.
+BUFx16f as in the candidate's run. Its own reading after the full route::
+
+    router violations 0 after the full route
+    after   setup WNS     9.2 ps TNS       0.0 ps  hold WNS   -0.8 ps TNS     -1.3 ps  slew 8  capacitance 0  fanout 0
+
+The fix-up stage, which repairs such leftovers and routes only the nets that it changes, was running when the session
+ended. Whether the routed ``core_clk`` tree meets its limits, and every sign-off figure, are not known from this
+run.
