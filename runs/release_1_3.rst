@@ -107,7 +107,7 @@ The post-route repair stopped in its first repair command::
     Error: eco.tcl, 72 EST-0104
 
 The routed layout had a clock leaf over the 60 ps target at TT, the first since release 1.0, and ``flow/eco.tcl``
-swapped it to BUFx16f by odb after the parasitics had been estimated. Three sessions on the run's filled database
+swapped it to BUFx16f by odb after the parasitics had been estimated. Three OpenROAD runs on the filled database
 repeated the script up to ``repair_design``: it failed as in the run, failed with every ``dont_touch`` taken off
 the spare cells, and passed with the swap left out. The fix (8586c8b) removes the fillers, records the netlist and
 swaps the leaves before the estimate, so the leaves still count as resized and their nets are routed again. On the
@@ -208,7 +208,7 @@ earliest sinks. And the branch buffer that feeds the four SRAM clock buffers of 
 (``clkbuf_4_14__f_core_clock_regs``) sits 9.5 um further north in the shadow macros' channel and has lost the
 balancing load (``clkload6``) that the tree builder gave it in release 1.2. Which of the inputs (the spare flops'
 sinks, the legalization of the clusters, or the new synthesis) moved the tree builder to these choices was not
-established in this session. The earliest
+established. The earliest
 sinks, the register block's flops next to the OCC, sit where release 1.2's sat. This is the first attempt at the
 target on the new base; it stands in ``signoff/pending`` as ``clock_tree``.
 

@@ -51,7 +51,7 @@ leaf runs and the spare-cell trial, which give it at SS. The stopped 1.3 run's f
 reading of the filled layout with the flow constraints, before it stopped; the 1.3 candidate is the same clone
 resumed from that repair, with sign-off's figures. The settings trial ran the
 mended RTL to the clock tree in the working build three times, for the tree figures in its record. The 1.3 run is
-the fresh clone of a1d5a96; its row gives the post-route repair's reading with the flow constraints after its full route, and the run was in the fix-up at the end of the session. The run with the FSM
+the fresh clone of a1d5a96; its row gives the post-route repair's reading with the flow constraints after its full route, and the run was stopped in the fix-up. The run with the FSM
 encoding kept was stopped after global route, because its detailed route could not share the machine's memory with
 the second full run's sign-off. The 8-engine run was placed once and dropped for its flop count. The 4-engine placement passed
 ``make ci-flow`` (no unconstrained endpoint, no empty constraint, legal macros, every supply pin connected).

@@ -113,7 +113,7 @@ Release run
 -----------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of a1d5a96 with an empty ``build/``, the locked limits
-beside it and the Makefile's 12 threads. It ran through the detailed route and the post-route repair, and was in the fix-up when the session ended, so the run has no final layout, sign-off or own checks. The early stages shared the machine with CI for about 25 minutes, and the post-route repair with a second CI run.
+beside it and the Makefile's 12 threads. It ran through the detailed route and the post-route repair, and was stopped in the fix-up, so the run has no final layout, sign-off or own checks. The early stages shared the machine with CI for about 25 minutes, and the post-route repair with a second CI run.
 
 =============== ========== ==================================================================================
 Stage           Time (s)   Result
@@ -132,7 +132,7 @@ fill            47
 post-route      5,066      before: setup -21.7 ps, hold -3.3 ps, 17 slew misses; 401 cells added and 5
 repair                     resized; full route of the data nets with 0 router violations; after: setup +9.2 ps,
                            hold -0.8 ps, 8 slew misses
-fix-up          running    at the end of the session
+fix-up          stopped    while running
 =============== ========== ==================================================================================
 
 The detailed route took 3,583 s against 2,611 s for the release 1.3 candidate, its iterations about 17 minutes each
@@ -148,6 +148,6 @@ BUFx16f as in the candidate's run. Its own reading after the full route::
     router violations 0 after the full route
     after   setup WNS     9.2 ps TNS       0.0 ps  hold WNS   -0.8 ps TNS     -1.3 ps  slew 8  capacitance 0  fanout 0
 
-The fix-up stage, which repairs such leftovers and routes only the nets that it changes, was running when the session
-ended. Whether the routed ``core_clk`` tree meets its limits, and every sign-off figure, are not known from this
+The fix-up stage, which repairs such leftovers and routes only the nets that it changes, was running when the
+run was stopped. Whether the routed ``core_clk`` tree meets its limits, and every sign-off figure, are not known from this
 run.

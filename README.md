@@ -22,11 +22,11 @@ release 1.3 had not reached its final layout when this README was written.
 | 1.1, rebuilt | d92b654 | SIGNOFF PASS (29 passed, lock and record included); every own check passed | one uninterrupted `make signoff` in a fresh clone of d92b654 (`runs/release_1_2.rst`) |
 | 1.2 | 2e0cc59 | SIGNOFF PASS rsp (28 passed) and SIGNOFF PASS rsp-counter_clear (29 passed), lock included in both; every own check passed | one uninterrupted `make signoff SIGNOFF_ARGS=--record` in a fresh clone of 2e0cc59 (`runs/release_1_2.rst`) |
 | 1.3 candidate | 4b6531a | not signed off: SIGNOFF PASS rsp, but the own clock tree check fails on `core_clk` (101.6 ps, 355.1 ps) | a fresh clone of e187ea2 through the filled layout, resumed twice in the same clone (`runs/release_1_3.rst`) |
-| 1.3 | a1d5a96 (layout), 225dabf (RTL at the head) | not signed off: its run had not reached sign-off at the end of the session | `make signoff SIGNOFF_ARGS=--record` in a fresh clone of a1d5a96 with an empty `build/` and the locked limits beside it, at the Makefile's 12 threads, stopped by the end of the session in the fix-up (`runs/settings_crossing.rst`) |
+| 1.3 | a1d5a96 (layout), 225dabf (RTL at the head) | not signed off: its run had not reached sign-off when it was stopped | `make signoff SIGNOFF_ARGS=--record` in a fresh clone of a1d5a96 with an empty `build/` and the locked limits beside it, at the Makefile's 12 threads, stopped in the fix-up (`runs/settings_crossing.rst`) |
 
 Release 1.2 (2e0cc59) stays the signed-off release. Release 1.3 is the next base: the counter clear in the RTL,
 spare cells for a metal-only fix, and the mends of the packet-domain settings, the one-domain resets and the router
-violations (`runs/settings_crossing.rst`). Its run, a fresh clone of a1d5a96, ran through synthesis, the clock tree, global routing (no overflow), detailed routing (0 router violations) and the post-route repair, and was in the fix-up at the end of this session, so release 1.3 has no final layout and no sign-off verdict yet. The head adds one RTL
+violations (`runs/settings_crossing.rst`). Its run, a fresh clone of a1d5a96, ran through synthesis, the clock tree, global routing (no overflow), detailed routing (0 router violations) and the post-route repair, and was stopped in the fix-up, so release 1.3 has no final layout and no sign-off verdict yet. The head adds one RTL
 change after a1d5a96, the FIFO write pointer's power-up zero taking priority over the hold (225dabf), which that layout
 does not have; it changes no behaviour and lets the four-state reset check resolve the pointer. Commits after 225dabf
 change only documents, the pending list and the run record.
@@ -48,7 +48,7 @@ SS and FF, its 2.5 mW) are estimates, and so are all figures before extraction.
 | cells | planned 87,618 (trial synthesis), locked ceiling 100,000 | 85,188 synthesized (85,944) |
 | scan chains | 16, at most 900 flops | 12 x 824-825 on `pkt_clk` and 4 x 710 on `core_clk`, stitched (11 x 857-858 and 5 x 638-639) |
 | setup WNS func / capture (SS) | 0 | +9.2 ps after the post-route repair and its full route, by the repair's own timing with the flow constraints; sign-off not reached (+32.7 ps signed off) |
-| hold (FF) | 0; 6 ps kept for a flat top | -0.8 ps after the post-route repair, left to the fix-up, which was running at the end of the session (+8.1 ps) |
+| hold (FF) | 0; 6 ps kept for a flat top | -0.8 ps after the post-route repair, left to the fix-up, which was running when the run was stopped (+8.1 ps) |
 | core_clk skew, insertion | 80 ps, 350 ps | 62.3 ps, 295.4 ps at the clock tree stage on placement estimates (**101.6 ps, 355.1 ps** routed, missed) |
 | pkt_clk skew, insertion | 80 ps, 350 ps | 45.5 ps, 310.0 ps at the clock tree stage on placement estimates (52.5, 310.4 routed) |
 | DRC | clean | the route stage and the post-route repair's full route ended with 0 router violations (`flow/route_check.tcl`); sign-off's DRC not reached |
@@ -97,7 +97,7 @@ Open:
   tried at the clock tree stage of this release and none improved it (`runs/settings_crossing.rst`); the release run
   keeps release 1.3's taps and estimates 62.3 ps, which the candidate's routing turned into 101.6. This is the second
   attempt; whether the routed tree meets the limit is not known yet.
-- **Release 1.3 has no sign-off verdict yet.** Its run of a1d5a96 stopped with the session in the fix-up; the
+- **Release 1.3 has no sign-off verdict yet.** Its run of a1d5a96 was stopped in the fix-up; the
   next step is one `make signoff SIGNOFF_ARGS=--record` of the head in a fresh clone, which takes about four hours
   (detailed routing alone took 60 minutes in this run).
 - `make reset-xcheck` fails on the netlist of a1d5a96: synthesis expressed the descriptor FIFO write pointer's
