@@ -132,7 +132,8 @@ fill            47
 post-route      5,066      before: setup -21.7 ps, hold -3.3 ps, 17 slew misses; 401 cells added and 5
 repair                     resized; full route of the data nets with 0 router violations; after: setup +9.2 ps,
                            hold -0.8 ps, 8 slew misses
-fix-up          stopped    while running
+fix-up          stopped    25 cells added; setup +9.2 ps and hold +8.1 ps by the repairs' estimate; 48 nets
+                           routed again, 216 router violations after the first iteration when the run was stopped
 =============== ========== ==================================================================================
 
 The detailed route took 3,583 s against 2,611 s for the release 1.3 candidate, its iterations about 17 minutes each
