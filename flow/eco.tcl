@@ -12,13 +12,17 @@ read_flow_constraints
 
 # Read the clock leaves over the slew target at TT (flow/clock_leaves.tcl)
 set clock_leaves {}
+set sram_taps {}
 set fp [open $::env(CLOCK_LEAVES) r]
 foreach line [split [read $fp] \n] {
   if {[string trim $line] eq ""} continue
-  if {![regexp {^(\S+) (\S+) ([0-9.]+)$} $line -> name master slew]} {
+  if {[regexp {^sram_tap (\S+) (-?[0-9.]+)$} $line -> net lateness]} {
+    lappend sram_taps [list $net $lateness]
+  } elseif {[regexp {^(\S+) (\S+) ([0-9.]+)$} $line -> name master slew]} {
+    lappend clock_leaves [list $name $master $slew]
+  } else {
     error "eco: unreadable line in $::env(CLOCK_LEAVES): $line"
   }
-  lappend clock_leaves [list $name $master $slew]
 }
 close $fp
 
@@ -66,7 +70,7 @@ foreach leaf $clock_leaves {
   note "clock leaf $name ($master) reaches $slew ps at TT, swapped for BUFx16f_ASAP7_75t_SL before the timing below"
 }
 set violated [report_state before]
-if {[llength $clock_leaves]} {
+if {[llength $clock_leaves] || [llength $sram_taps]} {
   set violated 1
 }
 if {!$violated && [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
@@ -79,8 +83,69 @@ if {!$violated} {
   keep_database "no violations, database copied unchanged"
 }
 
-# Repair
+# Start incremental global routing
 global_route -start_incremental
+
+# Give the SRAM buffers of each late tap net a branch buffer of their own
+# On the release 1.3 layouts the bank 2 and 3 SRAM buffers shared the tap net
+# of a leaf buffer at x 159 um with five leaves, and its routed wire ran 110 um
+# east on M4. The far end's slew of 175 ps at SS made those SRAMs the latest
+# sinks of core_clk, 10 to 15 ps after its latest flop. The branch buffer takes
+# the input of the tap net's driver, one level up the tree, and stands among
+# the SRAM buffers, so the long wire leaves the leaves' net. The tap net and
+# the branch buffer's nets are routed again below. The change follows the
+# start of incremental global routing, because a net made before it gets no
+# routing guide.
+set retapped_nets {}
+set branch 0
+foreach tap $sram_taps {
+  lassign $tap net_name lateness
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "eco: no SRAM tap net $net_name"
+  }
+  set driver "NULL"
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[string match *_clock_buffer [$inst getName]]} {
+      lappend buffers $inst
+    }
+  }
+  if {$driver eq "NULL" || ![llength $buffers]} {
+    error "eco: tap net $net_name has no driver or no SRAM clock buffer"
+  }
+  set x 0
+  set y 0
+  foreach buffer $buffers {
+    set x [expr {$x + [[$buffer getBBox] xMin]}]
+    set y [expr {$y + [[$buffer getBBox] yMin]}]
+  }
+  set x [expr {$x / [llength $buffers]}]
+  set y [expr {$y / [llength $buffers]}]
+  set name sram_clock_branch_$branch
+  incr branch
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set branch_net [odb::dbNet_create $block ${name}_clock]
+  $branch_net setSigType CLOCK
+  [$inst findITerm A] connect [[$driver findITerm A] getNet]
+  [$inst findITerm Y] connect $branch_net
+  foreach buffer $buffers {
+    set pin [$buffer findITerm A]
+    $pin disconnect
+    $pin connect $branch_net
+  }
+  lappend retapped_nets $net_name
+  note [format "SRAM tap %s: its latest SRAM is %+.1f ps from the latest flop at TT; %s moved to %s at (%.1f, %.1f) um, fed from the input of %s" \
+    $net_name $lateness [join [lmap buffer $buffers {$buffer getName}] ", "] $name \
+    [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}] [$driver getName]]
+}
+
+# Repair to the margins
 repair_to_margins $slew_margin $cap_margin $hold_margin $hold_setup_margin
 
 # List what the repairs changed
@@ -93,6 +158,13 @@ if {![llength $added] && ![llength $resized] && ![llength $removed]} {
 set changed [concat $added $resized]
 legalize_changed $changed
 remove_changed_wires $changed $removed $nets_of
+foreach net_name $retapped_nets {
+  set wire [[$block findNet $net_name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  note "rerouted SRAM tap net $net_name"
+}
 global_route -end_incremental
 
 # Route every signal net again from the global routing guides
