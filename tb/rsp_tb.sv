@@ -114,6 +114,9 @@ module rsp_tb;
     int cut_beats;
     bit headless;
     bit fresh;
+    bit key_probe;
+    realtime first_taken;
+    realtime last_taken;
 
     function new();
       offset = 0;
@@ -122,6 +125,7 @@ module rsp_tb;
       cut_beats = -1;
       headless = 0;
       fresh = 0;
+      key_probe = 0;
     endfunction
 
     function int beats();
@@ -208,6 +212,9 @@ module rsp_tb;
   longint trigger_cycle = -1;
   bit trigger_fired = 0;
 
+  // Packets whose P_Key check is judged afterwards
+  rx_packet key_probes_done[$];
+
   // Order-free capture state
   bit capture_qp[int];
   frame_record captured[$];
@@ -219,6 +226,10 @@ module rsp_tb;
   int settings_acknowledged = 0;
   int settings_floor[int];
   bit settings_live = 0;
+  int settings_writing = -1;
+  realtime settings_ack_time[int];
+  realtime tx_first_presented = 0;
+  realtime frame_presented = 0;
 
   // Latency tracking
   longint unsigned accept_cycle[int];
@@ -243,6 +254,8 @@ module rsp_tb;
   bit access_needs_packet = 0;
   longint unsigned access_request_cycle = 0;
   counter_set_t access_second_counts;
+  realtime access_request_time = 0;
+  bit reg_bus_steady = 0;
 
   // Report a mismatch
   function automatic void fail(string message);
@@ -381,6 +394,12 @@ module rsp_tb;
     reg_ack_previous <= reg_ack;
   end
 
+  // Note when a setting write's reg_ack rises
+  always @(negedge core_clk) begin
+    if (reg_ack && !reg_ack_previous && settings_writing >= 0)
+      settings_ack_time[settings_writing] = $realtime - core_half_period;
+  end
+
   // Check that an access to the packet domain waits out a packet reset
   always @(negedge core_clk) begin
     if (monitors_on && access_needs_packet && reg_ack && !reg_ack_previous && pkt_reset_cycles >= 8)
@@ -432,6 +451,7 @@ module rsp_tb;
                                      (address[31:2] >= ADDR_RX_PACKETS[31:2] && address[31:2] <= ADDR_TX_BEATS[31:2]));
       settled_counts(access_settled);
       access_request_cycle = core_cycle;
+      access_request_time = $realtime + input_delay;
       guard = 0;
       do begin
         @(negedge core_clk);
@@ -446,9 +466,11 @@ module rsp_tb;
       if (write && reg_rdata != 0) fail($sformatf("reg_rdata 0x%08h after a write of 0x%03h", reg_rdata, address));
       drive_reg_req = 0;
       do @(negedge core_clk); while (reg_ack);
-      drive_reg_write = $urandom();
-      drive_reg_addr = $urandom();
-      drive_reg_wdata = $urandom();
+      if (!reg_bus_steady) begin
+        drive_reg_write = $urandom();
+        drive_reg_addr = $urandom();
+        drive_reg_wdata = $urandom();
+      end
       reg_busy = 0;
     endtask
 
@@ -661,6 +683,10 @@ module rsp_tb;
     endfunction
 
     function void rx_packet_done(rx_packet p);
+      if (p.key_probe) begin
+        key_probes_done.push_back(p);
+        return;
+      end
       case (p.verdict)
         VERDICT_ACCEPT: begin
           model.packet_counters.rx_packets++;
@@ -773,6 +799,8 @@ module rsp_tb;
         // Retire the beat that the last rising edge took
         if (offered && ready_seen && rx_current != null) begin
           rx_beat_index++;
+          if (rx_beat_index == 1) rx_current.first_taken = $realtime - pkt_half_period;
+          rx_current.last_taken = $realtime - pkt_half_period;
 
           // Count a packet cut off when the next first beat is taken, as the ingress does
           if (rx_beat_index == 1 && rx_tuser[8] && rx_cut_pending) begin
@@ -940,6 +968,8 @@ module rsp_tb;
       settings_limit = 0;
       settings_acknowledged = 0;
       settings_floor.delete();
+      settings_ack_time.delete();
+      settings_writing = -1;
       settings_live = 1;
     endfunction
 
@@ -953,9 +983,13 @@ module rsp_tb;
     endfunction
 
     // Score a frame built with one set. The set is no earlier than that of the frame before, nor than the last set
-    // acknowledged when the request came in, and no later than the newest set when the frame's first beat left.
+    // acknowledged when the request came in or before the frame's first beat was presented, and no later than the
+    // newest set when the frame's first beat left.
     function void score_live_frame(ref bit [7:0] frame[$]);
       string differences;
+      int shown_floor;
+      shown_floor = 0;
+      foreach (settings_ack_time[k]) if (settings_ack_time[k] < frame_presented && k > shown_floor) shown_floor = k;
       if (frame.size() < 62) begin
         fail($sformatf("egress frame %s, shorter than any response", frame_summary(frame)));
         return;
@@ -968,6 +1002,7 @@ module rsp_tb;
         if (settings_floor.exists(model.expected[qpn][0].request_index) &&
             k < settings_floor[model.expected[qpn][0].request_index])
           continue;
+        if (k < shown_floor) continue;
         build_with_settings(model.expected[qpn][0], k, want);
         if (frames_equal(want, frame)) begin
           void'(model.pop(qpn));
@@ -992,9 +1027,16 @@ module rsp_tb;
             k < settings_floor[model.expected[qpn][0].request_index])
           differences = {differences, $sformatf(" set %0d: older than set %0d, acknowledged before the request;", k,
                                                 settings_floor[model.expected[qpn][0].request_index])};
+        if (k < shown_floor)
+          differences = {differences, $sformatf(" set %0d: older than set %0d, acknowledged before the first beat;", k,
+                                                shown_floor)};
         build_with_settings(model.expected[qpn][0], k, want);
         position = 0;
         while (position < want.size() && position < frame.size() && want[position] == frame[position]) position++;
+        if (position == want.size() && position == frame.size()) begin
+          differences = {differences, $sformatf(" set %0d: every byte matches;", k)};
+          continue;
+        end
         differences = {differences, $sformatf(" set %0d: byte %0d (%s) is 0x%02h, expected 0x%02h;", k, position,
                                               model.field_name(model.expected[qpn][0], position),
                                               (position < frame.size()) ? frame[position] : 8'h00,
@@ -1016,7 +1058,9 @@ module rsp_tb;
         for (int b = 0; b < 4; b++)
           if (address - ADDR_TEMPLATE + b < 42) next.header_template[address-ADDR_TEMPLATE+b] = data[8*b+:8];
       settings_history.push_back(next);
+      settings_writing = settings_history.size() - 1;
       reg_write32(address, data);
+      settings_writing = -1;
       settings_acknowledged = settings_history.size() - 1;
       model.use_packet_settings(next);
     endtask
@@ -1030,19 +1074,24 @@ module rsp_tb;
                        settings_history.size() - 1));
     endfunction
 
-    // Read back the packet-domain settings. Template bytes that are not stored read 0.
+    // Template bytes that are not stored read 0
+    function bit [31:0] stored_template(port_settings_t settings, int k);
+      bit [31:0] word;
+      word = 0;
+      for (int b = 0; b < 4; b++)
+        if (4 * k + b < 42 && !((4 * k + b) inside {16, 17, 38, 39})) word[8*b+:8] = settings.header_template[4*k+b];
+      return word;
+    endfunction
+
+    // Read back the packet-domain settings
     task check_packet_settings(string where);
       reg_expect(ADDR_PARTITION_KEY, model.partition_key, {where, ": PARTITION_KEY"});
       reg_expect(ADDR_PEER_QP_BASE, model.peer_qp_base, {where, ": PEER_QP_BASE"});
       reg_expect(ADDR_SEED_LO, model.seed[31:0], {where, ": SEED_LO"});
       reg_expect(ADDR_SEED_HI, model.seed[63:32], {where, ": SEED_HI"});
-      for (int k = 0; k < 11; k++) begin
-        bit [31:0] word;
-        word = 0;
-        for (int b = 0; b < 4; b++)
-          if (4 * k + b < 42 && !((4 * k + b) inside {16, 17, 38, 39})) word[8*b+:8] = model.header_template[4*k+b];
-        reg_expect(ADDR_TEMPLATE + 4 * k, word, $sformatf("%s: TEMPLATE%0d", where, k));
-      end
+      for (int k = 0; k < 11; k++)
+        reg_expect(ADDR_TEMPLATE + 4 * k, stored_template(model.packet_settings(), k), $sformatf("%s: TEMPLATE%0d",
+                                                                                             where, k));
     endtask
 
     // Egress monitor and tx_tready driver
@@ -1069,6 +1118,7 @@ module rsp_tb;
         tx_in_frame = 1;
         tx_frame_reset = 0;
         settings_limit = settings_history.size() - 1;
+        frame_presented = tx_first_presented;
       end else if (!tx_in_frame) begin
         fail("egress beat without the first-beat bit outside a packet");
         return;
@@ -1120,6 +1170,7 @@ module rsp_tb;
               fail("egress beat changed while tx_tready was low");
           end
           if (pkt_reset_cycles >= 8 && tx_tvalid) fail("tx_tvalid high while the packet domain is in reset");
+          if (tx_tvalid && tx_tuser[8] && !tx_previous_stall) tx_first_presented = $realtime - pkt_half_period;
           if (tx_tvalid && drive_tx_tready) tx_beat();
           tx_previous_stall = tx_tvalid && !drive_tx_tready && pkt_rst_n;
           tx_previous_data = tx_tdata;
@@ -2054,13 +2105,15 @@ module rsp_tb;
       check_counters(where);
     endtask
 
-    // Issue a clear or a packet counter read while the packet reset is held, with requests waiting at the ingress
-    task clear_during_packet_reset(int qps[$], bit read_instead);
+    // Issue a clear or a packet counter read a set number of core cycles into a held packet reset, with requests
+    // waiting at the ingress
+    task clear_during_packet_reset(int qps[$], bit read_instead, int issue = 8);
       counter_set_t clear_counts;
       time released;
       bit [31:0] value;
       string where;
       where = read_instead ? "packet counter read during a packet reset" : "clear during a packet reset";
+      where = $sformatf("%s, %0d cycles into it", where, issue);
       queue_mixed_traffic(qps, 8, 0);
       wait_idle({where, ", before"});
       fork
@@ -2071,6 +2124,9 @@ module rsp_tb;
         begin
           repeat (8) @(negedge core_clk);
           for (int i = 0; i < 12; i++) send_single(make_request(OP_SEND_ONLY, qps[i % qps.size()], 4));
+        end
+        begin
+          repeat (issue) @(negedge core_clk);
           if (read_instead) begin
             reg_read32(ADDR_TX_PACKETS, value);
             if (value > access_counts[10])
@@ -2227,6 +2283,179 @@ module rsp_tb;
       check_packet_settings(where);
     endtask
 
+    // Write settings while tx_tready is held low. Stop the egress on the first beat of a frame of 1,024 bytes or
+    // more, whose later beats cannot have been formed yet, so that every write must wait for tx_tready.
+    task settings_under_stalled_egress(int qps[$], int writes);
+      string where;
+      where = "settings written while tx_tready is held low";
+      wait_idle({where, ", before"});
+      set_mtu(2);
+      start_live_settings();
+      for (int w = 0; w < writes; w++) begin
+        int pick;
+        int held;
+        bit [31:0] address;
+        bit acknowledged;
+
+        // Queue read responses and acknowledgements, and stop the egress on a long frame
+        for (int i = 0; i < 6; i++) begin
+          send(make_request(OP_READ, qps[i % qps.size()], 0, $urandom_range(4000, 1100)), 42);
+          send_single(make_request(OP_SEND_ONLY, qps[(i + 3) % qps.size()], $urandom_range(4, 0)));
+        end
+        `POLL(tx_tvalid && tx_tuser[8] && {tx_tdata[135:128], tx_tdata[143:136]} >= 16'd1010)
+        tx_hold = 1;
+        repeat ($urandom_range(30, 2)) @(negedge pkt_clk);
+
+        pick = $urandom_range(14, 0);
+        if (pick < 2) address = ADDR_PEER_QP_BASE;
+        else if (pick == 2) address = ADDR_SEED_LO;
+        else if (pick == 3) address = ADDR_SEED_HI;
+        else address = ADDR_TEMPLATE + 4 * (pick - 4);
+        held = $urandom_range(250, 20);
+        acknowledged = 0;
+        fork
+          write_live_setting(address, $urandom());
+          begin
+            watch_ack(held, acknowledged);
+            if (acknowledged)
+              fail($sformatf("%s: write of 0x%03h acknowledged while tx_tready was held low", where, address));
+            tx_ready_percent = $urandom_range(1, 0) ? 100 : 50;
+            tx_hold = 0;
+          end
+        join
+        $display("[%0t] %s: write of 0x%03h waited %0d cycles of a held tx_tready", $time, where, address, held);
+        wait_idle(where);
+        tx_ready_percent = 100;
+      end
+
+      // Send more after the last write, which must all use its set
+      for (int i = 0; i < 8; i++) send_single(make_request(OP_SEND_ONLY, qps[i % qps.size()], 4));
+      send(make_request(OP_READ, qps[0], 0, 2000), 42);
+      wait_idle(where);
+      stop_live_settings(where);
+      check_packet_settings(where);
+    endtask
+
+    // Write PARTITION_KEY while sends arrive, each to a QP of its own and carrying the old or the new key at random,
+    // so that its answer shows which key it met. Judging 6 cycles after the last beat holds only while the request
+    // FIFO never fills, so that bound is checked only while rx_tready stays high.
+    task partition_key_under_requests(int qps[$]);
+      rx_packet probes[$];
+      bit carries_new[$];
+      bit met_new[$];
+      bit [15:0] old_key;
+      bit [15:0] new_key;
+      rsp_model snapshot;
+      realtime request_time;
+      realtime acknowledge_time;
+      bit ready_fell;
+      bit watching;
+      int switched;
+      int accepted;
+      string where;
+      where = "PARTITION_KEY written while requests arrive";
+      wait_idle({where, ", before"});
+      snapshot = model.clone();
+      old_key = model.partition_key;
+      new_key = old_key ^ 16'($urandom_range(16'hFFFF, 1));
+      start_live_settings();
+      key_probes_done.delete();
+
+      // Queue the sends, answered in the model as if every one were accepted
+      foreach (qps[i]) begin
+        request_t r;
+        rx_packet p;
+        bit [15:0] key;
+        r = make_request(OP_SEND_ONLY, qps[i], 4);
+        r.index = accepted_total;
+        accepted_total++;
+
+        // End on the new key, so that answers follow the write
+        carries_new.push_back((i >= qps.size() - 4) ? 1'b1 : 1'($urandom_range(1, 0)));
+        key = carries_new[i] ? new_key : old_key;
+        p = build_packet(r, 42);
+        p.bytes[44] = key[15:8];
+        p.bytes[45] = key[7:0];
+        p.key_probe = 1;
+        probes.push_back(p);
+        rx_queue.push_back(p);
+        model.process(r);
+      end
+
+      // Write the key while the sends arrive with gaps
+      rx_gap_percent = 50;
+      ready_fell = 0;
+      watching = 1;
+      fork
+        while (watching) begin
+          @(negedge pkt_clk);
+          if (!rx_tready) ready_fell = 1;
+        end
+        begin
+          `POLL(rx_queue.size() <= 2 * qps.size() / 3)
+          write_live_setting(ADDR_PARTITION_KEY, new_key);
+          request_time = access_request_time;
+          acknowledge_time = settings_ack_time[1];
+          `POLL(rx_queue.size() == 0 && rx_current == null)
+          rx_gap_percent = 0;
+          wait_egress_quiet(200);
+          watching = 0;
+        end
+      join
+      if (key_probes_done.size() != probes.size())
+        fail($sformatf("%s: %0d of %0d sends taken", where, key_probes_done.size(), probes.size()));
+
+      // Read from each answer the key that the packet met, and find the packet at which the key changed
+      switched = -1;
+      accepted = 0;
+      foreach (probes[i]) begin
+        bit answered;
+        answered = model.expected[qps[i]].size() == 0;
+        met_new.push_back(answered ? carries_new[i] : !carries_new[i]);
+        if (answered) accepted++;
+        if (met_new[i] && switched < 0) switched = i;
+      end
+      if (switched < 0) switched = probes.size();
+      if (switched < probes.size())
+        $display("[%0t] %s: the key changed at send %0d of %0d, first beat taken %0.2f ns from the rise of reg_req %s",
+                 $time, where, switched, probes.size(), probes[switched].first_taken - request_time,
+                 $sformatf("and %0.2f ns from the rise of reg_ack", probes[switched].first_taken - acknowledge_time));
+      else $display("[%0t] %s: every send met the old key", $time, where);
+      if (ready_fell) $display("[%0t] %s: rx_tready fell, so the judging bound is not checked", $time, where);
+      foreach (probes[i]) begin
+        if (i > switched && !met_new[i])
+          fail($sformatf("%s: send %0d met the old key after send %0d met the new one", where, i, switched));
+        if (!met_new[i] && probes[i].first_taken > acknowledge_time)
+          fail($sformatf("%s: send %0d met the old key, its first beat taken %0.2f ns after reg_ack rose", where, i,
+                         probes[i].first_taken - acknowledge_time));
+        if (!ready_fell && met_new[i] && probes[i].last_taken + 6.0 * period_ns < request_time)
+          fail($sformatf("%s: send %0d met the new key, judged %0.2f ns before reg_req rose", where, i,
+                         request_time - probes[i].last_taken - 6.0 * period_ns));
+      end
+
+      // Take the dropped sends out of the model
+      foreach (probes[i]) begin
+        int q;
+        q = qps[i];
+        if (model.expected[q].size() != 0) begin
+          model.expected[q].delete();
+          model.context_word[q] = snapshot.context_word[q];
+          model.counters.requests--;
+          model.counters.acks--;
+          model.packet_counters.rx_unsupported++;
+        end else begin
+          model.packet_counters.rx_packets++;
+          model.packet_counters.rx_payload_bytes += 4;
+        end
+        requester_psn[q] = model.context_word[q][23:0];
+      end
+      model.recount();
+      $display("[%0t] %s: %0d sends answered, %0d dropped", $time, where, accepted, probes.size() - accepted);
+      stop_live_settings(where);
+      check_packet_settings(where);
+      check_counters(where);
+    endtask
+
     // Write SEED_LO or SEED_HI while multi-packet read responses leave
     task seed_under_reads(int qps[$], int reads);
       string where;
@@ -2340,6 +2569,190 @@ module rsp_tb;
       wait_idle(where);
     endtask
 
+    // Fill the packet builder with read responses and acknowledgements behind a held tx_tready
+    task stall_egress_with_frames(int qps[$]);
+      tx_hold = 1;
+      send(make_request(OP_READ, qps[0], 0, 3 * model.mtu_bytes() + $urandom_range(200, 1)), 42);
+      send_single(make_request(OP_SEND_ONLY, qps[1], 4));
+      send_single(make_request(OP_SEND_ONLY, qps[2], 4));
+      `POLL(rx_queue.size() == 0 && rx_current == null)
+      repeat (60) @(negedge pkt_clk);
+    endtask
+
+    // Watch reg_ack for a number of core cycles
+    task watch_ack(int cycles, inout bit seen);
+      repeat (cycles) begin
+        @(negedge core_clk);
+        if (reg_ack) seen = 1;
+      end
+    endtask
+
+    // End a TEMPLATE write with a core reset, then let the egress run. Case 3 has no stalled egress and stops pkt_clk
+    // a set number of cycles into the write, so that a sweep catches the packet domain holding the request unanswered.
+    task setting_write_cut_by_core_reset(int qps[$], int variant, int stop_after = 0);
+      string where;
+      string outcome;
+      string cases[5];
+      int word;
+      bit [31:0] data;
+      bit [31:0] value;
+      bit [31:0] count;
+      bit acknowledged;
+      bit repeated;
+      bit read_acknowledged;
+      int applied;
+      port_settings_t next;
+      cases = '{"reg_req dropped", "reg_req held through it", "pkt_clk stopped, bus at the last access",
+                "pkt_clk stopped, bus set up for another write", "pkt_clk stopped, then a counter read"};
+      where = $sformatf("setting write ended by a core reset, %s", cases[variant]);
+      if (variant == 3) where = $sformatf("%s %0d cycles into it", where, stop_after);
+      wait_idle({where, ", before"});
+      set_mtu(2);
+      start_live_settings();
+
+      // Pick a word and a value that differs in its stored bytes
+      word = $urandom_range(10, 0);
+      next = settings_history[0];
+      do begin
+        data = $urandom();
+        for (int b = 0; b < 4; b++) if (4 * word + b < 42) next.header_template[4*word+b] = data[8*b+:8];
+      end while (stored_template(next, word) == stored_template(settings_history[0], word));
+      if (variant != 3) stall_egress_with_frames(qps);
+
+      // Raise the write, which waits while the egress cannot move
+      wait (!reg_busy);
+      reg_busy = 1;
+      @(negedge core_clk);
+      settings_history.push_back(next);
+      settings_writing = 1;
+      drive_reg_req = 1;
+      drive_reg_write = 1;
+      drive_reg_addr = ADDR_TEMPLATE + 4 * word;
+      drive_reg_wdata = data;
+      access_needs_packet = 1;
+      acknowledged = 0;
+      if (variant == 3) begin
+        watch_ack(stop_after, acknowledged);
+      end else begin
+        watch_ack(100, acknowledged);
+        if (acknowledged)
+          fail($sformatf("%s: TEMPLATE%0d write acknowledged while tx_tready was held low", where, word));
+      end
+
+      // Assert the core reset, with pkt_clk stopped from a few cycles before it in cases 2 to 4
+      if (variant >= 2) begin
+        if (variant != 3) @(negedge pkt_clk);
+        pkt_clock_stopped = 1;
+        repeat (4) @(negedge core_clk);
+      end
+      if (variant != 1) drive_reg_req = 0;
+      if (variant < 2) begin
+        fork
+          hold_reset(1, 0, 1);
+          watch_ack(16, acknowledged);
+        join
+      end else begin
+        drive_core_rst_n = 0;
+        watch_ack(40, acknowledged);
+        drive_core_rst_n = 1;
+      end
+      model.reset_core_settings();
+      model.reset_core_counters();
+      outcome = acknowledged ? "acknowledged" : "not acknowledged";
+      $display("[%0t] %s: TEMPLATE%0d write %s by the end of the reset", $time, where, word, outcome);
+
+      // A write served again after the reset waits for the egress as before
+      if (variant == 1) begin
+        repeated = 0;
+        watch_ack(60, repeated);
+        if (repeated) fail($sformatf("%s: the repeated write was acknowledged while tx_tready was held low", where));
+        tx_hold = 0;
+        for (int guard = 0; guard < 2000 && !reg_ack; guard++) @(negedge core_clk);
+        if (!reg_ack) fail($sformatf("%s: the write held through the reset was not served again", where));
+        drive_reg_req = 0;
+        do @(negedge core_clk); while (reg_ack);
+        settings_acknowledged = 1;
+        acknowledged = 1;
+      end
+      settings_writing = -1;
+
+      // Load core registers while pkt_clk is stopped, and leave the bus as case 2 or 3 asks
+      if (variant == 2 || variant == 3) begin
+        reg_busy = 0;
+        load_context(qps[3], make_context($urandom(), $urandom(), 0, 0, 1, 8'(qps[3])));
+        reg_bus_steady = (variant == 2);
+        load_shadow(qps[3] % 256, 0, random64());
+        reg_bus_steady = 0;
+
+        // The bus is free while reg_req is low, so show a PEER_QP_BASE write that is never requested
+        if (variant == 3) begin
+          drive_reg_write = 1;
+          drive_reg_addr = ADDR_PEER_QP_BASE;
+          drive_reg_wdata = ~model.peer_qp_base;
+        end
+        repeat (20) @(negedge core_clk);
+        pkt_clock_stopped = 0;
+        repeat (40) @(negedge pkt_clk);
+        tx_hold = 0;
+        wait_egress_quiet(100);
+        drive_reg_write = $urandom();
+        drive_reg_addr = $urandom();
+        drive_reg_wdata = $urandom();
+      end
+
+      // A packet counter read waits until pkt_clk runs
+      if (variant == 4) begin
+        reg_busy = 0;
+        read_acknowledged = 0;
+        fork
+          reg_read32(ADDR_RX_PACKETS, count);
+          begin
+            watch_ack(100, read_acknowledged);
+            if (read_acknowledged)
+              fail($sformatf("%s: RX_PACKETS read acknowledged with pkt_clk stopped", where));
+            pkt_clock_stopped = 0;
+            repeat (20) @(negedge pkt_clk);
+            tx_hold = 0;
+          end
+        join
+        if (count != model.packet_counters.rx_packets)
+          fail($sformatf("%s: RX_PACKETS read %0d after pkt_clk ran again, expected %0d", where, count,
+                         model.packet_counters.rx_packets));
+      end
+      reg_busy = 0;
+      tx_hold = 0;
+      wait_idle(where);
+
+      // Expect the old or the new word, and the frames to agree with it
+      reg_read32(ADDR_TEMPLATE + 4 * word, value);
+      if (value == stored_template(next, word)) applied = 1;
+      else if (value == stored_template(settings_history[0], word)) applied = 0;
+      else applied = -1;
+      outcome = "a wrong";
+      if (applied == 1) outcome = "the new";
+      if (applied == 0) outcome = "the old";
+      $display("[%0t] %s: TEMPLATE%0d reads 0x%08h, %s value, and frames used set %0d", $time, where, word, value,
+               outcome, settings_index);
+      if (applied < 0)
+        fail($sformatf("%s: TEMPLATE%0d read 0x%08h, expected 0x%08h as before or 0x%08h as written", where, word,
+                       value, stored_template(settings_history[0], word), stored_template(next, word)));
+      else if (variant == 1 && applied != 1)
+        fail($sformatf("%s: TEMPLATE%0d keeps its old value after the write was served again", where, word));
+      else if (applied == 0 && acknowledged)
+        fail($sformatf("%s: TEMPLATE%0d keeps its old value, but the write was acknowledged", where, word));
+      else if (applied == 0 && settings_index != 0)
+        fail($sformatf("%s: TEMPLATE%0d keeps its old value, but a frame carried the new one", where, word));
+      settings_live = 0;
+      model.use_packet_settings(settings_history[(applied == 1) ? 1 : 0]);
+      check_packet_settings(where);
+      check_counters(where);
+
+      // Build later frames with the value read back
+      for (int i = 0; i < 4; i++) send_single(make_request(OP_SEND_ONLY, qps[i], 4));
+      send(make_request(OP_READ, qps[4], 0, $urandom_range(1500, 1)), 42);
+      wait_idle({where, ", later frames"});
+    endtask
+
     // Resets with a clock stopped or far from the other
 
     task set_clock_periods(real core_ns, real pkt_ns);
@@ -2430,6 +2843,11 @@ module rsp_tb;
       end
       expect_nothing_after_reset(core, where);
     endtask
+
+    // Pick a point in a slow clock's cycle, in steps of 10 ps
+    function real random_offset(real period);
+      return 0.01 * $urandom_range(int'(period * 100.0) - 1, 1);
+    endfunction
 
     // Assert one domain's reset for 32 cycles of the slower clock, a set time after a falling edge of that clock.
     // Whether a stale entry could be taken depends on where the reset falls in the slow cycle.
@@ -3541,6 +3959,27 @@ module rsp_tb;
         settings_under_acknowledgements(senders, 60);
       end
 
+      phase("settings written while tx_tready is held low");
+      begin
+        int readers[$];
+        for (int i = 0; i < 6; i++) begin
+          readers.push_back(1220 + i);
+          setup_qp(1220 + i);
+        end
+        settings_under_stalled_egress(readers, 10);
+      end
+
+      phase("PARTITION_KEY written while requests arrive");
+      for (int round = 0; round < 3; round++) begin
+        int probes[$];
+        for (int i = 0; i < 40; i++) begin
+          probes.push_back(1600 + 40 * round + i);
+          setup_qp(1600 + 40 * round + i);
+        end
+        partition_key_under_requests(probes);
+        foreach (probes[i]) model.context_word.delete(probes[i]);
+      end
+
       phase("final checks");
       check_counters("registers");
       check_state("registers");
@@ -3656,13 +4095,17 @@ module rsp_tb;
         for (int round = 0; round < 20; round++) core_reset_under_responses(six, round);
       end
 
+      phase("setting write ended by a core reset");
+      for (int variant = 0; variant < 5; variant++) if (variant != 3) setting_write_cut_by_core_reset(qps, variant);
+      for (int cycles = 1; cycles <= 12; cycles++) setting_write_cut_by_core_reset(qps, 3, cycles);
+
       phase("core reset with pkt_clk stopped");
       qps.push_back(500);
       for (int i = 0; i < 8; i++) reset_with_clock_stopped(1, 0, qps);
       for (int i = 0; i < 3; i++) reset_with_clock_stopped(1, 1, qps);
 
       phase("core reset with pkt_clk at 20 ns");
-      for (int k = 0; k < 4; k++) reset_with_clocks_apart(1, period_ns, 20.0, 0.05 + 5.0 * k, qps);
+      for (int k = 0; k < 4; k++) reset_with_clocks_apart(1, period_ns, 20.0, random_offset(20.0), qps);
 
       phase("final checks");
       check_counters("reset_core");
@@ -3729,6 +4172,7 @@ module rsp_tb;
       phase("counter accesses while the packet reset is held");
       clear_during_packet_reset(qps, 0);
       clear_during_packet_reset(qps, 1);
+      for (int i = 0; i < 4; i++) clear_during_packet_reset(qps, 0, (i < 2) ? $urandom_range(31, 1) : 30 + i);
 
       phase("counter clear after a held packet reset, with packets counted in between");
       clear_after_packet_reset(qps);
@@ -3741,8 +4185,8 @@ module rsp_tb;
       for (int i = 0; i < 3; i++) reset_with_clock_stopped(0, 1, qps);
 
       phase("packet reset with core_clk at 5 ns and 20 ns");
-      for (int k = 0; k < 20; k++) reset_with_clocks_apart(0, 5.0, period_ns, 0.05 + 0.25 * k, qps);
-      for (int k = 0; k < 4; k++) reset_with_clocks_apart(0, 20.0, period_ns, 0.05 + 5.0 * k, qps);
+      for (int k = 0; k < 20; k++) reset_with_clocks_apart(0, 5.0, period_ns, random_offset(5.0), qps);
+      for (int k = 0; k < 4; k++) reset_with_clocks_apart(0, 20.0, period_ns, random_offset(20.0), qps);
 
       phase("final checks");
       check_counters("reset_pkt");
