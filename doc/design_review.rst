@@ -531,7 +531,9 @@ RTL.
      - The core raises a request only once the packet side's synchronized request, returned through a two-stage
        synchronizer, is low, and loads the select and data only in the cycle in which a request rises.
      - reasoning and the crossing check (the select and data are qualified by the synchronized request). No bench
-       run reaches it, since it needs wire skew that a zero-delay simulation does not have.
+       run reaches the skew itself, since a zero-delay simulation has none. ``+test=reset_core`` (a setting write
+       ended by a core reset) checks the loads around it: with the select and data loaded in every cycle, the
+       stale request took the bus's later values and cleared the counters or wrote PEER_QP_BASE.
    * - P4
      - With ``pkt_clk`` stopped throughout a core reset, the request in the core side's output register was lost,
        against the proposal's statement that such a reset keeps every FIFO entry.
@@ -553,8 +555,9 @@ RTL.
        no other access meanwhile.
      - minor
      - The interface (Registers) and the integration notes state the waits.
-     - ``+test=registers`` (settings written under acknowledged sends), ``+test=reset_pkt`` (a setting written
-       while the packet reset is held)
+     - ``+test=registers`` (settings written under acknowledged sends and while ``tx_tready`` is held low),
+       ``+test=reset_pkt`` (a setting written while the packet reset is held), ``+test=reset_core`` (a waiting
+       setting write ended by a core reset)
    * - P7
      - The read engine decoded a READ's MTU code after its load multiplexer, whose select depends on the arbiter's
        grant, so the decode lay in series on the grant's path into the engine's length compare.

@@ -816,11 +816,15 @@ sequence            PSN wrap at 2^24, one NAK per gap, NAK state exit, duplicate
 drops               ICRC-bad, unsupported and malformed packets, a packet cut by a first beat
 backpressure        random ``tx_tready`` and ingress gaps on both buses
 registers           every register, context and shadow loads and reads, counters, loads against traffic,
-                    settings written under acknowledged sends
+                    settings written under acknowledged sends and while ``tx_tready`` is held low, the packet at
+                    which the ingress meets a PARTITION_KEY written while sends arrive
 reset_core          core reset alone in mid-traffic at the minimum length, access in the first cycle after it,
-                    core resets while responses leave, with ``pkt_clk`` stopped and with it at 20 ns
+                    core resets while responses leave, with ``pkt_clk`` stopped and with it at 20 ns from random
+                    points of its cycle, a waiting setting write ended by a core reset (request dropped or held,
+                    ``pkt_clk`` stopped at 1 to 12 cycles into the write, the bus left at another access)
 reset_pkt           packet reset alone, mid-packet on both buses, resynchronization on the first-beat bit, a
                     setting written while the reset is held, with ``core_clk`` stopped and with it at 5 and 20 ns
+                    from random points of its cycle, clears issued while the reset is held
 reset_both          both resets, overlapping, from a random state, swept over each cycle of a crossing
 pipeline            pipeline hazards: QPs 0, 1, 2, 3 and 0, same-QP and same-bank runs, model counterexamples
 =================== ==========================================================================================

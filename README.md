@@ -52,8 +52,8 @@ SS and FF, its 2.5 mW) are estimates, and so are all figures before extraction.
 | core_clk skew, insertion | 80 ps, 350 ps | 62.3 ps, 295.4 ps at the clock tree stage on placement estimates (**101.6 ps, 355.1 ps** routed, missed) |
 | pkt_clk skew, insertion | 80 ps, 350 ps | 45.5 ps, 310.0 ps at the clock tree stage on placement estimates (52.5, 310.4 routed) |
 | DRC | clean | the route stage and the post-route repair's full route ended with 0 router violations (`flow/route_check.tcl`); sign-off's DRC not reached |
-| coverage, lines / branches | 90% / 90% | 99.6% / 99.1% by the bench alone (`make ci-bench` on a333c6a) |
-| mutants caught, all / control | 85% / 70% | 93.3% / 85.0%; survivors below |
+| coverage, lines / branches | 90% / 90% | 99.6% / 99.1% by the bench alone (coverage and mutants of `signoff run` on e6b741a) |
+| mutants caught, all / control | 85% / 70% | 93.3% / 90.0% by the bench alone (e6b741a); survivors below |
 | CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passed in 1,964 s on ef0a210 and in 1,435 s on a1d5a96, each at low priority beside the release run |
 
 ## What is closed and what is open
@@ -106,18 +106,22 @@ Open:
   no layout of it exists yet.
 - The head's RTL starts at 53.0% against the 53% target, with no margin: the flat synthesis moved by 47.7 um2 for a
   change of a few gates, so any later RTL change needs `make floorplan-start` before its release run.
-- Three mutants survive (`make ci-bench`): the packet hold's synchronizer in the core domain cut to one stage (a write
-  side released a cycle earlier, which no reachable input shows in simulation), the handshake's select and write data
-  loaded in every cycle (it changes only whether a setting write cut by a core reset lands, which the interface
-  leaves free), and the ingress shift term of earlier releases, which `make formal` covers. The mutant bars pass.
-- The bench does not test a setting write that waits on a held-low `tx_tready`, a core reset that ends a waiting
-  setting access, an access in flight when a one-domain reset meets a stopped or slow clock, or the handshake hazard
-  of design review P3 (which needs 400 ps of wire skew); P3 rests on reasoning and the crossing check. Its PARTITION_KEY
-  writes are made while the ingress is quiet, so the exact packet at which the ingress switches keys is only loosely
-  tested, and its reset positions in the slow-clock phases are fixed, not random.
-- The bench does not see a counter clear issued during a held packet reset, the lower bounds of the packet counts in
-  traffic still allow 24 `pkt_clk` cycles for a packet to be counted, and C3 rests on `make formal-counter-carry`
-  (design review, after C6).
+- Two mutants survive (`make ci-bench`, bench alone 93.3% of all and 90.0% of control mutants on e6b741a). One cuts
+  the packet hold's synchronizer in the core domain to one stage, which moves the core side's crossing reset one
+  `core_clk` cycle earlier. At its start that changes only which requests the core takes before the reset, which the
+  interface leaves free, and at its end the packet side has already stopped discarding, so no input that the
+  interface allows shows it; the second stage is there for metastability, which a zero-delay simulation does not
+  model. The other is the ingress shift term of earlier releases, which `make formal` covers. The mutant of the
+  handshake's select and data loaded in every cycle is now caught by `reset_core`.
+- The handshake hazard of design review P3 needs wire skew, which no bench run has; it rests on reasoning and the
+  crossing check, and the bench checks only the loads around it. The sweep that stops `pkt_clk` during a setting
+  write catches the pending request only at stop points 4 to 7, because the bench's phase between the clocks is
+  fixed. Two checks of the PARTITION_KEY switch point rest on readings of the interface: that the key changes once,
+  in packet order, and the bound on old-key packets, which is skipped while `rx_tready` is low.
+- A counter clear issued while the packet reset is held is issued by the bench but cannot be judged at the ports,
+  since the reset already leaves the counters at zero. The lower bounds of the packet counts in traffic still allow
+  24 `pkt_clk` cycles for a packet to be counted, and C3 rests on `make formal-counter-carry` (design review, after
+  C6).
 - The hand-off views were not rebuilt from this layout; those of release 1.2 (2e0cc59) and of the 1.3 candidate are
   the only ones built and read back.
 - The channels under the north pins (x 75 to 208 um) take no spare cluster, and the bank 3 channel now holds too little
