@@ -49,7 +49,8 @@ proc mid_arrival {pin} {
   return [expr {($late + $early) / 2.0}]
 }
 
-set latest_flop {}
+set flop_sum {}
+set flop_count {}
 set macro_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
@@ -59,28 +60,37 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   set arrival [mid_arrival $pin]
   foreach clock [get_property $pin clocks] {
     set name [get_name $clock]
-    if {![dict exists $latest_flop $name] || [dict get $latest_flop $name] < $arrival} {
-      dict set latest_flop $name $arrival
+    if {![dict exists $flop_count $name]} {
+      dict set flop_count $name 0
+      dict set flop_sum $name 0.0
     }
+    dict incr flop_count $name
+    dict set flop_sum $name [expr {[dict get $flop_sum $name] + $arrival}]
   }
 }
 
-# List the SRAM tap nets whose SRAMs are clocked as late as the latest flop
+# List the SRAM tap nets whose SRAMs are clocked well after the flops' mean
 # Each SRAM's buffer hangs on the tap net of the nearest flop's leaf
 # (flow/post_cts.tcl). The ECO moves the SRAM buffers of a listed net to a
-# branch buffer of their own. The 10 ps margin is taken at TT, because the
-# same SRAMs stood 10 to 15 ps after the latest flop at SS and only 2 to 4 ps
-# after it at TT.
-set tap_margin 10.0
+# branch buffer of their own. The SRAMs are compared with the mean, not with
+# the latest flop, because a leaf over the slew target, which the ECO swaps,
+# can hold the latest flop as late as the SRAMs. On the two release 1.3
+# layouts the late SRAMs stood 38 to 59 ps after the mean at TT, and the
+# others from 18 ps before it to 9 ps after it.
+set tap_margin 30.0
 set taps {}
 foreach pin $macro_pins {
   set arrival [mid_arrival $pin]
   set late 0
   foreach clock [get_property $pin clocks] {
     set name [get_name $clock]
-    if {[dict exists $latest_flop $name] && $arrival > [dict get $latest_flop $name] - $tap_margin} {
+    if {![dict exists $flop_count $name]} continue
+    set mean [expr {[dict get $flop_sum $name] / [dict get $flop_count $name]}]
+    puts [format "clock_leaves: %s at %.1f ps, %+.1f ps from the mean of %s's flops" \
+      [get_full_name $pin] $arrival [expr {$arrival - $mean}] $name]
+    if {$arrival > $mean + $tap_margin} {
       set late 1
-      set latest [dict get $latest_flop $name]
+      set offset [expr {$arrival - $mean}]
     }
   }
   if {!$late} continue
@@ -94,10 +104,9 @@ foreach pin $macro_pins {
     error "clock_leaves: [get_full_name $pin] has no SRAM clock buffer"
   }
   set tap [[[$buffer findITerm A] getNet] getName]
-  puts [format "clock_leaves: %s at %.1f ps, within %.0f ps of the latest flop at %.1f ps or after it, tap net %s" \
-    [get_full_name $pin] $arrival $tap_margin $latest $tap]
-  if {![dict exists $taps $tap] || [dict get $taps $tap] < $arrival - $latest} {
-    dict set taps $tap [expr {$arrival - $latest}]
+  puts "clock_leaves: tap net $tap is late"
+  if {![dict exists $taps $tap] || [dict get $taps $tap] < $offset} {
+    dict set taps $tap $offset
   }
 }
 

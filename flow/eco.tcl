@@ -140,7 +140,7 @@ foreach tap $sram_taps {
     $pin connect $branch_net
   }
   lappend retapped_nets $net_name
-  note [format "SRAM tap %s: its latest SRAM is %+.1f ps from the latest flop at TT; %s moved to %s at (%.1f, %.1f) um, fed from the input of %s" \
+  note [format "SRAM tap %s: its latest SRAM is %+.1f ps from the mean of its flops at TT; %s moved to %s at (%.1f, %.1f) um, fed from the input of %s" \
     $net_name $lateness [join [lmap buffer $buffers {$buffer getName}] ", "] $name \
     [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}] [$driver getName]]
 }
