@@ -145,6 +145,13 @@ foreach tap $sram_taps {
     [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}] [$driver getName]]
 }
 
+# Estimate and annotate again after a new branch
+# The estimator stops the repairs on a cell and nets made after its estimate
+# (EST-0104), so every net is estimated again and the extraction read over it.
+if {[llength $retapped_nets]} {
+  annotate_extraction $::env(SPEF)
+}
+
 # Repair to the margins
 repair_to_margins $slew_margin $cap_margin $hold_margin $hold_setup_margin
 
