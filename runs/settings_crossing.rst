@@ -109,8 +109,8 @@ With the zero nested under the hold, synthesis gave the pointer an enable and a 
 unknown in a four-state simulation. The zero now takes priority (225dabf), and the check passes on a synthesis of that
 RTL, whose floorplan starts at 53.0%. The release run below had already passed synthesis and does not have it.
 
-Release run
------------
+First release run
+-----------------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of a1d5a96 with an empty ``build/``, the locked limits
 beside it and the Makefile's 12 threads. It ran through the detailed route and the post-route repair, and was stopped in the fix-up, so the run has no final layout, sign-off or own checks. The early stages shared the machine with CI for about 25 minutes, and the post-route repair with a second CI run.
@@ -152,3 +152,54 @@ BUFx16f as in the candidate's run. Its own reading after the full route::
 The fix-up stage, which repairs such leftovers and routes only the nets that it changes, was running when the
 run was stopped. Whether the routed ``core_clk`` tree meets its limits, and every sign-off figure, are not known from this
 run.
+
+SRAM taps after routing
+-----------------------
+
+The clock tree check on the post-route repair's output of the a1d5a96 run (``5_3_eco.odb`` with its extraction, SS)
+showed how the tree had come out of routing:
+
+========== ========= ================== ============================ ========================================
+Clock      Mode      Skew               Insertion                    Latest sinks
+========== ========= ================== ============================ ========================================
+core_clk   func      87.8 ps (fails)    325.8 ps                     ``ctx_ram_b3_m1`` 325.8, ``ctx_ram_b3_m0``
+                                                                     324.7, ``ctx_ram_b2_m1`` 320.1 ps
+core_clk   shift     87.8 ps (fails)    334.4 ps                     the same SRAMs
+pkt_clk    func      47.1 ps            298.6 ps                     a spare flop
+========== ========= ================== ============================ ========================================
+
+The latest flop stood at 311.3 ps and the earliest at 237.9 ps, so the flops alone spread over 73.4 ps and the three
+SRAMs added 14.5 ps. All four SRAM buffers of banks 2 and 3 hung on one tap net, ``clknet_4_12__leaf_core_clock_regs``,
+driven from x 159 um, together with five leaf buffers. Routed, that net ran 112.6 um on M4, 45.9 um on M5 and 22.5 um
+on M7 out to the bank 3 SRAM at x 269 um, and the slew at the far SRAM buffer's input was 175 ps at SS, against 53 ps
+at the driver. Its own leaves held the latest flops (308.0 to 311.3 ps). The clock tree stage cannot see this, because
+its estimate puts clock wires on M5 along a Steiner tree (62.3 ps), and the three earlier tap changes had been judged
+on that estimate.
+
+The post-route repair now moves such SRAM buffers off the tap net (``flow/eco.tcl``). ``flow/clock_leaves.tcl`` lists
+each tap net whose SRAMs arrive late at TT, and the repair gives that net's SRAM buffers a BUFx16f of their own, fed
+from the input of the tap net's driver and placed among them, and routes the three nets again. On the filled layout of
+the a1d5a96 run it placed ``sram_clock_branch_0`` at (229.0, 88.0) um and gave the new net 27 routing guides. By the
+repair's own estimate, whose new nets are estimated from placement, the bank 3 SRAM's clock arrived at 262.6 ps (late,
+SS) against 348.0 ps, and the bank 3 address paths, which had used the late clock, fell to -53.8 ps of setup for the
+repair to recover. That trial stopped at global routing.
+
+The second release run below first ran the repair with the first version (d10643a), which listed a tap whose SRAMs
+arrived within 10 ps of the latest flop at TT. On that run's layout the same four SRAMs hung on
+``clknet_4_14__leaf_core_clock_regs``, whose wire reached 128 um from its driver, and stood 42 to 59 ps after the flops'
+mean at TT, but a leaf over the slew target, which the same repair swaps to BUFx16f, held the latest flop later still,
+so no tap was listed. That repair was stopped 21 minutes in. The criterion now compares each SRAM with the mean of its
+clock's flops, with a margin of 30 ps (1eea69a). Run on the filled layouts of both runs, it lists the one late tap net
+of each and no other SRAM:
+
+=============== ======================================= ============================ ============================
+Filled layout   Tap net listed                          Late SRAMs, from the mean    Other SRAMs
+                                                        (TT)
+=============== ======================================= ============================ ============================
+a1d5a96 run     ``clknet_4_12__leaf_core_clock_regs``   +37.9 to +52.9 ps            -18.4 to +0.1 ps
+d10643a run     ``clknet_4_14__leaf_core_clock_regs``   +42.2 to +58.8 ps            -1.0 to +8.6 ps
+=============== ======================================= ============================ ============================
+
+The next repair with it (1eea69a) made the branch buffer and then stopped in ``repair_design`` with EST-0104
+(inconsistent parasitics state), because the cell and its net were made after the estimate. The repair now estimates
+and reads the extraction again after making a branch (dfecdc7), and the run went on from there.
