@@ -62,6 +62,7 @@ if [ "$status" -ne 0 ]; then
 fi
 tail -1 "$work/good.log"
 clusters=$(grep -c '^spare_check: cluster ' "$work/good.log")
+channels=$(grep -c '^spare_check: cluster channel' "$work/good.log" || true)
 
 # Remove cluster fill3
 echo "spare_check_bad: removing cluster fill3"
@@ -92,7 +93,7 @@ if {!$removed} {
 puts "edit: removed $removed cells of fill3"
 write_db $::env(ODB_OUT)
 EOF
-expect_miss no_fill3 "FAIL: $((clusters - 1)) clusters, the plan gives"
+expect_miss no_fill3 "FAIL: $((clusters - channels - 1)) clusters and $channels in channels, the plan gives"
 
 # Leave one NAND input floating
 echo "spare_check_bad: disconnecting one NAND input"
