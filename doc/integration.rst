@@ -16,14 +16,14 @@ Registers) is part of the RTL, and the layout was built again from it with spare
 * The pins, their order, the outline, the macros and the power grid are those of release 1.2, and no port or
   register address changed. The pin table is generated from the same port list and die, and ``make
   do-handoff`` compares it with ``doc/pin_order.csv``.
-* The netlist ``rsp.v`` holds 33 clusters of spare cells, named ``spare_*``: gates and flops with every input on a
+* The netlist ``rsp.v`` holds 32 clusters of spare cells, named ``spare_*``: gates and flops with every input on a
   tie cell of their cluster and every output open. The spare flops are sinks of their domain's clock tree and sit on
   no scan chain. The LEF abstract is unchanged in form; the spares lie under its obstructions.
-* Every cell was placed and routed again, so the timing views are renewed. In the release 1.3 candidate, setup at
-  SS is +32.7 ps and hold at FF +8.1 ps in every mode, by sign-off, against +10.8 ps and +10.1 / +6.7 ps in
-  release 1.2. The candidate's ``core_clk`` tree misses the skew and insertion limits (101.6 and 355.1 ps at SS),
-  so its clock pin latencies differ from release 1.2's, and the candidate is not signed off (README).
-* Hold at FF is at least +6 ps in every mode from the base flow itself, as in release 1.2.
+* Every cell was placed and routed again, so the timing views are renewed. In release 1.3, setup at SS is
+  +1.7 ps and hold at FF +2.8 ps, by sign-off, against +10.8 ps and +10.1 / +6.7 ps in release 1.2. Its
+  ``core_clk`` tree misses the skew limit (103.6 ps at SS, insertion 357.3 ps), so its clock pin latencies
+  differ from release 1.2's (README).
+* Hold at FF is +2.8 ps in every mode, under the 6 ps that the block keeps for a flat top (README), so time hold flat across the partition before you rely on it.
 * PARTITION_KEY, PEER_QP_BASE, SEED_LO, SEED_HI and TEMPLATE0 to 10 are held in the packet domain. A core reset
   alone leaves them, and only both resets together return them to their reset values. Their reads and writes wait
   for the packet domain as a packet counter read does, and a write also waits for the egress to finish the frames
@@ -32,10 +32,10 @@ Registers) is part of the RTL, and the layout was built again from it with spare
 Software that reads the packet counters, writes COUNTER_CLEAR or accesses the packet-domain settings keeps the order
 of accesses given in the interface around a packet reset.
 
-The figures above are those of the release 1.3 candidate's layout. The RTL at the head adds the packet-domain
-settings, the MTU carried with each READ and the one-domain reset mend (interface, Registers and Clocks and resets).
-Its layout has not yet been completed and signed off, so no hand-off views of it exist; the README says how far its
-run reached.
+The figures above are those of the release 1.3 layout (the run of dfecdc7), which holds the packet-domain settings,
+the MTU carried with each READ and the one-domain reset mend (interface, Registers and Clocks and resets). Its
+hand-off views have not been written and read back yet; those of the release 1.3 candidate and of release 1.2 are the
+only ones built.
 
 Views
 -----
@@ -187,9 +187,9 @@ release that you integrate. In shift both domains are clocked by ``scan_clk``.
 
 ``make clock-tree`` measures skew and insertion delay in every mode and corner of the final layout. Release 1.2, the
 signed-off release, meets both targets: at SS its worst figures are 77.2 ps of skew and 335.7 ps of insertion on
-``core_clk`` and 48.9 and 317.2 ps on ``pkt_clk``. The release 1.3 candidate misses both on ``core_clk``, with 101.6 ps
-of skew and 355.1 ps of insertion at SS (insertion in shift), between the register block's flops next to the root and
-the clock pin of the bank 3 SRAM at the east end. While that miss stands, balance your tree to the arrivals in the
+``core_clk`` and 48.9 and 317.2 ps on ``pkt_clk``. Release 1.3 misses the skew limit on ``core_clk``, with 103.6 ps
+of skew and 357.3 ps of insertion at SS (insertion in shift), between two flops of the descriptor FIFO's word 12
+(specification, Clock tree). While that miss stands, balance your tree to the arrivals in the
 constraint files of the views that you take rather than to the 350 ps target.
 
 Resets
@@ -289,7 +289,7 @@ allowed.
 
 The read-back was seen to fail on a LEF with a changed SIZE, a constraint file with a misspelt command, a
 constraint file without the input delay of ``rx_tlast``, and a folder without one SPEF. Every step passed on the
-release 1.3 candidate's layout (``make handoff-readback`` in its run's clone, ``runs/release_1_3.rst``), and with the
+release 1.3 candidate's layout, the last one read back, (``make handoff-readback`` in its run's clone, ``runs/release_1_3.rst``), and with the
 hand-off files the block's worst slacks equal sign-off's in every mode and corner:
 
 ======= ======== ==================================
@@ -307,7 +307,7 @@ FF      capture  300.9 / 8.1
 ======= ======== ==================================
 
 The sign-off command's notes on closing (ASAP7 at 20,000 cells and more) give flat timing at a top as reading hold
-inside a block 4 to 6 ps worse than the block alone. The release 1.3 candidate keeps +8.1 ps at FF in every mode by
+inside a block 4 to 6 ps worse than the block alone. Release 1.3 keeps +2.8 ps at FF by
 sign-off; still time hold flat across the partition before tape-out.
 
 The read-back does not run DRC or LVS on the GDS, route to the abstract, time the chip flat, or compare the views'

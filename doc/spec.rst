@@ -550,10 +550,14 @@ gives the gates the OCC gates' cell (ICGx2, SLVT), and clocks each unit's gates 
 and the settings) from a buffer of their own, hung on the register tree at the net whose arrival brings the words' flops
 closest to the registers' mean arrival. The gates' branch still spreads the ``core_clk`` arrivals: in the release 1.1
 run its skew was 77.0 ps and its insertion delay 335.6 ps at SS, against 27.2 and 283.0 ps in release 1.0, so the margin
-under the table above was about 14 ps. The release 1.3 candidate, rebuilt with the spare flops as sinks, misses both
-limits on ``core_clk``: 101.6 ps of skew and 355.1 ps of insertion at SS, between the register block's flops next to the
-root and the clock pin of the bank 3 SRAM at the east end, although its global route estimated 59.6 ps (Runs, release
-1.3). The flow's Vt order is LVT, RVT, SLVT, so flops and hold buffers are LVT, and SLVT stays well below the 32% limit.
+under the table above was about 14 ps. In release 1.3 the tree misses the skew limit on
+``core_clk``: 103.6 ps of skew and 357.3 ps of insertion at SS (insertion in shift), between two flops of the descriptor FIFO's
+word 12. That word's gate drives its 16 leaf buffers from one buffer over a net of 62 by 31 um, and the far leaves'
+inputs see 265 ps of slew at SS. The routed tree also clocked the bank 2 and 3 SRAMs after every flop in the first
+release 1.3 run (by up to 14.5 ps), because their buffers shared a leaf-level net that ran 110 um or more east on M4. The post-route repair now gives
+such SRAM buffers a branch buffer of their own (``flow/clock_leaves.tcl``, ``flow/eco.tcl``), which brought them from
+311.9 to 329.0 ps down to 288.3 to 293.6 ps, within the flops' range, and without word 12 the rest of ``core_clk`` spread
+over 66.5 ps (Runs, settings crossing). The flow's Vt order is LVT, RVT, SLVT, so flops and hold buffers are LVT, and SLVT stays well below the 32% limit.
 
 Sizing
 ------

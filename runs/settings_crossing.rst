@@ -203,3 +203,94 @@ d10643a run     ``clknet_4_14__leaf_core_clock_regs``   +42.2 to +58.8 ps       
 The next repair with it (1eea69a) made the branch buffer and then stopped in ``repair_design`` with EST-0104
 (inconsistent parasitics state), because the cell and its net were made after the estimate. The repair now estimates
 and reads the extraction again after making a branch (dfecdc7), and the run went on from there.
+
+Second release run
+------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of 3e32f87 with an empty ``build/``, the locked limits
+beside it and the Makefile's 12 threads. The clone was moved forward four times, and back once, before the stages that
+the commits change, and each time ``make signoff`` was started again in it, so that the stages whose inputs had not
+changed were kept by their content stamps:
+
+* d10643a, during the detailed route: the SRAM branch in the post-route repair (above).
+* 1eea69a, 21 minutes into the post-route repair, which was stopped: the criterion against the flops' mean.
+* dfecdc7, after the post-route repair had stopped with EST-0104: the estimate after the branch.
+* 2f65c7b, in the final report, which was stopped: the fix-up now also repairs hold that is met but under its
+  margin. The post-route repair had left +1.1 ps at FF, and the fix-up had copied the layout unchanged. This fix-up
+  added 7 hold buffers, but the router stopped on a pin without an access point (DRT-1231), and its second route
+  went from 416 to 365 violations in two iterations of about 12 minutes each. It was stopped, since it converged no
+  faster than the incremental route that stalled in release 1.1, and the clone went back to dfecdc7, whose fix-up copies the layout unchanged. Release
+  1.3 is therefore the layout of dfecdc7, and 2f65c7b's fix-up has not been routed to the end.
+
+=============== ========== ==================================================================================
+Stage           Time (s)   Result
+=============== ========== ==================================================================================
+synthesis       305        85,675 cells, 11,530.4 um2
+floorplan       146
+global place    630
+placement       212
+scan            10         12 chains of 824 or 825 flops on ``pkt_clk``, 4 of 710 on ``core_clk``
+spare cells     27
+clock tree      587
+global route    1,233      no overflow; 693 hold buffers
+detailed route  4,981      0 router violations (``route_check.txt``)
+fill            59
+post-route      5,879      before: setup +3.2 ps, hold -4.0 ps, 112 slew misses; one clock leaf swapped; the
+repair                     bank 2 and 3 SRAM buffers moved to ``sram_clock_branch_0``; 126 cells added and 3
+                           resized; full route of the data nets with 0 router violations; after: setup +6.2 ps,
+                           hold +1.1 ps, no slew miss
+fix-up          240        no violation by its reading (hold +1.1 ps), layout copied unchanged
+shift hold      175        2 threshold swaps; shift hold at FF from +1.10 to +2.78 ps by its reading
+final report    479
+GDS             137
+=============== ========== ==================================================================================
+
+Sign-off ended::
+
+    PASS  slack        54 of 54 items passed, 526 s
+    PASS  drc          3 of 3 items passed, 1368 s
+    PASS  mutants      2 of 2 items passed, 1378 s
+    SIGNOFF PASS rsp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks ran beside sign-off in the same clone (``make -k own-checks``), and the second pass of them that
+``make signoff`` starts after sign-off was stopped. The clock tree check failed in all nine mode and corner pairs on
+``core_clk``::
+
+    ss   shift    core_clk clock scan_clk  sinks  5408 flops 10 macros  skew  103.6 ps  insertion  357.3 ps  (min  253.7)  clock pin slew  58.2 ps  FAIL
+         earliest u_descriptor_fifo/g_word[12].word_data[42]$_DFF_P_/CLK, latest u_descriptor_fifo/g_word[12].word_data[82]$_DFF_P_/CLK
+
+The spare check on broken copies failed because its expected line for the copy without cluster fill3 still had the
+form before 709bb38; the check itself refused that copy (``FAIL: 31 clusters and 0 in channels, the plan gives 32 and
+at most 2 in channels``). ``tests/spare_check_bad.sh`` of ac1b0b4 expects the new line and passed on this layout. The
+cell count (90,163, 2.9% over the plan), the floorplan checks (53.0% at the start, 55.0% final), the SLVT share
+(10.9%), the spare check (32 clusters, 814 cells), the router violation check on broken reports, the OCC pulses, the
+scan flush of all 16 chains (12,729 flops, 36 spare flops off the chains), the four-state reset, the FIFO bypass and
+both proofs passed.
+
+========================================== ======================== ========================
+Figure                                     1.3 candidate            Release 1.3
+========================================== ======================== ========================
+cells (placed)                             89,902                   90,163
+standard-cell area (um2)                   12,947.8                 13,034.0
+final utilization                          54.76%                   55.00%
+wire length (um)                           726,725                  759,805
+power (mW, estimate)                       75.57                    75.35
+setup, func and capture SS (ps)            +32.7                    +1.7
+hold, every mode at FF (ps)                +8.1                     +2.8
+``core_clk`` skew / insertion, SS (ps)     101.6 / 355.1            103.6 / 357.3
+``pkt_clk`` skew / insertion, SS (ps)      52.5 / 310.4             50.5 / 321.2
+========================================== ======================== ========================
+
+The clock tree after the SRAM branch, measured on the post-route repair's output with its extraction (SS, func):
+the bank 2 and 3 SRAMs arrived at 288.3 to 293.6 ps against 311.9 to 329.0 ps on the filled layout, and the flops and
+SRAMs outside the descriptor FIFO's word 12 spread from 230.4 to 296.9 ps (66.5 ps). Word 12's 160 flops spread from
+227.4 to 331.0 ps. Its gate drives 16 leaf buffers from one BUFx16f at (179.8, 87.2) um over a net that reaches x 148
+to 210 um and y 56 to 87 um, and the far leaves' inputs see 250 to 265 ps of slew at SS, against 27 ps at the near
+ones. The word gate stage takes the middle level out of each word's tree, which suits a word whose flops lie together,
+and this placement spread word 12. Branching such long clock nets in the post-route repair, as the SRAM taps now are,
+is the next step and has not been tried.
+
+Hold came out at +2.8 ps at FF, under the block's 6 ps, because the post-route repair left +1.1 ps with no violation
+and the fix-up of dfecdc7 then kept the layout as it was (see the list above for 2f65c7b). Setup fell from +32.7 to
++1.7 ps against the candidate; the worst paths were not read in this run.
+=============== ========== ==================================================================================

@@ -7,11 +7,10 @@ payload and atomic acknowledgements leave on a second 512-bit bus with their ICR
 `rsp` (top module `rsp_top`), in ASAP7 with OpenROAD-flow-scripts, with ten `fakeram_256x64` macros, closed at 800 MHz
 in the modes func, shift and capture.
 
-![Routed layout of the release 1.3 candidate](runs/rsp_final.png)
+![Routed layout of release 1.3](runs/rsp_final.png)
 
-The picture is the release 1.3 candidate's layout (4b6531a, `make picture-final`), with each of its 33 spare-cell
-clusters drawn as a black square of 4 um (the pin rows on the south and north edges are drawn black too). The run of
-release 1.3 had not reached its final layout when this README was written.
+The picture is release 1.3's layout (the run of dfecdc7, `make picture-final`), with each of its 32 spare-cell
+clusters drawn as a black square of 4 um (the pin rows on the south and north edges are drawn black too).
 
 ## Releases
 
@@ -22,14 +21,10 @@ release 1.3 had not reached its final layout when this README was written.
 | 1.1, rebuilt | d92b654 | SIGNOFF PASS (29 passed, lock and record included); every own check passed | one uninterrupted `make signoff` in a fresh clone of d92b654 (`runs/release_1_2.rst`) |
 | 1.2 | 2e0cc59 | SIGNOFF PASS rsp (28 passed) and SIGNOFF PASS rsp-counter_clear (29 passed), lock included in both; every own check passed | one uninterrupted `make signoff SIGNOFF_ARGS=--record` in a fresh clone of 2e0cc59 (`runs/release_1_2.rst`) |
 | 1.3 candidate | 4b6531a | not signed off: SIGNOFF PASS rsp, but the own clock tree check fails on `core_clk` (101.6 ps, 355.1 ps) | a fresh clone of e187ea2 through the filled layout, resumed twice in the same clone (`runs/release_1_3.rst`) |
-| 1.3 | a1d5a96 (layout), 225dabf (RTL at the head) | not signed off: its run had not reached sign-off when it was stopped | `make signoff SIGNOFF_ARGS=--record` in a fresh clone of a1d5a96 with an empty `build/` and the locked limits beside it, at the Makefile's 12 threads, stopped in the fix-up (`runs/settings_crossing.rst`) |
+| 1.3, first run | a1d5a96 | not signed off: stopped in the fix-up | a fresh clone of a1d5a96 (`runs/settings_crossing.rst`) |
+| 1.3 | dfecdc7 | SIGNOFF PASS rsp (28 passed, lock included); own checks: the clock tree check fails on `core_clk` (103.6 ps, 357.3 ps) and the spare check on broken copies failed on a stale expected line (mended at ac1b0b4, which passes on this layout); every other own check passed | `make signoff SIGNOFF_ARGS=--record` in a fresh clone of 3e32f87 with an empty `build/`, moved forward to dfecdc7 before the stages that its later commits change, at the Makefile's 12 threads (`runs/settings_crossing.rst`) |
 
-Release 1.2 (2e0cc59) stays the signed-off release. Release 1.3 is the next base: the counter clear in the RTL,
-spare cells for a metal-only fix, and the mends of the packet-domain settings, the one-domain resets and the router
-violations (`runs/settings_crossing.rst`). Its run, a fresh clone of a1d5a96, ran through synthesis, the clock tree, global routing (no overflow), detailed routing (0 router violations) and the post-route repair, and was stopped in the fix-up, so release 1.3 has no final layout and no sign-off verdict yet. The head adds one RTL
-change after a1d5a96, the FIFO write pointer's power-up zero taking priority over the hold (225dabf), which that layout
-does not have; it changes no behaviour and lets the four-state reset check resolve the pointer. Commits after 225dabf
-change only documents, the pending list and the run record.
+Release 1.3 (dfecdc7) is signed off by `signoff` and is the release to integrate, with two targets open: the `core_clk` tree (103.6 ps of skew against 80, 357.3 ps of insertion against 350) and hold at FF, +2.8 ps against the 6 ps that the block keeps for a flat top. It holds the counter clear in the RTL, spare cells for a metal-only fix, and the mends of the packet-domain settings, the one-domain resets and the router violations (`runs/settings_crossing.rst`). Commits after dfecdc7 change the fix-up (2f65c7b: it now repairs hold that is met but under its margin, which would raise the 2.8 ps; its route in the release run did not converge and was stopped), the test of the spare check on broken copies (ac1b0b4), the documents and the run record, so a `make signoff` at the head gives a new fix-up and has not been run.
 
 Release 1.2 stays buildable from its own commit: `git checkout 2e0cc59 && make signoff` builds the release 1.1 base
 and the counter clear ECO on it, with the ECO's patches, scripts and `signoff/rsp_eco.toml` as they were. None of
@@ -37,24 +32,26 @@ them is at the head any more.
 
 ## Targets and results
 
-The figures are those of the release 1.3 run of a1d5a96 as far as it reached, from the stage named, with the release
-1.3 candidate's sign-off figures (4b6531a) in brackets. Figures that rest on the SRAM's typical-only model (its timing at
-SS and FF, its 2.5 mW) are estimates, and so are all figures before extraction.
+The figures are those of release 1.3, the run of dfecdc7, by sign-off and the own checks, with the release 1.3
+candidate's (4b6531a) in brackets. Figures that rest on the SRAM's typical-only model (its timing at SS and FF, its
+2.5 mW) are estimates.
 
 | Target | Specification | Measured |
 |---|---|---|
-| sign-off | SIGNOFF PASS | not reached (the candidate: SIGNOFF PASS rsp, 28 passed, clock tree own check failed) |
-| starting utilization | 53% | **52.8%** at the floorplan (85,188 cells synthesized); 53.0% for the head's RTL (85,675 cells), by `make floorplan-start` in the working build |
-| cells | planned 87,618 (trial synthesis), locked ceiling 100,000 | 85,188 synthesized (85,944) |
-| scan chains | 16, at most 900 flops | 12 x 824-825 on `pkt_clk` and 4 x 710 on `core_clk`, stitched (11 x 857-858 and 5 x 638-639) |
-| setup WNS func / capture (SS) | 0 | +9.2 ps after the post-route repair and its full route, by the repair's own timing with the flow constraints; sign-off not reached (+32.7 ps signed off) |
-| hold (FF) | 0; 6 ps kept for a flat top | -0.8 ps after the post-route repair, left to the fix-up, which was running when the run was stopped (+8.1 ps) |
-| core_clk skew, insertion | 80 ps, 350 ps | 62.3 ps, 295.4 ps at the clock tree stage on placement estimates (**101.6 ps, 355.1 ps** routed, missed) |
-| pkt_clk skew, insertion | 80 ps, 350 ps | 45.5 ps, 310.0 ps at the clock tree stage on placement estimates (52.5, 310.4 routed) |
-| DRC | clean | the route stage and the post-route repair's full route ended with 0 router violations (`flow/route_check.tcl`); sign-off's DRC not reached |
-| coverage, lines / branches | 90% / 90% | 99.6% / 99.1% by the bench alone (coverage and mutants of `signoff run` on e6b741a) |
-| mutants caught, all / control | 85% / 70% | 93.3% / 90.0% by the bench alone (e6b741a); survivors below |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passed in 1,964 s on ef0a210 and in 1,435 s on a1d5a96, each at low priority beside the release run |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** rsp, 28 passed (SIGNOFF PASS, 28 passed) |
+| starting utilization | 53% | 53.0% at the floorplan, 85,675 cells synthesized (52.9%) |
+| cells | planned 87,618 (trial synthesis), locked ceiling 100,000 | 90,163 placed, 2.9% over the plan (89,902) |
+| scan chains | 16, at most 900 flops | 12 x 824-825 on `pkt_clk` and 4 x 710 on `core_clk`, all 16 flushed (11 x 857-858 and 5 x 638-639) |
+| setup WNS func / capture (SS) | 0 | +1.7 ps (+32.7 ps) |
+| hold (FF) | 0; 6 ps kept for a flat top | **+2.8 ps** in every mode, under the 6 ps (+8.1 ps) |
+| core_clk skew, insertion | 80 ps, 350 ps | **103.6 ps, 357.3 ps** at SS, insertion in shift, missed (101.6, 355.1) |
+| pkt_clk skew, insertion | 80 ps, 350 ps | 50.5 ps, 321.2 ps at SS (52.5, 310.4) |
+| DRC | clean | 0 violations by sign-off (0) |
+| final utilization | | 55.0%, 13,034.0 um2 of standard cells (54.8%) |
+| power | | 75.4 mW, an estimate; IR drop 0.46% |
+| coverage, lines / branches | 90% / 90% | 99.6% / 99.1% by the bench alone (sign-off of the release) |
+| mutants caught, all / control | 85% / 70% | 93.3% / 90.0% by the bench alone (sign-off of the release); survivors below |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passed in 1,964 s on ef0a210 and in 1,435 s on a1d5a96, each at low priority beside a release run; not run here on the head |
 
 ## What is closed and what is open
 
@@ -81,6 +78,9 @@ Done in release 1.3 (`runs/settings_crossing.rst`):
   (53.0% with the head's later FIFO change, with no margin left), and
   the word gate stage removes the tree builder's dummy branches, which took about 27 ps off every `pkt_clk`
   register's insertion delay.
+- The post-route repair gives SRAM buffers whose tap net runs far from its driver a branch buffer of their own
+  (`flow/clock_leaves.tcl`, `flow/eco.tcl`), which brought the bank 2 and 3 SRAMs from 311.9 to 329.0 ps to 288.3 to
+  293.6 ps of clock arrival at SS, within the flops' range.
 - The interface's eleven open or false statements on the ingress counters, the ACK rule, register operations,
   read-back, read-only registers, the side band, a core reset and stopped clocks are corrected, and the integration
   notes take the clock arrivals from the views' constraint files instead of release 1.0's table.
@@ -91,20 +91,19 @@ the frozen outline (1.1, `runs/area_recovery.rst`); the two-stage post-route rep
 
 Open:
 
-- **The `core_clk` tree** missed its limits in the release 1.3 candidate: 101.6 ps of skew against 80 and 355.1 ps of
-  insertion against 350 at SS (`signoff/pending`, `clock_tree`). Its latest sink is the bank 3 SRAM's clock pin at the
-  east end, whose buffer hangs on a leaf-level net whose driver stands 110 um away. Three changes of the SRAM taps were
-  tried at the clock tree stage of this release and none improved it (`runs/settings_crossing.rst`); the release run
-  keeps release 1.3's taps and estimates 62.3 ps, which the candidate's routing turned into 101.6. This is the second
-  attempt; whether the routed tree meets the limit is not known yet.
-- **Release 1.3 has no sign-off verdict yet.** Its run of a1d5a96 was stopped in the fix-up; the
-  next step is one `make signoff SIGNOFF_ARGS=--record` of the head in a fresh clone, which takes about four hours
-  (detailed routing alone took 60 minutes in this run).
-- `make reset-xcheck` fails on the netlist of a1d5a96: synthesis expressed the descriptor FIFO write pointer's
-  power-up zero as Q AND NOT Q, which is zero in silicon but unknown in a four-state simulation, and `tx_tvalid` went
-  unknown after the release. The head (225dabf) gives the zero priority, and the check passes on its synthesis, but
-  no layout of it exists yet.
-- The head's RTL starts at 53.0% against the 53% target, with no margin: the flat synthesis moved by 47.7 um2 for a
+- **The `core_clk` tree** misses its skew limit in release 1.3: 103.6 ps against 80 at SS, with 357.3 ps of
+  insertion (`signoff/pending`, `clock_tree`). Three attempts have missed it. The latest and earliest sinks are now two
+  flops of the descriptor FIFO's word 12, whose gate drives its 16 leaf buffers from one buffer over a net of 62 by
+  31 um, where the far leaves' inputs see 265 ps of slew. Without that word, the rest of `core_clk` spread over
+  66.5 ps after the SRAM branch (`runs/settings_crossing.rst`). Branching such long clock nets in the post-route
+  repair, as the SRAM taps now are, is the next step; it has not been tried.
+- **Hold at FF** is +2.8 ps in every mode by sign-off, under the 6 ps that the block keeps for a flat top. The
+  post-route repair left +1.1 ps by the flow's reading with no violation, and the fix-up of dfecdc7 copied such a layout
+  unchanged. 2f65c7b makes the fix-up repair hold under its 8 ps margin; in the release run it added 7 hold buffers, but
+  its incremental route went from 416 to 365 violations in two iterations and was stopped, so that change has no
+  routed result (`runs/settings_crossing.rst`).
+- `make reset-xcheck` passes on release 1.3's final netlist, which holds the FIFO write pointer change of 225dabf.
+- The RTL of release 1.3 starts at 53.0% against the 53% target, with no margin: the flat synthesis moved by 47.7 um2 for a
   change of a few gates, so any later RTL change needs `make floorplan-start` before its release run.
 - Two mutants survive (`make ci-bench`, bench alone 93.3% of all and 90.0% of control mutants on e6b741a). One cuts
   the packet hold's synchronizer in the core domain to one stage, which moves the core side's crossing reset one
@@ -122,8 +121,9 @@ Open:
   since the reset already leaves the counters at zero. The lower bounds of the packet counts in traffic still allow
   24 `pkt_clk` cycles for a packet to be counted, and C3 rests on `make formal-counter-carry` (design review, after
   C6).
-- The hand-off views were not rebuilt from this layout; those of release 1.2 (2e0cc59) and of the 1.3 candidate are
-  the only ones built and read back.
+- Release 1.3's hand-off views have not been written or read back (`make handoff handoff-readback
+  handoff-constraints`, about 45 minutes); those of release 1.2 (2e0cc59) and of the 1.3 candidate are the only ones
+  built and read back.
 - The channels under the north pins (x 75 to 208 um) take no spare cluster, and the bank 3 channel now holds too little
   logic to take one, so cells in the macro row's channels lie up to 58 um from a spare (design review, R13-2). A spare
   20 um from a change's ideal place costs up to about 27 ps at SS (R13-5). A spare flop that a metal-only fix uses
@@ -135,7 +135,7 @@ Open:
   (integration notes, Estimates).
 - Why the incremental route of release 1.1's ECO stalled at 293 violations is not known; the base's post-route repair
   routes every data net again, and every route stage now fails while any violation remains.
-- `signoff/pending` holds the one row `clock_tree`; there is no `tool:` row.
+- `signoff/pending` holds the rows `clock_tree` and `hold_margin`; there is no `tool:` row.
 
 ## Using the repository
 
@@ -179,5 +179,5 @@ Build outputs go to `build/`, which is never committed. CI runs `.ci/run`, which
   `runs/release_1_3.rst` covers the folded RTL's synthesis, the spare-cell trial and the release 1.3 candidate's run,
   and `runs/settings_crossing.rst` the packet-domain settings, the one-domain reset mend, their clock tree trials and
   the release 1.3 run;
-  `runs/rsp_final.png` is the release 1.3 layout and `runs/rsp_spares_trial.png` the trial's at global route, each
+  `runs/rsp_final.png` is the release 1.3 layout (dfecdc7) and `runs/rsp_spares_trial.png` the trial's at global route, each
   with the spare clusters marked. `runs/rsp_eco.png` is the release 1.2 layout with its ECO's cells marked.
