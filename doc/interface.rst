@@ -100,8 +100,12 @@ Core reset alone (``core_rst_n`` low)
   the core is in reset. A ``reg_req`` that is high in the first cycle after the reset ends is served.
   The packet domain keeps running and sends the responses that it already holds, but ``rx_tready`` stays low
   while the packet domain sees the reset. A request whose last beat was taken shortly before the reset and had not
-  yet entered the request FIFO is lost, and so may be a packet whose last beat is taken while ``core_rst_n`` is low
-  (it is still counted in RX_PACKETS). A packet whose last beat is taken after the reset has ended is always served.
+  yet entered the request FIFO is lost. If the reset lasts fewer than 32 ``pkt_clk`` cycles, because ``pkt_clk`` is
+  slow or stopped, such a request may instead be served after the reset, with the core registers at their reset
+  values, while the requests that had entered the request FIFO are lost. Either way no request is served twice and
+  each QP's requests stay in order, so the requester recovers as from a lost packet. A packet whose last beat is
+  taken while ``core_rst_n`` is low may also be lost (it is still counted in RX_PACKETS). A packet whose last beat
+  is taken after the reset has ended is always served.
 
 Packet reset alone (``pkt_rst_n`` low)
   The packet domain is reset: ingress state, read engines, ACK generator, packet builder and the pkt-domain counters.
@@ -365,7 +369,8 @@ byte first: frame byte ``len - 4`` holds bits 7:0 of the result.
 
 ``tx_tkeep`` has all bits set except in the last beat, where bits ``0`` to ``(len - 1) mod 64`` are set, and the
 bytes of the last beat beyond the frame are 0. Packets
-follow each other without idle cycles while responses are waiting and ``tx_tready`` is high.
+follow each other without idle cycles while responses are waiting and ``tx_tready`` is high, except for three
+``pkt_clk`` cycles with ``tx_tvalid`` low at each write of a packet-domain setting (see `Registers`_).
 
 Response order
 ~~~~~~~~~~~~~~

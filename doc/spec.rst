@@ -82,11 +82,6 @@ and neither side can take an entry that a reset emptied, whatever order the sync
 pointers resolve in. The pointers are zeroed only while both resets are seen together, as at power-up, and the read
 sides follow the zeroed write pointers.
 
-A rule that cleared one side's pointers while the other side was still running fails when the reset and the other
-side's pointer reach a side through two synchronizers that resolve in either order. With ``pkt_clk`` restarted just
-before a core reset ended, the packet side zeroed its read pointer while the core side kept its write pointer at 30,
-and 30 old descriptors were sent again (design review, finding P1). Following the write pointer needs no such order.
-
 A reset of one domain alone that lasts 32 cycles of both clocks therefore empties both FIFOs, ``rx_tready`` stays low
 while the packet domain sees it, and the descriptor reader takes nothing while it is held. If the other clock is stopped
 throughout the reset, that side never holds, and the FIFO that it reads keeps its entries for when the clock runs
@@ -567,36 +562,21 @@ The plan's estimate was 50,000 cells and 14,300 flops. The planned size is the t
 shifters, the payload generator and the enable multiplexers of the wide registers. An estimate is not a limit. The
 locked ceiling is 100,000 cells.
 
-The first synthesis set ``NUM_READ_ENGINES``. The flop caps come from the scan limit of 900 flops a chain: 12 chains
-on ``pkt_clk`` (10,800 scan flops) and 4 on ``core_clk`` (3,600). The rows of the table below were measured against
-the earlier split of 11 and 5 chains (9,900 and 4,500). The 30 OCC control flops and the descriptor FIFO's storage
-array stay off the chains and are not counted against the caps.
+The flop caps come from the scan limit of 900 flops a chain: 12 chains on ``pkt_clk`` (10,800 scan flops) and 4 on
+``core_clk`` (3,600). The OCC control flops, the descriptor FIFO's storage array (2,560 flops) and the spare flops
+stay off the chains and are not counted against the caps. Release 1.3 synthesizes to 85,675 cells and
+11,530.4 um2, and its final layout has 9,889 scan flops on ``pkt_clk`` (12 chains of 824 and 825) and 2,840 on
+``core_clk`` (4 chains of 710), which leaves 911 and 760 flops under the caps (Runs, settings crossing).
 
-==================== ========= ============= ================= ================= ==================================
-Synthesis            Cells     Area (um2)    core_clk scan     pkt_clk scan      Run
-                                             flops             flops
-==================== ========= ============= ================= ================= ==================================
-8 engines            98,671    12,733        4,510             11,222            first synthesis
-4 engines            87,618    11,407        4,454             9,397             synthesis at 4 engines (planned)
-4 engines, 16-entry  94,771    12,296        3,203             9,401             synthesis after the descriptor
-descriptor FIFO                                                                  credit change
-gated FIFO words     86,043    11,506        3,194             9,432             synthesis of release 1.1
-==================== ========= ============= ================= ================= ==================================
+``NUM_READ_ENGINES`` is 4. Four engines carry the egress goal: long reads on four QPs keep the egress at 1,000 beats
+per 1,000 cycles in the workload run. Each further engine costs about 2,800 cells, 456 flops and 330 um2 of
+standard cells, mostly its two waiting descriptors (the difference between syntheses at 8 and at 4 engines of the
+first RTL; Runs, placement at four read engines). That is about one point of starting utilization, which the frozen
+outline does not have (see Floorplan).
 
-Each read engine costs about 2,800 cells and 456 flops, mostly its two waiting descriptors. At 8 engines the ``pkt_clk``
-domain exceeds its cap of the time by 1,322 flops, and 5 engines would leave only about 50 flops of margin, so
-``NUM_READ_ENGINES`` is 4, the only value with margin under both caps. Four engines carry the egress goal: long reads on
-four QPs keep the egress at 1,000 beats per 1,000 cycles in the workload run.
-
-Before the descriptor credit change the ``core_clk`` domain was 46 flops under its cap. To get there, the descriptor
-carries the NAK syndrome in its data field, and the four template bytes that the builder fills for every packet are
-not stored. The 16-entry descriptor FIFO adds 7,153 cells, of which 2,512 are its plain storage flops.
-
-The packet-domain settings moved about 400 flops from ``core_clk`` to ``pkt_clk``, and the MTU code widened the
-descriptor to 160 bits, so the storage array holds 2,560 flops. Synthesis of that RTL gives about 5,400 ``core_clk``
-flops, of which 13 are in its OCC and 2,560 in the storage array, and about 9,950 ``pkt_clk`` flops, of which 13 are
-in its OCC. That is about 2,830 and 9,940 scan flops. The ``pkt_clk`` count passes the earlier cap of 9,900, so the
-chains are split 12 and 4, which leaves about 860 flops of margin on ``pkt_clk`` and 770 on ``core_clk``.
+To keep ``core_clk`` inside its cap, the descriptor carries the NAK syndrome in its data field, and the four template
+bytes that the builder fills for every packet are not stored. The descriptor is 160 bits wide, including the MTU
+code of each READ.
 
 Floorplan
 ---------
@@ -615,17 +595,10 @@ core, rounded to rows and sites                  283.608 x 129.330 um
 die, with 2.16 um for the pins on each side      287.928 x 133.650 um (38,481.6 um2)
 ================================================ ===================
 
-The descriptor credit change added 7,153 cells after the freeze, and the starting utilization in the frozen outline
-rose to 55.0% (release 1.0) against the 53% that the outline was sized for. A table of the area by module
-(``make area-table``, from a synthesis that keeps the hierarchy) showed the descriptor FIFO at 1,824 um2, 13% of the
-standard-cell area and more than any unit but the ingress and the packet builder, and about a third of it in the
-hold multiplexers of its storage flops. With a clock gate on every word of both crossing FIFOs the flops need no hold
-multiplexer, and the floorplan starts at 52.9%. Moving the per-port settings to the packet domain added about 150
-flops (the write data register, the MTU code in the descriptor and the engines, and the synchronizers), and the first
-synthesis of that RTL started at 53.1%. The settings words are clocked through gates of their own for the same reason,
-and the floorplan starts at 52.8% (85,188 cells, 11,482.7 um2). Giving the FIFO write pointer's power-up zero priority
-over the hold, a change of a few gates, moved the synthesis to 85,675 cells and 11,530.4 um2 and the start to 53.0%,
-with no margin left under the target.
+The words of both crossing FIFOs and of the packet-domain settings are clocked through gates of their own, so their
+flops need no hold multiplexer; in the synthesis that keeps the hierarchy (``make area-table``) those multiplexers
+were about a third of the descriptor FIFO's area. Release 1.3 starts at 53.0% in the frozen outline, at the target
+with no margin, so an RTL change that adds area is checked with ``make floorplan-start`` before a release run.
 
 The descriptor FIFO's words, their gates and its output register are placed in a region of the middle band
 (x 150 to 210 um, y 58 to 86 um, ``flow/fifo_region.tcl``), between the context pipeline's descriptor write above
@@ -770,7 +743,7 @@ register. The OCC control flops run on the raw PLL clocks and stay off the chain
 The descriptor FIFO's storage array (16 entries of 160 bits, 2,560 flops on ``core_clk``) stays plain DFFHQN, each
 word behind its own clock gate with the test enable tied low. The chains hold at most 14,400 flops, and the scan
 flops already numbered 13,851 with the plan's 8 entries of 157 bits, of which the array took 1,256. With the whole
-array off the chains, the RTL has about 2,830 scan flops on ``core_clk`` and 9,940 on ``pkt_clk`` (see Sizing).
+array off the chains, release 1.3 has 2,840 scan flops on ``core_clk`` and 9,889 on ``pkt_clk`` (see Sizing).
 
 Two rules keep the array from spoiling the patterns. The array is not written while ``scan_en`` is high, so the word
 gates stay closed in shift, which leaves the contents alone and does not toggle them. In test mode the FIFO's output

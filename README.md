@@ -41,14 +41,19 @@ candidate's (4b6531a) in brackets. Figures that rest on the SRAM's typical-only 
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS** rsp, 28 passed (SIGNOFF PASS, 28 passed) |
 | starting utilization | 53% | 53.0% at the floorplan, 85,675 cells synthesized (52.9%) |
 | cells | planned 87,618 (trial synthesis), locked ceiling 100,000 | 90,163 placed, 2.9% over the plan (89,902) |
-| scan chains | 16, at most 900 flops | 12 x 824-825 on `pkt_clk` and 4 x 710 on `core_clk`, all 16 flushed (11 x 857-858 and 5 x 638-639) |
+| scan chains | 16, at most 900 flops | 12 x 824-825 on `pkt_clk` and 4 x 710 on `core_clk` (11 x 857-858 and 5 x 638-639) |
+| die, aspect | at most 38,500 um2; about 2.2 to 1, long edge south | 38,481.6 um2 (287.928 x 133.650 um), 2.15 to 1, long edge south, by the own floorplan check of the final layout (the same) |
 | setup WNS func / capture (SS) | 0 | +1.7 ps (+32.7 ps) |
 | hold (FF) | 0; 6 ps kept for a flat top | **+2.8 ps** in every mode, under the 6 ps (+8.1 ps) |
 | core_clk skew, insertion | 80 ps, 350 ps | **103.6 ps, 357.3 ps** at SS, insertion in shift, missed (101.6, 355.1) |
 | pkt_clk skew, insertion | 80 ps, 350 ps | 50.5 ps, 321.2 ps at SS (52.5, 310.4) |
-| DRC | clean | 0 violations by sign-off (0) |
+| DRC, LVS | clean | DRC: 0 violations by sign-off, whose deck ran on 82 of the die's 406 windows (0). LVS: passed by sign-off, 7 of 7; the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins with no device extracted, and the SRAMs were taken as their LEF pins (passed) |
+| SLVT share | at most 32% of cells | 10.9%, 9,793 of 90,163 cells, by the own check of the final layout (7.1%) |
 | final utilization | | 55.0%, 13,034.0 um2 of standard cells (54.8%) |
 | power | | 75.4 mW, an estimate; IR drop 0.46% |
+| requests, acknowledged requests per 1,000 `core_clk` cycles | 990 each | 1,000 and 1,000, bench figures recorded by sign-off (`runs/signoff.csv`) (1,000, 1,000) |
+| egress beats per 1,000 `pkt_clk` cycles | 990 | 1,000, recorded by sign-off (1,000) |
+| OCC pulses, scan flush, four-state reset | pulses as specified at a flop in each domain in each mode; every chain; no control output unknown after reset | passed on the final netlist by the own checks: 20 PLL and 0 `scan_clk` pulses in func, 16 `scan_clk` pulses in shift, 2 PLL pulses in capture in the enabled domain alone and none with both or no enable; all 16 chains flushed; with both resets held for 32 cycles of each clock from the start, every control output known after 7.3 ns and none unknown in the 50 cycles of each clock after the release (passed) |
 | coverage, lines / branches | 90% / 90% | 99.6% / 99.1% by the bench alone (sign-off of the release) |
 | mutants caught, all / control | 85% / 70% | 93.3% / 90.0% by the bench alone (sign-off of the release); survivors below |
 | CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passed in 1,964 s on ef0a210 and in 1,435 s on a1d5a96, each at low priority beside a release run; not run here on the head |
