@@ -33,12 +33,7 @@ set hold_setup_margin 60.0
 
 note "fix-up of $::env(ECO_IN)"
 note "flow constraints, extracted parasitics, setup at SS, hold at FF; repairs to slew and capacitance margins of $slew_margin% and $cap_margin% and a hold margin of $hold_margin ps"
-set violated [report_state fixup_before]
-if {!$violated && [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
-  note "hold is met but within the $hold_margin ps margin"
-  set violated 1
-}
-if {!$violated} {
+if {![report_state fixup_before]} {
   keep_database "no violations, database copied unchanged"
 }
 

@@ -23,27 +23,3 @@ rsp,setup_slack_ns,0.001703
 rsp,synth_cells,85675
 rsp,timed_endpoints,101128
 rsp,wire_length_um,759805
-rsp-counter_clear,bench_acked_requests_per_kcycle,1000
-rsp-counter_clear,bench_back_to_back_same_qp_requests_per_kcycle,1000
-rsp-counter_clear,bench_egress_beats_per_kcycle,1000
-rsp-counter_clear,bench_r10_max_ack_latency_cycles,218
-rsp-counter_clear,bench_r4_short_reads_beats_per_kcycle,1000
-rsp-counter_clear,bench_r5_distance_2_requests_per_kcycle,1000
-rsp-counter_clear,bench_r5_distance_3_requests_per_kcycle,1000
-rsp-counter_clear,bench_r5_distance_4_requests_per_kcycle,1000
-rsp-counter_clear,bench_requests_and_shadow_reads_per_kcycle,1001
-rsp-counter_clear,bench_requests_per_kcycle,1000
-rsp-counter_clear,bench_same_bank_requests_per_kcycle,500
-rsp-counter_clear,cell_area_um2,12811.5
-rsp-counter_clear,core_area_um2,36679
-rsp-counter_clear,die_area_um2,38481.6
-rsp-counter_clear,excepted_endpoints,6196
-rsp-counter_clear,exceptions,24
-rsp-counter_clear,hold_slack_ns,0.006674
-rsp-counter_clear,max_delays_ns,11.25
-rsp-counter_clear,period_ns,1.25
-rsp-counter_clear,power_mw,75.4107
-rsp-counter_clear,setup_slack_ns,0.010766
-rsp-counter_clear,synth_cells,86537
-rsp-counter_clear,timed_endpoints,100203
-rsp-counter_clear,wire_length_um,722394
