@@ -25,7 +25,10 @@ annotate_extraction $::env(SPEF)
 # first release 1.3 run the ECO's full route left an SRAM write-data pin at
 # -9.0 ps after its repair to 10 ps, and a repair to 4 ps here would have left
 # func and capture below 6 ps. Hold repair keeps 60 ps of estimated setup
-# slack, as in the ECO.
+# slack, as in the ECO. The pass runs only on a violation of setup, hold or an
+# electrical limit. A layout whose hold is met but under the margin is copied
+# unchanged: repairing it added 7 hold buffers in the release 1.3 run, and the
+# incremental route of their nets did not converge.
 set slew_margin 5
 set cap_margin 5
 set hold_margin 8.0
