@@ -293,4 +293,35 @@ is the next step and has not been tried.
 Hold came out at +2.8 ps at FF, under the block's 6 ps, because the post-route repair left +1.1 ps with no violation
 and the fix-up of dfecdc7 then kept the layout as it was (see the list above for 2f65c7b). Setup fell from +32.7 to
 +1.7 ps against the candidate; the worst paths were not read in this run.
+
+Clean checkout of c01d4fa
+-------------------------
+
+The fix-up of c01d4fa is that of dfecdc7 with a longer comment: it repairs only a violation of setup, hold or an
+electrical limit, and copies a layout with none unchanged. Every other stage script and setting is as in dfecdc7.
+``make signoff`` ran in a fresh clone of c01d4fa with an empty ``build/``, the locked limits beside it and the
+Makefile's 12 threads, on a host of 15 cores at 2.0 GHz, with CI (``.ci/run``, at the lowest priority) beside it for
+its first 34 minutes. CI passed.
+
 =============== ========== ==================================================================================
+Stage           Time (s)   Result
+=============== ========== ==================================================================================
+synthesis       495        85,675 cells, 11,530.4 um2, as in the release run
+floorplan       205
+global place    768
+placement       205
+scan            12         12 chains of 824 or 825 flops on ``pkt_clk``, 4 of 710 on ``core_clk``
+spare cells     32
+clock tree      884
+global route    1,595
+detailed route  7,707      0 router violations (``route_check.txt``)
+fill            59
+post-route      not ended  before: setup +3.2 ps, hold -4.0 ps, 112 slew misses; one clock leaf swapped; the wires of
+repair                     89,041 data nets removed; full route at its 3rd iteration (2,492 violations after the 2nd)
+=============== ========== ==================================================================================
+
+Synthesis, the scan chains, the spare cells (32 clusters, 814 cells), the detailed route and the post-route repair's
+reading before its repair gave the release run's figures. The run was in the post-route repair's full route when this
+record was written and did not go on, so it has no fix-up, final layout, sign-off verdict or own checks. The detailed
+route took 1.55 times as long as in the release run, so the whole of ``make signoff`` takes more than six hours on
+this host.

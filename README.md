@@ -24,7 +24,7 @@ clusters drawn as a black square of 4 um (the pin rows on the south and north ed
 | 1.3, first run | a1d5a96 | not signed off: stopped in the fix-up | a fresh clone of a1d5a96 (`runs/settings_crossing.rst`) |
 | 1.3 | dfecdc7 | SIGNOFF PASS rsp (28 passed, lock included); own checks: the clock tree check fails on `core_clk` (103.6 ps, 357.3 ps) and the spare check on broken copies failed on a stale expected line (mended at ac1b0b4, which passes on this layout); every other own check passed | `make signoff SIGNOFF_ARGS=--record` in a fresh clone of 3e32f87 with an empty `build/`, moved forward to dfecdc7 before the stages that its later commits change, at the Makefile's 12 threads (`runs/settings_crossing.rst`) |
 
-Release 1.3 (dfecdc7) is signed off by `signoff` and is the release to integrate, with two targets open: the `core_clk` tree (103.6 ps of skew against 80, 357.3 ps of insertion against 350) and hold at FF, +2.8 ps against the 6 ps that the block keeps for a flat top. It holds the counter clear in the RTL, spare cells for a metal-only fix, and the mends of the packet-domain settings, the one-domain resets and the router violations (`runs/settings_crossing.rst`). Commits after dfecdc7 change the fix-up (2f65c7b: it now repairs hold that is met but under its margin, which would raise the 2.8 ps; its route in the release run did not converge and was stopped), the test of the spare check on broken copies (ac1b0b4), the documents and the run record, so a `make signoff` at the head gives a new fix-up and has not been run.
+Release 1.3 (dfecdc7) is signed off by `signoff` and is the release to integrate, with two targets open: the `core_clk` tree (103.6 ps of skew against 80, 357.3 ps of insertion against 350) and hold at FF, +2.8 ps against the 6 ps that the block keeps for a flat top. It holds the counter clear in the RTL, spare cells for a metal-only fix, and the mends of the packet-domain settings, the one-domain resets and the router violations (`runs/settings_crossing.rst`). Commits after dfecdc7 change the test of the spare check on broken copies (ac1b0b4), a comment in the fix-up, the documents, the run record and `runs/signoff.csv`, which holds only `rsp`'s figures (release 1.2's `rsp-counter_clear` design is built and signed off only at 2e0cc59). Every other stage script and setting is as in dfecdc7, whose fix-up copies a layout with no violation unchanged, so `make signoff` at the head builds release 1.3's layout again. It exits with status 1 while an own check fails, as the clock tree check does on `core_clk`. A `make signoff` of c01d4fa in a fresh clone with an empty `build/`, on a host slower than the release run's, gave the release run's figures through synthesis, the scan chains, the spare cells, the detailed route (0 router violations) and the post-route repair's reading before its repair, and was in that repair's full route when these lines were written; no run at the head has yet reached the fix-up or a sign-off verdict (`runs/settings_crossing.rst`, Clean checkout of c01d4fa).
 
 Release 1.2 stays buildable from its own commit: `git checkout 2e0cc59 && make signoff` builds the release 1.1 base
 and the counter clear ECO on it, with the ECO's patches, scripts and `signoff/rsp_eco.toml` as they were. None of
@@ -56,7 +56,7 @@ candidate's (4b6531a) in brackets. Figures that rest on the SRAM's typical-only 
 | OCC pulses, scan flush, four-state reset | pulses as specified at a flop in each domain in each mode; every chain; no control output unknown after reset | passed on the final netlist by the own checks: 20 PLL and 0 `scan_clk` pulses in func, 16 `scan_clk` pulses in shift, 2 PLL pulses in capture in the enabled domain alone and none with both or no enable; all 16 chains flushed; with both resets held for 32 cycles of each clock from the start, every control output known after 7.3 ns and none unknown in the 50 cycles of each clock after the release (passed) |
 | coverage, lines / branches | 90% / 90% | 99.6% / 99.1% by the bench alone (sign-off of the release) |
 | mutants caught, all / control | 85% / 70% | 93.3% / 90.0% by the bench alone (sign-off of the release); survivors below |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passed in 1,621 s on 3e5782b, the commit that recorded release 1.3; earlier in 1,964 s on ef0a210 and 1,435 s on a1d5a96, each at low priority beside a release run |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passed in 2,027 s on c01d4fa, at the lowest priority beside a release run, and in 1,621 s on 3e5782b, the commit that recorded release 1.3; earlier in 1,964 s on ef0a210 and 1,435 s on a1d5a96, each at low priority beside a release run |
 
 ## What is closed and what is open
 
@@ -102,11 +102,12 @@ Open:
   31 um, where the far leaves' inputs see 265 ps of slew. Without that word, the rest of `core_clk` spread over
   66.5 ps after the SRAM branch (`runs/settings_crossing.rst`). Branching such long clock nets in the post-route
   repair, as the SRAM taps now are, is the next step; it has not been tried.
-- **Hold at FF** is +2.8 ps in every mode by sign-off, under the 6 ps that the block keeps for a flat top. The
-  post-route repair left +1.1 ps by the flow's reading with no violation, and the fix-up of dfecdc7 copied such a layout
-  unchanged. 2f65c7b makes the fix-up repair hold under its 8 ps margin; in the release run it added 7 hold buffers, but
-  its incremental route went from 416 to 365 violations in two iterations and was stopped, so that change has no
-  routed result (`runs/settings_crossing.rst`).
+- **Hold at FF** is +2.8 ps in every mode by sign-off, under the 6 ps that the block keeps for a flat top
+  (`signoff/pending`, `hold_margin`). The post-route repair leaves +1.1 ps by the flow's reading with no violation,
+  and the fix-up copies a layout with no violation unchanged. A fix-up that also repaired hold under its 8 ps margin
+  added 7 hold buffers in the release run, but the incremental route of their nets went from 416 to 365 violations in
+  two iterations and was stopped, so the flow does not make that repair (`runs/settings_crossing.rst`). Raising the
+  margin needs a route that converges after such a repair; why this one does not is not known.
 - `make reset-xcheck` passes on release 1.3's final netlist, which holds the FIFO write pointer change of 225dabf.
 - The RTL of release 1.3 starts at 53.0% against the 53% target, with no margin: the flat synthesis moved by 47.7 um2 for a
   change of a few gates, so any later RTL change needs `make floorplan-start` before its release run.
@@ -152,7 +153,7 @@ signs the design off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, in two halves side by side: `signoff run --only lock,design,bench,coverage,mutants` with the FIFO bypass test and the two proofs, and the flow through global placement with its checks, detailed placement, scan chains and spare cells, the floorplan and scan check, and `signoff run --early` on the placed database |
-| `make signoff` | the whole flow to GDS from a clean `build/` (synthesis, floorplan, placement, scan, spare cells, clock tree, routing, fill, post-route repair, fix-up, shift-mode hold, final report, GDS), every check of `signoff run signoff/rsp.toml` and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. The route, repair and fix-up stages stop while the router leaves any violation |
+| `make signoff` | the whole flow to GDS from a clean `build/` (synthesis, floorplan, placement, scan, spare cells, clock tree, routing, fill, post-route repair, fix-up, shift-mode hold, final report, GDS), every check of `signoff run signoff/rsp.toml` and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. The route, repair and fix-up stages stop while the router leaves any violation. It exits with status 1 if sign-off or any own check fails, so at the head it does so on the `core_clk` tree check (`signoff/pending`) |
 | `make formal` | the proofs: the packet counters' steps and clear from a free start, and the equivalence of the ingress shift term's mutant at the decoder's outputs |
 | `make place place-timing` | synthesis, floorplan, placement, scan chains, spare cells and placed timing per mode at SS |
 | `make spares` | the spare cells on the stitched placement; its report is `build/flow/checks/base/spares.txt` |
