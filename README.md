@@ -24,7 +24,7 @@ clusters drawn as a black square of 4 um (the pin rows on the south and north ed
 | 1.3, first run | a1d5a96 | not signed off: stopped in the fix-up | a fresh clone of a1d5a96 (`runs/settings_crossing.rst`) |
 | 1.3 | dfecdc7 | SIGNOFF PASS rsp (28 passed, lock included); own checks: the clock tree check fails on `core_clk` (103.6 ps, 357.3 ps) and the spare check on broken copies failed on a stale expected line (mended at ac1b0b4, which passes on this layout); every other own check passed | `make signoff SIGNOFF_ARGS=--record` in a fresh clone of 3e32f87 with an empty `build/`, moved forward to dfecdc7 before the stages that its later commits change, at the Makefile's 12 threads (`runs/settings_crossing.rst`) |
 
-Release 1.3 (dfecdc7) is signed off by `signoff` and is the release to integrate, with two targets open: the `core_clk` tree (103.6 ps of skew against 80, 357.3 ps of insertion against 350) and hold at FF, +2.8 ps against the 6 ps that the block keeps for a flat top. It holds the counter clear in the RTL, spare cells for a metal-only fix, and the mends of the packet-domain settings, the one-domain resets and the router violations (`runs/settings_crossing.rst`). Commits after dfecdc7 change the test of the spare check on broken copies (ac1b0b4), a comment in the fix-up, the documents, the run record and `runs/signoff.csv`, which holds only `rsp`'s figures (release 1.2's `rsp-counter_clear` design is built and signed off only at 2e0cc59). Every other stage script and setting is as in dfecdc7, whose fix-up copies a layout with no violation unchanged, so `make signoff` at the head builds release 1.3's layout again. It exits with status 1 while an own check fails, as the clock tree check does on `core_clk`. A `make signoff` of c01d4fa in a fresh clone with an empty `build/`, on a host slower than the release run's, gave the release run's figures through synthesis, the scan chains, the spare cells, the detailed route (0 router violations) and the post-route repair's reading before its repair, and was in that repair's full route when these lines were written; no run at the head has yet reached the fix-up or a sign-off verdict (`runs/settings_crossing.rst`, Clean checkout of c01d4fa).
+Release 1.3 (dfecdc7) is signed off by `signoff` and is the release to integrate, with two targets open: the `core_clk` tree (103.6 ps of skew against 80, 357.3 ps of insertion against 350) and hold at FF, +2.8 ps against the 6 ps that the block keeps for a flat top. It holds the counter clear in the RTL, spare cells for a metal-only fix, and the mends of the packet-domain settings, the one-domain resets and the router violations (`runs/settings_crossing.rst`). Commits after dfecdc7 change the test of the spare check on broken copies (ac1b0b4), a comment in the fix-up, the documents, the run record and `runs/signoff.csv`, which holds only `rsp`'s figures (release 1.2's `rsp-counter_clear` design is built and signed off only at 2e0cc59). Every other stage script and setting is as in dfecdc7, whose fix-up copies a layout with no violation unchanged, so `make signoff` at the head is expected to build release 1.3's layout again, which the run below shows only up to the post-route repair. It exits with status 1 while an own check fails, as the clock tree check does on `core_clk`. A `make signoff` of c01d4fa in a fresh clone with an empty `build/`, on a host slower than the release run's, gave the release run's figures through synthesis, the scan chains, the spare cells, the detailed route (0 router violations) and the post-route repair's reading before its repair, and was in that repair's full route when these lines were written; no run at the head has yet reached the fix-up or a sign-off verdict (`runs/settings_crossing.rst`, Clean checkout of c01d4fa).
 
 Release 1.2 stays buildable from its own commit: `git checkout 2e0cc59 && make signoff` builds the release 1.1 base
 and the counter clear ECO on it, with the ECO's patches, scripts and `signoff/rsp_eco.toml` as they were. None of
