@@ -41,6 +41,7 @@ spare-cell trial   global route  +12.4      0          +18.4      0             
 settings trial     clock tree    n/r        n/r        n/r        n/r              n/r     n/r        settings_crossing.rst
 1.3 run            post-route    +9.2       0          -0.8       0                0       n/r        settings_crossing.rst
 1.3 release        GDS           +1.7       0          +2.8       0                0       13,034     settings_crossing.rst
+1.3 rebuild        GDS           +1.7       0          +2.8       0                0       13,034     settings_crossing.rst
 ================== ============= ========== ========== ========== ================ ======= ========== ============================
 
 n/r: not recorded. The 1.1 rebuild is the plain ``make signoff`` of d92b654. The two ECO trials ran
@@ -52,7 +53,7 @@ leaf runs and the spare-cell trial, which give it at SS. The stopped 1.3 run's f
 reading of the filled layout with the flow constraints, before it stopped; the 1.3 candidate is the same clone
 resumed from that repair, with sign-off's figures. The settings trial ran the
 mended RTL to the clock tree in the working build three times, for the tree figures in its record. The 1.3 run is
-the fresh clone of a1d5a96; its row gives the post-route repair's reading with the flow constraints after its full route, and the run was stopped in the fix-up. The 1.3 release row is the clone of 3e32f87 moved forward to dfecdc7, with sign-off's figures. The run with the FSM
+the fresh clone of a1d5a96; its row gives the post-route repair's reading with the flow constraints after its full route, and the run was stopped in the fix-up. The 1.3 release row is the clone of 3e32f87 moved forward to dfecdc7, with sign-off's figures. The 1.3 rebuild row is the fresh clone of c01d4fa, stopped in the post-route repair and started again at edccf81, with sign-off's figures. The run with the FSM
 encoding kept was stopped after global route, because its detailed route could not share the machine's memory with
 the second full run's sign-off. The 8-engine run was placed once and dropped for its flop count. The 4-engine placement passed
 ``make ci-flow`` (no unconstrained endpoint, no empty constraint, legal macros, every supply pin connected).

@@ -294,14 +294,18 @@ Hold came out at +2.8 ps at FF, under the block's 6 ps, because the post-route r
 and the fix-up of dfecdc7 then kept the layout as it was (see the list above for 2f65c7b). Setup fell from +32.7 to
 +1.7 ps against the candidate; the worst paths were not read in this run.
 
-Clean checkout of c01d4fa
--------------------------
+Clean checkout of c01d4fa and edccf81
+-------------------------------------
 
 The fix-up of c01d4fa is that of dfecdc7 with a longer comment: it repairs only a violation of setup, hold or an
 electrical limit, and copies a layout with none unchanged. Every other stage script and setting is as in dfecdc7.
 ``make signoff`` ran in a fresh clone of c01d4fa with an empty ``build/``, the locked limits beside it and the
 Makefile's 12 threads, on a host of 15 cores at 2.0 GHz, with CI (``.ci/run``, at the lowest priority) beside it for
-its first 34 minutes. CI passed.
+its first 34 minutes. CI passed. The run was stopped in the post-route repair's full route, at its 3rd iteration
+(2,492 violations after the 2nd). The clone was then moved forward to edccf81, whose commits after c01d4fa change only
+the README, this record and ``signoff/pending``, and ``make signoff`` was started again in it on the same host. The
+content stamps kept every stage up to the fill, and the post-route repair ran again from its start. The times below
+are those of the run that made each stage's output.
 
 =============== ========== ==================================================================================
 Stage           Time (s)   Result
@@ -311,17 +315,43 @@ floorplan       205
 global place    768
 placement       205
 scan            12         12 chains of 824 or 825 flops on ``pkt_clk``, 4 of 710 on ``core_clk``
-spare cells     32
+spare cells     32         32 clusters, 814 cells
 clock tree      884
 global route    1,595
 detailed route  7,707      0 router violations (``route_check.txt``)
 fill            59
-post-route      not ended  before: setup +3.2 ps, hold -4.0 ps, 112 slew misses; one clock leaf swapped; the wires of
-repair                     89,041 data nets removed; full route at its 3rd iteration (2,492 violations after the 2nd)
+post-route      9,149      before: setup +3.2 ps, hold -4.0 ps, 112 slew misses; one clock leaf swapped; the
+repair                     bank 2 and 3 SRAM buffers moved to ``sram_clock_branch_0``; 126 cells added and 3
+                           resized; full route of the data nets with 0 router violations; after: setup +6.2 ps,
+                           hold +1.1 ps, no slew miss
+fix-up          280        no violation by its reading (hold +1.1 ps), layout copied unchanged
+shift hold      191        2 threshold swaps; shift hold at FF from +1.10 to +2.78 ps by its reading
+final report    567
+GDS             145
 =============== ========== ==================================================================================
 
-Synthesis, the scan chains, the spare cells (32 clusters, 814 cells), the detailed route and the post-route repair's
-reading before its repair gave the release run's figures. The run was in the post-route repair's full route when this
-record was written and did not go on, so it has no fix-up, final layout, sign-off verdict or own checks. The detailed
-route took 1.55 times as long as in the release run, so the whole of ``make signoff`` takes more than six hours on
-this host.
+Sign-off ended::
+
+    PASS  slack        54 of 54 items passed, 640 s
+    PASS  mutants      2 of 2 items passed, 1920 s
+    PASS  drc          3 of 3 items passed, 1937 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS rsp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared the run's figures with ``runs/signoff.csv``, which holds release 1.3's, and passed; among
+them: 85,675 cells synthesized, 13,034 um2 of standard cells, 75.354 mW (an estimate), setup
++1.703 ps and hold +2.778 ps. Every step that this run shares with the release run gave the release run's figures,
+so the head builds release 1.3's layout again. The post-route repair took 1.56 times as long as in the release run.
+
+The own checks ran after sign-off, as ``make signoff`` starts them. The clock tree check failed in all nine mode and
+corner pairs on ``core_clk``, as in the release run::
+
+    ss   shift    core_clk clock scan_clk  sinks  5408 flops 10 macros  skew  103.6 ps  insertion  357.3 ps  (min  253.7)  clock pin slew  58.2 ps  FAIL
+         earliest u_descriptor_fifo/g_word[12].word_data[42]$_DFF_P_/CLK, latest u_descriptor_fifo/g_word[12].word_data[82]$_DFF_P_/CLK
+
+``pkt_clk`` gave 50.5 ps of skew and 321.2 ps of insertion (SS, shift). Every other own check passed: the cell count
+(90,163), the floorplan checks (53.0% at the start, 55.0% final), the SLVT share (10.9%), the spare check (32
+clusters, 814 cells), the spare check on broken copies, the router violation check on broken reports, the OCC pulses,
+the scan flush, the four-state reset, the FIFO bypass and both proofs. Its recipe therefore ended with status 1
+(``make: *** [Makefile:384: signoff] Error 1``), on which GNU make exits with status 2; the exit status of this
+run, started in the background, was not kept.

@@ -23,8 +23,9 @@ clusters drawn as a black square of 4 um (the pin rows on the south and north ed
 | 1.3 candidate | 4b6531a | not signed off: SIGNOFF PASS rsp, but the own clock tree check fails on `core_clk` (101.6 ps, 355.1 ps) | a fresh clone of e187ea2 through the filled layout, resumed twice in the same clone (`runs/release_1_3.rst`) |
 | 1.3, first run | a1d5a96 | not signed off: stopped in the fix-up | a fresh clone of a1d5a96 (`runs/settings_crossing.rst`) |
 | 1.3 | dfecdc7 | SIGNOFF PASS rsp (28 passed, lock included); own checks: the clock tree check fails on `core_clk` (103.6 ps, 357.3 ps) and the spare check on broken copies failed on a stale expected line (mended at ac1b0b4, which passes on this layout); every other own check passed | `make signoff SIGNOFF_ARGS=--record` in a fresh clone of 3e32f87 with an empty `build/`, moved forward to dfecdc7 before the stages that its later commits change, at the Makefile's 12 threads (`runs/settings_crossing.rst`) |
+| 1.3, rebuilt | edccf81 | SIGNOFF PASS rsp (29 passed, lock and record included); own checks: the clock tree check fails on `core_clk` (103.6 ps, 357.3 ps); every other own check passed | `make signoff` in a fresh clone of c01d4fa with an empty `build/`, stopped in the post-route repair and started again in the same clone at edccf81, at the Makefile's 12 threads (`runs/settings_crossing.rst`) |
 
-Release 1.3 (dfecdc7) is signed off by `signoff` and is the release to integrate, with two targets open: the `core_clk` tree (103.6 ps of skew against 80, 357.3 ps of insertion against 350) and hold at FF, +2.8 ps against the 6 ps that the block keeps for a flat top. It holds the counter clear in the RTL, spare cells for a metal-only fix, and the mends of the packet-domain settings, the one-domain resets and the router violations (`runs/settings_crossing.rst`). Commits after dfecdc7 change the test of the spare check on broken copies (ac1b0b4), a comment in the fix-up, the documents, the run record and `runs/signoff.csv`, which holds only `rsp`'s figures (release 1.2's `rsp-counter_clear` design is built and signed off only at 2e0cc59). Every other stage script and setting is as in dfecdc7, whose fix-up copies a layout with no violation unchanged, so `make signoff` at the head is expected to build release 1.3's layout again, which the run below shows only up to the post-route repair. It exits with status 1 while an own check fails, as the clock tree check does on `core_clk`. A `make signoff` of c01d4fa in a fresh clone with an empty `build/`, on a host slower than the release run's, gave the release run's figures through synthesis, the scan chains, the spare cells, the detailed route (0 router violations) and the post-route repair's reading before its repair, and was in that repair's full route when these lines were written; no run at the head has yet reached the fix-up or a sign-off verdict (`runs/settings_crossing.rst`, Clean checkout of c01d4fa).
+Release 1.3 (dfecdc7) is signed off by `signoff` and is the release to integrate, with two targets open: the `core_clk` tree (103.6 ps of skew against 80, 357.3 ps of insertion against 350) and hold at FF, +2.8 ps against the 6 ps that the block keeps for a flat top. It holds the counter clear in the RTL, spare cells for a metal-only fix, and the mends of the packet-domain settings, the one-domain resets and the router violations (`runs/settings_crossing.rst`). Commits after dfecdc7 change the test of the spare check on broken copies (ac1b0b4), a comment in the fix-up, the documents, the run record and `runs/signoff.csv`, which holds only `rsp`'s figures (release 1.2's `rsp-counter_clear` design is built and signed off only at 2e0cc59). Every other stage script and setting is as in dfecdc7, whose fix-up copies a layout with no violation unchanged. `make signoff` at the head builds release 1.3's layout again: a run started in a fresh clone of c01d4fa with an empty `build/`, stopped in the post-route repair and started again in the same clone at edccf81 (the commits between change only documents), gave the release run's figures at every stage; its fix-up copied the layout (hold +1.1 ps by its reading), and sign-off gave SIGNOFF PASS rsp with 29 passed, the lock and the record included, so its figures equal those in `runs/signoff.csv`. Its own checks failed only on the `core_clk` clock tree (103.6 ps, 357.3 ps, a listed miss), so `make signoff` exits with status 2 (`runs/settings_crossing.rst`, Clean checkout of c01d4fa and edccf81).
 
 Release 1.2 stays buildable from its own commit: `git checkout 2e0cc59 && make signoff` builds the release 1.1 base
 and the counter clear ECO on it, with the ECO's patches, scripts and `signoff/rsp_eco.toml` as they were. None of
@@ -32,7 +33,7 @@ them is at the head any more.
 
 ## Targets and results
 
-The figures are those of release 1.3, the run of dfecdc7, by sign-off and the own checks, with the release 1.3
+The figures are those of release 1.3, the run of dfecdc7, by sign-off and the own checks (the rebuild at edccf81 gave the same), with the release 1.3
 candidate's (4b6531a) in brackets. Figures that rest on the SRAM's typical-only model (its timing at SS and FF, its
 2.5 mW) are estimates.
 
@@ -153,7 +154,7 @@ signs the design off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, in two halves side by side: `signoff run --only lock,design,bench,coverage,mutants` with the FIFO bypass test and the two proofs, and the flow through global placement with its checks, detailed placement, scan chains and spare cells, the floorplan and scan check, and `signoff run --early` on the placed database |
-| `make signoff` | the whole flow to GDS from a clean `build/` (synthesis, floorplan, placement, scan, spare cells, clock tree, routing, fill, post-route repair, fix-up, shift-mode hold, final report, GDS), every check of `signoff run signoff/rsp.toml` and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. The route, repair and fix-up stages stop while the router leaves any violation. It exits with status 1 if sign-off or any own check fails, so at the head it does so on the `core_clk` tree check (`signoff/pending`) |
+| `make signoff` | the whole flow to GDS from a clean `build/` (synthesis, floorplan, placement, scan, spare cells, clock tree, routing, fill, post-route repair, fix-up, shift-mode hold, final report, GDS), every check of `signoff run signoff/rsp.toml` and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. The route, repair and fix-up stages stop while the router leaves any violation. If sign-off or any own check fails, its recipe ends with status 1 and `make` exits with status 2, so at the head it does so on the `core_clk` tree check (`signoff/pending`) |
 | `make formal` | the proofs: the packet counters' steps and clear from a free start, and the equivalence of the ingress shift term's mutant at the decoder's outputs |
 | `make place place-timing` | synthesis, floorplan, placement, scan chains, spare cells and placed timing per mode at SS |
 | `make spares` | the spare cells on the stitched placement; its report is `build/flow/checks/base/spares.txt` |
