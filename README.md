@@ -57,7 +57,7 @@ candidate's (4b6531a) in brackets. Figures that rest on the SRAM's typical-only 
 | OCC pulses, scan flush, four-state reset | pulses as specified at a flop in each domain in each mode; every chain; no control output unknown after reset | passed on the final netlist by the own checks: 20 PLL and 0 `scan_clk` pulses in func, 16 `scan_clk` pulses in shift, 2 PLL pulses in capture in the enabled domain alone and none with both or no enable; all 16 chains flushed; with both resets held for 32 cycles of each clock from the start, every control output known after 7.3 ns and none unknown in the 50 cycles of each clock after the release (passed) |
 | coverage, lines / branches | 90% / 90% | 99.6% / 99.1% by the bench alone (sign-off of the release) |
 | mutants caught, all / control | 85% / 70% | 93.3% / 90.0% by the bench alone (sign-off of the release); survivors below |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passed in 2,027 s on c01d4fa, at the lowest priority beside a release run, and in 1,621 s on 3e5782b, the commit that recorded release 1.3; earlier in 1,964 s on ef0a210 and 1,435 s on a1d5a96, each at low priority beside a release run |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | passed in about 1,700 s on 9204ea1 with the machine to itself, in 2,027 s on c01d4fa, at the lowest priority beside a release run, and in 1,621 s on 3e5782b, the commit that recorded release 1.3; earlier in 1,964 s on ef0a210 and 1,435 s on a1d5a96, each at low priority beside a release run |
 
 ## What is closed and what is open
 
